@@ -1,0 +1,23 @@
+// Two-flop synchronizer for a level or toggle
+module fsb_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= '0;
+      out <= '0;
+    end else begin
+      first <= in;
+      out <= first;
+    end
+  end
+
+endmodule
