@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and saw only the Statement of Work and the plan. Each case below was worked
+through the plan step by step, and the plan was changed where it failed. A
+second set of cases (S1 and S2) came from a later reading of the plan, and
+the cases marked D came up while the specification was written. The last
+column names the test or run that covers each case. Where a run has not yet
+been made, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Forwarding only from the add stage. Two buckets x and y of one bank
+       alternate. The second x samples its read at the edge where the first
+       x writes, so it reads the old word, and x ends at 2 after four
+       updates. The pattern x, y, z, x loses one the same way.
+     - serious
+     - Forwarding window defined by clock edges: R3, then R4 holding the
+       word written at the read edge, newest first.
+     - Murphi model of the bank pipeline (with the add-stage-only window it
+       finds the lost update); bench runs ``collide`` (x, y, x, y and
+       x, y, z, x) and ``random``; unit bench of ``fsb_row``
+   * - R2
+     - Queue depth equal to the credit round trip (5). A colliding beat
+       needs two credits of one bank at once, so pops come 4 in 5 cycles,
+       0.8 descriptor a cycle against the required 1.
+     - serious
+     - Depth is the round trip plus one (6), derived in the specification.
+     - Bench run ``collide`` (figure ``collide_desc_per_kcycle``, at least
+       1,000); unit bench of ``fsb_row``
+   * - R3
+     - Quiet link, then one beat with a marker and two descriptors. All
+       queues are empty, so the drain starts at once and clears low slots
+       before the marker beat's own updates land, which then go into the
+       idle copy.
+     - serious
+     - The marker travels as a token behind its beat into all 24 bank
+       queues; the drain starts when every bank has retired it.
+     - Bench run ``idle_marker``; Murphi model of the token path
+   * - R4
+     - Seeds or threshold written during a block. Estimates of the closing
+       block reach the tracker after the flip and meet the new threshold,
+       and the header reports seeds that the block was not hashed with.
+     - serious
+     - One configuration record per copy, loaded at the flip; the tracker
+       uses its set's threshold; the header reads the closed copy's record;
+       the hash stage switches just after a marker's beat.
+     - Bench run ``config``
+   * - R5
+     - The writer holds ``sk_tready`` low until the next marker arrives
+       mid-drain. A flip at acceptance would let new updates land in rows
+       that the drain has not yet read.
+     - serious
+     - The marker waits at the head of the beat buffer until the previous
+       drain ends; the flip happens when it leaves the dispatch;
+       ``desc_ready`` falls as the buffer fills.
+     - Bench run ``backpressure``; Murphi model of the token path
+   * - R6
+     - ``rst_n`` falls just after an edge while a marker beat is offered
+       with ``desc_ready`` high; synchronous-reset flops clear only at the
+       next edge, where the handshake completes and the beat is lost. The
+       same for an APB write as ``presetn`` falls, and for an access in the
+       first cycle after ``presetn`` rises.
+     - serious
+     - ``desc_ready``, ``sk_tvalid`` and ``apb_pready`` are gated by the
+       reset synchronizers' outputs; ``apb_pready`` stays low until the
+       APB domain's internal reset is released.
+     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both``; unit
+       bench of the APB block
+   * - R7
+     - Start from all ones at gate level: a clock gate whose enable is low
+       during reset never passes the synchronous reset, so a heavy-hitter
+       set keeps eight all-ones entries and blocks every admission.
+     - serious
+     - ``fsb_clock_gate`` is held open while its domain is in reset.
+     - Gate-level runs of the sign-off command from all ones and random
+       starts; four-state reset simulation (not yet run)
+   * - R8
+     - Heavy-hitter update of two lanes in sequence needs about 1.2 ns at
+       SS against 0.952 ns, and pipelining cannot shorten a state loop.
+     - serious
+     - Both lanes are decided against the table as it stood before the
+       beat, with the merge rule stated in the interface specification and
+       followed by the model.
+     - Bench run ``heavy``; unit bench of the tracker; placed timing of the
+       tracker loop (run record of the first placement)
+   * - R9
+     - A synchronous reset on every flop adds 10,000 to 19,500 cells and
+       pushes the count past what one sign-off run fits.
+     - serious
+     - Only control state is reset; payload registers have none.
+     - First synthesis cell count by unit (run record); four-state reset
+       simulation (not yet run)
+   * - R10
+     - The set of block N comes back active for block N+2 still holding
+       N's entries.
+     - minor
+     - The streamed set's valid bits and the block's descriptor count are
+       cleared after its last beat.
+     - Bench run ``heavy`` (three or more blocks with different heavy
+       flows)
+   * - R11
+     - SRAM inputs need 50 ps of hold at every corner; about 1,900 inputs at
+       up to five buffers each is about 9,600 cells.
+     - serious
+     - SRAM clock pins clocked about 50 ps ahead of the bank registers;
+       halos sized for about one hold buffer an input.
+     - Routed hold report at FF with hold buffers counted (not yet run; the
+       layout has not reached the clock tree)
+   * - S1
+     - Marker M1 passes the hash stage, which switches to S1, then waits for
+       a stalled stream. A write of S2 lands while it waits. The flip loads
+       the newest values, S2, into the header of a block hashed with S1.
+     - serious
+     - The flip loads the record from the hash stage's own configuration,
+       and the hash stage adopts new values at a marker only when no
+       earlier marker is still waiting for its flip.
+     - Bench run ``backpressure``
+   * - S2
+     - A full table whose smallest entry is flow A. Each beat carries A on
+       lane 0 and a new, larger flow B on lane 1. A's update keeps its
+       entry, B may replace only an unmatched entry, and B never enters
+       although it exceeds the table's smallest entry.
+     - serious
+     - The ranking is taken over the table after the beat's own updates,
+       so a new flow also competes with the other lane's updated entry.
+     - Bench run ``heavy``; unit bench of the tracker; model self-test
+   * - D1
+     - Two markers close together: the second reaches the dispatch head
+       while the drain engine has not yet seen the first flip, so a
+       "drain idle" signal from the east column would still read idle.
+     - serious
+     - The dispatch keeps its own drain-outstanding flag, set at each flip
+       and cleared by the drain's done pulse.
+     - Bench runs ``backpressure`` and ``random``
+   * - D2
+     - The last beats of a closing block can still be in the merger and
+       tracker when the drain starts, so the heavy-hitter beats could be
+       read before their updates.
+     - minor
+     - The tracker reports a set busy while any of its beats is in flight,
+       and the drain reads the heavy hitters only when it is not.
+     - Bench run ``workload`` (heavy hitters checked on every block)

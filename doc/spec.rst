@@ -1,0 +1,361 @@
+Jhelum-FSB specification
+========================
+
+Jhelum-FSB sits behind the parser of the 800 GbE capture port. For each
+storage block it counts every descriptor into a count-min sketch of three rows
+and keeps a list of the eight heaviest flows. When the parser closes the
+block, the block's copy of the sketch is streamed to the storage writer and
+cleared while the next block is counted in the other copy. The storage
+software reads the streams to skip blocks at query time.
+
+Everything seen at the ports and registers is specified in *Jhelum-FSB
+interface*. This page describes how the block is built:
+the pipeline, the sizes that follow from the clock, the floorplan and the
+clocking. The target is ASAP7 without SLVT cells at 1.05 GHz (0.952 ns) at
+the slow corner (SS, 0.63 V, 100 C), as one flat level ``jhelum_fsb``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 0.952 ns
+     - everything but the APB registers
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - APB registers, asynchronous to ``core_clk``
+
+The functional mode ``func`` runs both clocks as above. The scan shift mode
+``shift`` runs both at 10 ns with ``scan_en`` high. Uncertainty is 30 ps for
+setup and 8 ps for hold everywhere. Setup is signed off at SS and hold at SS
+and FF, with 5% derates on cells and nets. The SRAM has only a typical
+Liberty view, so its instances carry a 10% derate, and every figure that
+rests on that view is an estimate.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``fsb_reset_sync``) in its own domain. The synchronizers are the
+only flops with an asynchronous clear. Control state (valid bits, pointers,
+credits, counters, state machines, configuration and heavy-hitter valid bits)
+has a synchronous reset from the synchronizer output, because no ASAP7 scan
+flop has an asynchronous one. Payload registers (queue entries, pipeline
+data, fingerprints, result and stream data) have no reset, which saves about
+17,000 gates. ``desc_ready``, ``sk_tvalid`` and ``apb_pready`` are each ANDed
+with their domain's synchronizer output, so a port refuses transfers from the
+moment its reset falls rather than from the next edge.
+
+The minimum reset length is four cycles of the reset's own clock. One edge
+with the synchronizer output low clears every synchronous-reset flop, since
+the clock gates are held open in reset (``fsb_clock_gate``). Four cycles also
+cover the two-stage toggle synchronizers of the configuration crossing, whose
+own half is cleared in its domain.
+
+Pipeline
+--------
+
+The link delivers up to two descriptors a cycle, lane 0 and lane 1. A beat
+flows west to east through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - What happens
+   * - E0
+     - ``fsb_front`` (ingress)
+     - Inputs registered at the west edge
+   * - E1
+     - ``fsb_front`` (hashing)
+     - Key terms of the four CRCs for both lanes (fixed XOR trees)
+   * - E2
+     - ``fsb_front`` (hashing, combiner)
+     - XOR with the seed terms, bucket numbers and fingerprints, lanes
+       combined per row
+   * - buffer
+     - ``fsb_front`` (beat buffer)
+     - FIFO that absorbs the beats in flight behind ``desc_ready``
+   * - dispatch
+     - ``fsb_front`` (dispatch)
+     - Credit and window check, copy bit, marker flip
+   * - mid-band
+     - ``fsb_row`` (row crossbar)
+     - One register stage along each band
+   * - queue to write
+     - ``fsb_bank`` (24)
+     - Queue, issue, SRAM read, add, write
+   * - merge
+     - ``fsb_merger``
+     - Results back in beat order, all three rows together
+   * - join
+     - ``fsb_estimate_join``
+     - Minimum over the rows for each lane
+   * - track
+     - ``fsb_hh_tracker``
+     - Heavy-hitter decision, one beat a cycle
+
+Hashing
+~~~~~~~
+
+A seeded CRC is the CRC of the key with a zero seed, XORed with the CRC of a
+zero key with the seed. We compute the key term as a fixed XOR tree in E1,
+and the seed term once per configuration load, beside the pending
+configuration. The three rows use three different polynomials, because CRCs
+that differ only in their initial value collide on exactly the same key
+pairs. The fingerprint is a 40-bit CRC with its own seed.
+
+The hash stage keeps the configuration ``H`` that it hashes with. During the
+initialization pass ``H`` follows the pending configuration ``P`` received
+from the APB registers. Afterwards ``H`` takes ``P`` only just after a
+marker's beat leaves the hash stage, and only if no earlier marker is still
+between the hash stage and the dispatch. At a flip the new copy's record is
+loaded from ``H``. The rule matters when a marker waits for the previous
+stream. Without it, a seed write during the wait would be adopted by the
+next marker's hash stage while the waiting marker's flip loaded the newest
+values, and the header would report seeds that the block was never hashed
+with.
+
+Combiner and beat buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each row, two lanes on the same bucket become one lane-0 update of two
+packets and the summed length. Rows are combined independently. Beats with
+neither a descriptor nor a marker are dropped here.
+
+The hash pipeline never stalls. ``desc_ready`` is a registered function of
+the beat buffer's free space, so no ready path crosses the die, and the
+buffer must hold every beat that can still arrive after ``desc_ready``
+falls: the beat taken at the edge where ``desc_ready`` is computed and the
+beats in E0 to E2. The depth and threshold are given in ``fsb_beat_buffer``.
+
+Dispatch, credits and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch keeps a credit counter for each of the 24 bank queues. A beat
+leaves only when every bank that it writes, in all three rows, has a credit
+for each entry, so the rows stay in step. A beat also waits while 16 beats
+are in flight between the dispatch and the merger's pop. The window bounds
+the merger's record FIFO and every buffer behind the banks.
+
+The credit round trip sets the queue depth. A beat dispatched at edge ``d``
+is in the mid-band register at ``d+1`` and in the queue at ``d+2``. It can
+issue at ``d+3``, where the bank registers its credit pulse. The mid-band
+register passes the pulse at ``d+4``, and the dispatch counts it in its
+decision at ``d+5``. The round trip is therefore 5 cycles. A colliding beat
+takes two credits of one bank at once, so the queue must hold one more entry
+than the round trip, and ``QUEUE_DEPTH`` is 6. With 5 entries, pops would
+come 4 in 5 cycles in the collide case, or 0.8 descriptor a cycle.
+
+Bank update pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 24 banks owns one ``fakeregfile_128x64`` behind
+``fsb_counter_ram``. Address bit 6 is the copy and bits 5:0 the slot. A word
+holds the packet count in bits 63:40 and the byte count in bits 39:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Action
+   * - ``t``
+     - R1
+     - Issue from the queue head, or a maintenance request from the drain
+       engine, which has priority
+   * - ``t+1``
+     - R2
+     - SRAM read sampled (the operation's read edge ``r``)
+   * - ``t+2``
+     - R3
+     - New word from the saturating add, written into the completion queue
+   * - ``t+3``
+     - R4
+     - R3 written into the SRAM, and kept in R4
+
+Forwarding is defined by clock edges. An operation whose read is sampled at
+edge ``r`` must see every earlier operation of the bank whose write takes
+effect at or after ``r``. The operation issued one cycle before writes at
+``r+1`` and sits in R3 during the add. The one issued two cycles before
+writes at ``r`` itself, which a same-edge read misses, and sits in R4. Older
+operations are in the SRAM. The add stage therefore takes R3 if its address
+matches, else R4, else the read data. The loop from the adder's output back
+to its own input is one cycle, a select and a 40-bit saturating add, so
+updates of one bucket issue on consecutive cycles, and so do the patterns
+x, y, x, y and x, y, z, x. A forwarding window taken from the add stage
+alone loses one update in each of those patterns.
+
+The drain engine's requests enter the same pipeline. A drain read returns
+the old word and writes zero. An initialization request writes zero without
+a read. Both carry zero into R3 and R4 for forwarding, and both go to the
+closed or idle copy, which no update addresses.
+
+Completion queue and merger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finished update waits in the bank's completion queue until the merger takes
+it. The bank sends a result pulse when it writes the queue. The merger, in
+the east column, keeps the beats' records in dispatch order and counts the
+waiting results of every bank. It pops the head beat when, in all three
+rows, each bank that the beat used has its results waiting. The banks then
+put the popped entries on the row's two lane buses, and the three rows'
+results reach the join together. A bank issues an update only when its
+completion queue has room for every update in flight. A slot is held from
+issue at ``t`` until the pop frees it at ``t+5``, and a bank that got both
+lanes of a beat holds its first result one cycle longer, so
+``COMPLETION_DEPTH`` is 7.
+
+Estimate join and heavy-hitter tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The join forms each lane's estimate, the smallest packet count and the
+smallest byte count over the three rows, after the beat's own updates. The
+tracker applies the rule of *Jhelum-FSB interface*, section Heavy-hitter
+table, one beat a cycle. Both
+lanes are decided against the table as it stood before the beat. Deciding
+lane 1 after lane 0's write inside one cycle would take about 1.2 ns at SS,
+while this rule keeps the loop one decision deep. The tracker keeps the
+pairwise order of its entries as state, so each beat needs only the
+comparisons of its two estimates against the eight entries and against each
+other. The tracker compares against its own set's threshold, since estimates
+of the closing block still arrive after the flip.
+
+Block close and drain
+---------------------
+
+The marker is accepted like any beat and travels as a token behind its own
+beat. At the head of the beat buffer it waits until the previous stream has
+ended. When it leaves the dispatch, its beat's updates go to the closing
+copy, a token is written into all 24 bank queues, and the active copy, the
+active heavy-hitter set and the configuration record flip for every later
+beat. The drain engine starts once every bank has retired its token, which a
+bank does when the token reaches its write stage, so every update of the
+closing block is then in the SRAM.
+
+The drain streams the header, then the three rows. Beat ``k`` of a row reads
+one bucket from each of four banks (banks 0 to 3 or 4 to 7 by the parity of
+``k``), so the drain takes every other issue slot of those banks while it
+drains their row. An output buffer covers the read latency, because
+``sk_tready`` arrives late from across the chip. The four heavy-hitter beats
+follow once the tracker has applied every beat of the closed set. After the
+last beat is accepted, the set's valid bits are cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles (writer always ready)
+   * - Marker accepted to dispatch (E0, E1, E2, buffer)
+     - about 5
+   * - Token through the mid-band, queue (at most 5 entries ahead) and
+       pipeline, retire pulse to the east column
+     - at most 15
+   * - Header, 384 row beats, 4 heavy-hitter beats at one a cycle
+     - 389
+   * - Read latency and output registers
+     - about 10
+   * - Total
+     - about 420, against the limit of 2,000
+
+Storage blocks can close every 2 us (2,100 cycles), so a drain ends long
+before the next marker reaches the buffer head in normal operation.
+
+Initialization
+~~~~~~~~~~~~~~
+
+The SRAM contents are unknown at reset release. The drain engine first sends
+an initialization request for each of the 128 addresses to all 24 banks, one
+address a cycle, and ``desc_ready`` rises once the last one has passed the
+pipelines. The configuration record of copy 0 is loaded in the same pass.
+
+Configuration and status crossing
+---------------------------------
+
+The APB registers live on ``apb_clk``. A refresh loop carries them across:
+the APB side holds the configuration in a hold register and toggles a
+request, the core side sees the synchronized toggle, loads ``P`` from the
+stable hold register, captures its status into its own hold register and
+toggles an acknowledge, and the APB side then captures the status and starts
+again. A loop takes about three cycles of each clock, 40 ns in all, so a
+write reaches the core within 200 ns. The loop is built from toggles whose
+halves are reset in their own domains, so either reset alone leaves it
+running after release.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle at 62% starting utilization, counting cells
+and macros over the core. With about 15,000 um2 of cells after scan and
+6,740 um2 of macros, that is a core near 237 x 148 um. The outline is fixed
+at RTL freeze from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - West column, about 35 um
+     - Ingress, hashing, combiner, beat buffer, dispatch
+   * - Three bands, about 49 um each (row 0 north, row 2 south)
+     - Each band's eight macros in one line, in pairs whose pin edges face a
+       shared logic channel (left macro ``MY``, right ``R0``), with the bank
+       pipelines in the channels and the row bus along the band
+   * - East column, about 45 um, above the keep-out
+     - Merger, join, tracker, drain engine, output buffer and stream
+       registers
+   * - North, centre
+     - APB registers and synchronizers
+   * - South-east corner
+     - 30 x 30 um keep-out for the process monitor, with no cells and no
+       routing on M1 to M4
+
+Descriptors enter on the west edge, the stream leaves on the east edge, and
+APB, scan, clocks and resets sit on the north edge. Signals route on M1 to
+M7, and M8 and M9 carry only power. The grid has M1 rails, M5 and M6 straps
+that also reach each macro's M4 supply pins, and M7 to M9 straps. At roughly
+0.17 W in 0.035 mm2 it is sized for 3% static drop per rail with 5 mW per
+macro.
+
+Clocking and scan
+-----------------
+
+One tree is built from ``clk`` at the north centre. Clock gates
+(``fsb_clock_gate`` around the ASAP7 ``ICG`` cell, test enable on
+``scan_en``) sit on each bank's payload, each heavy-hitter set, the drain
+buffer and the hash stages.
+
+The SRAM inputs need 50 ps of hold at every corner. Buffering some 1,900
+active inputs for that would cost up to five buffers each, so the SRAM clock
+pins are clocked about 50 ps ahead of the bank registers by design. Their
+input paths are short and their read path gains the same time, which keeps
+the hold buffers near one an input. The macro halos leave room for those.
+
+Scan flops replace the plain flops after the floorplan, and 16 chains are
+stitched by location after global placement: chains 0 to 14 in the core
+domain and chain 15 in the APB domain, so no chain mixes clocks. The reset
+synchronizers stay out of the chains.
+
+Threshold voltage
+-----------------
+
+No SLVT cell may appear. ``tech/make_platform.py`` builds the technology
+set-up from the installed kit at build time and removes every SLVT Liberty,
+LEF, GDS and cell-list entry, and nothing else. At least 30% of the logic
+instances must be RVT: flops, hold buffers and non-critical logic default to
+RVT, and LVT goes where slack needs it. Tap, fill and decap cells are
+counted apart.
+
+Sizing parameter
+----------------
+
+``BANKS_PER_ROW`` is 8 and may be 4 to 8. At 4, each bank would pair two
+macros, so the macro count and the sketch capacity stay the same. The
+choice follows the first synthesis, whose cell count by unit is recorded in
+the run records.
