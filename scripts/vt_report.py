@@ -27,7 +27,7 @@ def masters_from_verilog(path):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
     modules = set(re.findall(r"\bmodule\s+(\w+)", text))
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "logic", "supply0", "supply1"}
-    for master, _ in re.findall(r"^\s*(\\?\S+)\s+(\\?\S+)\s*\(", text, flags=re.M):
+    for master, _ in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", text, flags=re.M):
         if master not in keywords and master not in modules:
             yield master
 
