@@ -1,0 +1,81 @@
+# Layout settings of jhelum_fsb, one array per stage of the flow
+
+# whole flow
+set flow(site) asap7sc7p5t
+set flow(tech_lef) asap7_tech_1x_201209.lef
+set flow(cell_lefs) {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef}
+set flow(slow_libs) {
+  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+  asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+  asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  fakeregfile_128x64.lib
+}
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M4-M7
+set flow(supply_layers) M8-M9
+
+# floorplan
+# Fixed outline once the RTL is frozen, in um: die {0 0 x y}, core {x0 y0 x1 y1}.
+# Empty, the core is sized from the netlist at the utilization below.
+set floorplan(die_area) {}
+set floorplan(core_area) {}
+set floorplan(utilization) 0.62
+set floorplan(aspect) 1.6
+set floorplan(core_margin_y) 2.16
+set floorplan(west_column) 35.0
+set floorplan(east_column) 45.0
+set floorplan(bands) 3
+set floorplan(pairs) 4
+set floorplan(macro_master) fakeregfile_128x64
+set floorplan(macro_path) {g_row\\?\[(\d+)\\?\][./]u_row[./]g_bank\\?\[(\d+)\\?\][./]u_bank[./]u_ram[./]u_macro}
+set floorplan(macro_halo) {1.0 1.08}
+set floorplan(keepout) {30.0 30.0}
+set floorplan(pin_layer_west_east) M4
+set floorplan(pin_layer_north) M5
+set floorplan(pin_clock_gap) 1.2
+set floorplan(pin_apb_span) 40.0
+
+# scan insertion
+set scan(twins) {DFFHQN SDFH DFFLQN SDFL}
+set scan(kept_flops) {^DFFASRHQN}
+set scan(registers) {^(DFF|SDF|DHL|DLL|ASYNC)}
+set scan(enable) scan_en
+set scan(core_clock) core_clk
+set scan(core_chains) 15
+set scan(apb_clock) apb_clk
+set scan(apb_chain) 15
+set scan(snake_bin) 5.4
+set scan(chains_file) scan_chains.txt
+
+# power grid
+set pdn(tap_master) TAPCELL_ASAP7_75t_R
+set pdn(tap_distance) 25
+set pdn(rail_width) 0.018
+set pdn(straps) {
+  M5 0.120 5.40 0.300
+  M6 0.288 5.40 0.513
+  M7 0.544 5.40 1.250
+  M8 1.600 10.80 1.000
+  M9 1.600 10.80 1.000
+}
+set pdn(macro_straps) {M5 0.120 1.08 0.300}
+set pdn(cut_pitch) {M6-M7 {0.34 0.08} M8-M9 0.114}
+set pdn(m8_m9_rc) {M8 8.4e-3 M9 8.9e-3}
+
+# placement
+set place(density) 0.68
+set place(report_paths) 20
+
+# Printed a stage at a time, one setting a line, for make's content stamps
+# and the floorplan check: tclsh flow/settings.tcl STAGE...
+if {[info exists argv0] && [file tail $argv0] eq "settings.tcl"} {
+  foreach stage $argv {
+    foreach name [lsort [array names $stage]] {
+      puts "$stage\($name\) [string map {\n { }} [set ${stage}($name)]]"
+    }
+  }
+}
