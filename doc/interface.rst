@@ -332,11 +332,12 @@ Configuration
 Seeds and the threshold are written over APB. A block is hashed and tracked
 with one configuration, which its header reports. The configuration that the
 core uses changes only at a marker, just after the marker's own beat is
-hashed, and only if no earlier marker is still waiting for the previous
-stream to end. It then takes the values most recently received from the APB
-registers. A marker that passes while an earlier one waits leaves the
-configuration as it is, so the following block uses the same values as the
-block before it.
+hashed, and only if no earlier marker is still on its way to its flip (an
+earlier marker waits, for example, while the previous stream is still
+running). It then takes the values most recently received from the APB
+registers. A marker that passes while an earlier one is still on its way
+leaves the configuration as it is, so the following block uses the same
+values as the block before it.
 
 A register write reaches the core within 200 ns of its access phase. A write
 made more than 200 ns before a marker is accepted is used from that marker on

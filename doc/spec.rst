@@ -133,7 +133,13 @@ The hash pipeline never stalls. ``desc_ready`` is a registered function of
 the beat buffer's free space, so no ready path crosses the die, and the
 buffer must hold every beat that can still arrive after ``desc_ready``
 falls: the beat taken at the edge where ``desc_ready`` is computed and the
-beats in E0 to E2. The depth and threshold are given in ``fsb_beat_buffer``.
+beats in E0 to E2. A beat admitted by ``desc_ready`` set at edge ``t`` is
+taken at ``t+1`` and written into the buffer at ``t+4``, and up to four other
+writes (from E2, E1, E0 and the beat taken at ``t``) can land before it. At
+full rate one entry also holds the beat being dispatched, so the depth is the
+three stages ahead plus three, 6 entries, and ``desc_ready`` is set only when
+the entries in use, the beats in E0 to E2 and the beat just taken leave one
+free. A depth of 5 was measured to lose a sixth of the spread rate.
 
 Dispatch, credits and the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
