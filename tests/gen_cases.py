@@ -64,6 +64,7 @@ DRAIN_LIMIT = 2000
 BLOCK_SPACING = 2100
 IDLE_SPACING = 1100
 MARKER_GAP = 500
+MARKER_TRANSIT = 64
 MIN_CORE_RESET = 4
 MIN_APB_RESET = 4
 
@@ -152,13 +153,18 @@ class Case:
         return self.model.beat(lanes, key0, length0, key1, length1, close, block_id, effective_held)
 
     def held_state(self, time, held):
-        """Returns (held, checked) for a marker offered at the given time."""
+        """Returns (held, checked) for a marker offered at the given time.
+
+        A marker is held when an earlier one is still on its way to its flip,
+        either waiting for the previous stream or still in the pipeline.
+        """
         count = len(self.marker_times)
         if held is not None:
             return held, True
-        if count < 2:
-            return False, True
-        if time - self.marker_times[-2] >= BLOCK_SPACING + self.ready_low_total:
+        settled = count == 0 or time - self.marker_times[-1] >= MARKER_TRANSIT
+        if settled and count >= 2:
+            settled = time - self.marker_times[-2] >= BLOCK_SPACING + self.ready_low_total
+        if settled:
             return False, True
         if self.model.registers.config() != self.model.config:
             raise CaseError(f"{self.name}: marker at beat {self.position} may be held while a write is pending")
