@@ -1,0 +1,352 @@
+Verification
+============
+
+Jhelum-FSB is verified at its ports. A self-checking testbench drives the
+descriptor link, the APB registers, the storage writer's ``sk_tready`` and
+both resets from generated cases, and compares every streamed beat with the
+stream that a reference model predicts from the same stimulus. The model and
+the cases follow the interface specification alone, so the bench judges the
+design by what is seen at the ports and registers, never by its internals.
+
+Reference model
+---------------
+
+``model/fsb_model.py`` applies accepted beats in order. Each block is
+counted into a fresh copy of the sketch and a fresh heavy-hitter set, with
+the CRC hashing, per-row combining, saturation, minimum estimates and the
+two-lane heavy-hitter rule of the interface specification, and its 389-beat
+stream is produced when its marker is applied. The model keeps no timing. A
+register write applies from the first marker after it in the order, and
+each marker says whether it passed while an earlier marker was still on its
+way to its flip, in which case the configuration stays as it is. A core reset
+loads the configuration from the registers, and an APB reset returns them to
+their reset values as a write would.
+
+Its command line reads a stimulus file (``key``, ``beat``, ``write`` and
+``reset`` records, one a line) and writes the expected stream, one beat a
+line as ``tlast`` followed by 64 hex digits of ``tdata``::
+
+    python3 model/fsb_model.py STIMULUS [-o STREAM]
+
+The self-test (``cd model && python3 -m unittest``) checks the CRC against
+CRC-32/MPEG-2, CRC-32/BZIP2, CRC-32C and CRC-40/GSM check values and against
+``zlib``, the byte-wise CRC against the bit-wise one, saturation of the
+24-bit packet, 40-bit byte and 32-bit descriptor counts, combining and
+minima from different rows, the stream and header layout, the configuration
+rules, the register map, and the heavy-hitter rule on hand-worked tables.
+
+Cases
+-----
+
+``tests/gen_cases.py`` builds every run as a list of beats, register
+accesses, resets and writer stalls, feeds it to the model in acceptance
+order and writes the files below into ``tests/cases/<run>/``. Every file
+starts with a comment line that names the generator. ``--check`` rebuilds
+the cases in a scratch folder and fails if a committed file differs, and
+``--stimulus FOLDER`` also writes each run's model stimulus file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - One record a line, fields from bit 0 up
+   * - ``meta.hex``
+     - 32-bit words: magic ``4A46534D``, keys, beats, stream beats,
+       expected records, accesses, resets, stalls, run flags (bit 0 spread,
+       bit 1 drain, bit 2 collide figure), watchdog cycles, quiet cycles
+   * - ``keys.hex``
+     - 128-bit flow keys, indexed by the beats
+   * - ``beats.hex``
+     - key 0 index (16), key 1 index (16), length 0 (14), length 1 (14),
+       flags (8: lane 0, lane 1, marker, held, held checked, collide
+       window), idle cycles before the beat (28), block ID (32)
+   * - ``expected.hex``
+     - data (256), ``tlast`` (4), stream beat index (32); beats that are
+       not listed must be all zeros with ``tlast`` low
+   * - ``apb.hex``
+     - expected read data (32), write data (32), address (16), write (8),
+       flags (8: check data, expect error, expect a wait state, expect
+       none, assert ``presetn`` in the access phase), reset offset in ps
+       (32), trigger (8), unused (24), trigger value (32), delay (32)
+   * - ``resets.hex``
+     - beat index (32), stream beat trigger (32), flags (16: core, APB,
+       wait for the stream beat, align to the APB grid, check the stream
+       position) and delay cycles (16), offset in ps (32), core and APB
+       lengths in cycles of their clocks (32 each), expected stream
+       position (32), stream position to resume at (32)
+   * - ``ready.hex``
+     - stream beat index (32), cycles of ``sk_tready`` low before it (32)
+
+The generator refuses a case whose outcome the interface leaves open. The
+rules it enforces are measured in core cycles of lower bound, counting one
+cycle for each beat and its idle gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Bound
+   * - Register write or APB reset to the marker it is meant for
+     - at least 300 cycles
+   * - Register write to a core reset that must load it
+     - at least 200 cycles
+   * - A marker counts as not held when the marker two before it
+     - is at least 2,100 cycles earlier, plus all writer stalls so far
+   * - ... and the marker just before it
+     - is at least 64 cycles earlier
+   * - A marker whose state is not known this way
+     - must find no register write pending
+   * - Both resets together
+     - only with every register at its reset value
+   * - Register write in the cycle that starts an initialization pass
+     - only if it leaves the value unchanged
+
+Testbench
+---------
+
+``tb/jhelum_fsb_tb.sv`` instantiates the design once as ``dut``. It makes
+``clk`` from ``+period_ns`` and ``pclk`` at 10 ns with a phase offset of
+3.317 ns, so the two clocks drift against each other. At 0.05 ns it asserts
+both resets, releasing ``rst_n`` after 16 core cycles and ``presetn`` after
+5 APB cycles, and no output is judged before that. Every bench variable is
+set at time zero, so the bench does not depend on initial values.
+
+One monitor process samples the link, the stream and the writer at each
+rising edge of ``clk``, and a second one samples the APB bus at each rising
+edge of ``pclk``. The drivers follow the monitors' verdicts, because the
+simulator may resume a driver after the design's registers have updated.
+
+* The link driver offers each beat after its idle gap and holds it until it
+  is taken. A reset record placed before a beat asserts its resets between
+  edges while that beat is offered, so the beat stays offered through the
+  reset and into the first cycle after it.
+* The APB driver starts each access on its trigger: the start of a beat,
+  a number of stream beats plus a delay, the release of ``presetn`` (the
+  access then starts in the same cycle), or the release of ``rst_n`` plus a
+  delay. It can assert ``presetn`` in an access's access phase.
+* The writer holds ``sk_tready`` high except for the stalls in
+  ``ready.hex``.
+
+The bench fails with ``BENCH FAIL`` and a reason on the first error, and
+prints the expected and received beat with their difference when a stream
+beat differs. It checks:
+
+* every streamed beat and ``sk_tlast`` against the expected stream, and no
+  beat beyond it during 500 quiet cycles at the end,
+* that ``sk_tvalid``, ``sk_tdata`` and ``sk_tlast`` hold while a beat waits
+  for ``sk_tready``,
+* that ``desc_ready`` and ``sk_tvalid`` are low while ``rst_n`` is low, and
+  ``apb_pready`` while ``presetn`` is low, 10 ps after each assertion, at
+  each rising edge and at each falling edge of the reset's own clock,
+* that no beat is taken while ``rst_n`` is low, and that ``desc_ready``
+  rises no earlier than 128 cycles and no later than 4,000 cycles after
+  ``rst_n`` rises,
+* ``apb_prdata`` and ``apb_pslverr`` of every access, no wait state on an
+  ordinary access and at least one on the first access after ``presetn``
+  rises,
+* at a core reset, the stream position that the case expects,
+* that each marker whose state the case knows is taken while, or after, an
+  earlier marker waited for its stream,
+* a watchdog of twice the case's cycle estimate plus 20,000 cycles, and no
+  more than 30,000 cycles without any transfer.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` and reads ``tests/cases/NAME``. The
+sign-off adds ``+period_ns=0.952``. Cycles are those of a run at that
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Stimulus
+     - Cases
+   * - ``workload``
+     - A full beat every cycle for five blocks of 2,100 beats (a marker
+       every 2 us), the six buckets of each beat in distinct banks, 35% of
+       descriptors from 40 heavy flows, threshold 60,000 from the first
+       marker. Its activity gives the power figure.
+     - spread and drain figures, D2
+   * - ``collide``
+     - 1,200 beats whose lanes hit two buckets of one bank in every row,
+       then x, y, x, y and x, y, z, x and similar patterns on one bank with
+       idle gaps of 0 to 6 cycles, on one lane and on both, and pairs
+       sharing a bucket in one row only.
+     - R1, R2, collide figure
+   * - ``heavy``
+     - Directed heavy-hitter cases: a full table, flows A and B of the
+       interface specification, two admitting lanes, ties between
+       candidates and between entries, an equal estimate, one fingerprint
+       on both lanes, thresholds of 5,000 and :math:`2^{32}+5{,}000` with
+       flows just below and at them, over six blocks with different heavy
+       flows and fingerprint seeds, the last one empty.
+     - R8, R10, S2
+   * - ``backpressure``
+     - Stream 0 stalls for 1,500 cycles at beat 5, so marker 1 waits and
+       marker 2 passes while it waits. A seed write lands before marker 2
+       and another while both wait. Later streams stall at the header, at
+       row and heavy-hitter boundaries, on ``sk_tlast`` and at 40 random
+       beats.
+     - R5, S1, D1
+   * - ``config``
+     - Seeds, fingerprint seed and threshold written in the middle of four
+       blocks, heavy flows on the last 60 beats before each marker.
+     - R4
+   * - ``idle_marker``
+     - An idle link, then single beats that carry a marker and descriptors
+       on buckets of slots 0 to 3 (one lane, both lanes, one key on both
+       lanes, two buckets of one bank, none), and a marker right behind a
+       beat on the same buckets.
+     - R3
+   * - ``reset_core``
+     - ``rst_n`` alone for exactly 4 cycles, asserted 0.37 of a cycle after
+       an edge in mid-traffic and 0.61 of a cycle after the 200th beat of a
+       stream, each time with a beat offered; reads during the
+       initialization pass; a seed written before each reset must appear
+       in the next header.
+     - R6, R7
+   * - ``reset_apb``
+     - ``presetn`` alone for exactly 4 cycles in the access phase of a
+       write and of a read, an access in the first cycle after each
+       release, every register read back at its reset value, errors on
+       unmapped addresses and a read-only register; the reset values reach
+       the headers from a later marker.
+     - R6
+   * - ``reset_both``
+     - Both resets at their minimum lengths, 45 times, at offsets of 0.37
+       to 39.97 ns in steps of 0.9 ns from the APB grid of four ``pclk``
+       cycles, each followed by an access with wait states, a register
+       write and read-back, a checked block, and ``STATUS`` and
+       ``BLOCKS_CLOSED`` once settled. Every third step the written seed is
+       checked in a second block's header.
+     - R6, R7
+   * - ``random``
+     - Random lane valids, keys from a pool of 20, lengths from 0 to 16,383
+       with both ends frequent, random idle gaps, eight blocks of 1 to 600
+       beats and 10 random writer stalls in every stream.
+     - R1, D1
+
+Every run also reads ``STATUS`` and ``BLOCKS_CLOSED`` once its last stream
+has ended at least 230 cycles before.
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Case
+     - Runs
+     - How the bench sees it
+   * - R1
+     - ``collide``, ``random``
+     - A lost update leaves a bucket short in the stream.
+   * - R2
+     - ``collide``
+     - ``collide_desc_per_kcycle`` below 1,000.
+   * - R3
+     - ``idle_marker``
+     - The marker beat's own updates are missing from the early row beats
+       of the closing block, or appear in the next one.
+   * - R4
+     - ``config``
+     - The header, buckets or heavy hitters of a block show the values
+       written during it instead of those it was hashed and tracked with.
+   * - R5
+     - ``backpressure``
+     - Updates behind the waiting marker appear in the stream that is
+       still running.
+   * - R6
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+     - A transfer completes while its reset is low, an output is high while
+       its reset is low, or the first access after ``presetn`` rises
+       completes without a wait state or with the wrong data.
+   * - R7
+     - all runs
+     - The bench sets all of its own state at time zero and judges no
+       output before the first reset; the gate-level runs of the sign-off
+       start the design from all ones and from random states.
+   * - R8
+     - ``heavy``
+     - Heavy-hitter beats differ from the model's two-lane decisions.
+   * - R9
+     - none
+     - Cell count, judged by synthesis.
+   * - R10
+     - ``heavy``
+     - Blocks 2 and 3 reuse sets 0 and 1 and must stream only their own
+       entries.
+   * - R11
+     - none
+     - Hold at the SRAM, judged by routed timing.
+   * - S1
+     - ``backpressure``
+     - Headers of blocks 2 and 3 must report the seeds loaded at marker 1,
+       not the ones written while markers 1 and 2 waited.
+   * - S2
+     - ``heavy``
+     - New flow B must replace flow A's freshly updated entry when that
+       entry is the smallest and below B, and a new flow must not move an
+       updated entry that is not the smallest.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Measurement
+     - Bound
+   * - ``spread_desc_per_kcycle``
+     - ``workload``: descriptors accepted times 1,000, over the cycles from
+       the first edge with ``desc_ready`` high to the acceptance of the
+       last beat, both included
+     - at least 2,000
+   * - ``collide_desc_per_kcycle``
+     - ``collide``: descriptors of the 1,200 colliding beats after the
+       first, times 1,000, over the cycles from the first one's acceptance
+       to the last one's
+     - at least 1,000
+   * - ``drain_cycles``
+     - The longest time from an accepted marker to the acceptance of its
+       stream's last beat, in runs with ``sk_tready`` always high and no
+       reset (``workload``, ``collide``, ``heavy``, ``config``,
+       ``idle_marker``)
+     - at most 2,000
+
+Running
+-------
+
+The bench needs the design's files, the SRAM model
+``tests/models/fakeregfile_128x64.sv`` and, for the clock gate cell, the
+kit's sequential cell models. From the project root::
+
+    python3 tests/gen_cases.py --check
+    verilator --binary --timing -j 4 --top-module jhelum_fsb_tb \
+        rtl/fsb_pkg.sv ... tests/models/fakeregfile_128x64.sv \
+        tb/jhelum_fsb_tb.sv --Mdir build/tb/obj -o sim
+    build/tb/obj/sim +test=workload +period_ns=0.952
+
+Not covered
+-----------
+
+* Counter saturation needs about 16.7 million descriptors in one bucket, or
+  :math:`2^{40}` bytes, so it is reached only in the model's self-test.
+  The bench's counters stay far below both limits.
+* A register write within 300 cycles of a marker may apply at that marker
+  or the next one, so no case depends on it. ``STATUS`` and
+  ``BLOCKS_CLOSED`` are read only when settled, except ``STATUS`` during a
+  1,500-cycle writer stall.
+* Scan shift (``scan_en`` high) is not simulated, and ``scan_out`` is not
+  checked, since the chains are stitched after placement.
+* The simulator is two-state, so X propagation from unreset payload
+  registers is seen only in the gate-level runs of the sign-off.
+* R9 and R11 are properties of the netlist and layout, not of behaviour.
