@@ -56,7 +56,7 @@ set pdn(tap_master) TAPCELL_ASAP7_75t_R
 set pdn(tap_distance) 25
 set pdn(rail_width) 0.018
 set pdn(straps) {
-  M5 0.120 5.40 0.300
+  M5 0.120 2.70 0.300
   M6 0.288 5.40 0.513
   M7 0.544 5.40 1.250
   M8 1.600 10.80 1.000
@@ -64,7 +64,9 @@ set pdn(straps) {
 }
 set pdn(macro_straps) {M5 0.120 1.08 0.300}
 set pdn(cut_pitch) {M6-M7 {0.34 0.08} M8-M9 0.114}
-set pdn(m8_m9_rc) {M8 8.4e-3 M9 8.9e-3}
+set pdn(upper_rc) {M8 8.4e-3 M9 8.9e-3}
+set pdn(macro_power) 0.005
+set pdn(supply_volts) 0.7
 
 # placement
 set place(density) 0.68
