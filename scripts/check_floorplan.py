@@ -237,7 +237,7 @@ def main():
     keepout = (die[2] - width, die[1], die[2], die[1] + height)
     inside = [name for name, item in design["components"].items()
               if item[1] is not None and overlaps(box_of(item, macros, units), keepout)]
-    misses.check(not inside, f"keep-out {keepout} free of cells ({len(inside)} inside"
+    misses.check(not inside, f"keep-out ({keepout[0]:.3f} {keepout[1]:.3f}) to ({keepout[2]:.3f} {keepout[3]:.3f}) free of cells ({len(inside)} inside"
                  + (f", such as {plain(inside[0])})" if inside else ")"))
     rows = [name for name, x, y, count, step in design["rows"]
             if overlaps((x / units, y / units, (x + count * step) / units, y / units + 0.001), keepout)]
@@ -383,6 +383,32 @@ def check_chains(path, design, macros, settings, misses):
             net = pin_net.get((source, step))
         return None
 
+    def outputs_of(inst):
+        master = components[inst][0]
+        return [pin for pin, kind in macros[master]["pins"].items() if kind == "OUTPUT"]
+
+    loads = {}
+    for net, pins in design["nets"].items():
+        loads[net] = [(plain(inst), pin) for inst, pin in pins if inst != "PIN"]
+
+    def reach(net):
+        """Nets that carry this net's value through repair buffers, with an even count of inverters."""
+        found = {net: 0}
+        todo = [net]
+        while todo:
+            current = todo.pop()
+            for inst, pin in loads.get(current, []):
+                master = components[inst][0]
+                invert = master.startswith("INV")
+                if not (invert or master.startswith("BUF")):
+                    continue
+                for out in outputs_of(inst):
+                    following = pin_net.get((inst, out))
+                    if following and following not in found and len(found) < 256:
+                        found[following] = found[current] ^ invert
+                        todo.append(following)
+        return {name for name, parity in found.items() if parity == 0}
+
     seen = set()
     for number, chain in sorted(chains.items()):
         flops = chain["flops"]
@@ -402,10 +428,11 @@ def check_chains(path, design, macros, settings, misses):
             if flop not in components or not components[flop][0].startswith("SDF"):
                 broken.append(f"{flop} is no scan flop")
                 continue
-            if pin_net.get((flop, "SI")) != expected:
+            if expected is None or pin_net.get((flop, "SI")) not in reach(expected):
                 broken.append(f"SI of {flop}")
             expected = pin_net.get((flop, "QN"))
-        ends = [plain(p) for i, p in design["nets"].get(expected, []) if i == "PIN"]
+        ends = [plain(p) for net in (reach(expected) if expected else [])
+                for i, p in design["nets"].get(net, []) if i == "PIN"]
         if chain["out"] not in ends:
             broken.append(f"{chain['out']} not on the last QN")
         misses.check(not broken, f"chain {number}: stitched {chain['in']} to {chain['out']}"
