@@ -71,6 +71,11 @@ def read_lef(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
                     macros[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in ("VDD", "VSS"):
+                    low, high = float(words[2]), float(words[4])
+                    macros[name].setdefault("pin_y", []).append((layer, (low + high) / 2))
                 elif name and words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
@@ -103,6 +108,8 @@ def read_def(path):
             numbers = [float(value) for value in re.findall(r"-?\d+", line)]
             xs, ys = numbers[0::2], numbers[1::2]
             design["die"] = (min(xs), min(ys), max(xs), max(ys))
+        elif words[0] == "TRACKS":
+            design.setdefault("tracks", {})[(words[8], words[1])] = (float(words[2]), float(words[6]))
         elif words[0] == "ROW":
             design["rows"].append((words[2], float(words[3]), float(words[4]), int(words[7]), float(words[11])))
         elif words[0] == "COMPONENTS":
@@ -285,6 +292,7 @@ def main():
     band_x0 = core[0] + float(setting("floorplan", "west_column"))
     band_x1 = core[2] - float(setting("floorplan", "east_column"))
     slot = (band_x1 - band_x0) / pairs
+    site_width = sites[setting("flow", "site")][0]
     found = 0
     for name, item in sorted(design["components"].items()):
         if item[0] != master:
@@ -306,6 +314,13 @@ def main():
         ok = orient == wanted and covers(band, box) and covers(half, box) and row < bands and pair < pairs
         misses.check(ok, f"macro row {row} bank {bank} {orient} (wanted {wanted}) at ({box[0]:.3f} {box[1]:.3f}) "
                          f"in band {row} pair {pair}")
+        site_steps = (box[0] - core[0]) / site_width
+        start, step = design["tracks"][("M4", "Y")]
+        off_track = [y for layer, y in macros[master].get("pin_y", [])
+                     if layer == "M4" and 0.5 < (item[2] + y * units - start) % step < step - 0.5]
+        misses.check(abs(site_steps - round(site_steps)) < 1e-6 and not off_track,
+                     f"macro row {row} bank {bank} on the site grid and its M4 pins on tracks "
+                     f"({len(off_track)} pins off)")
     misses.check(found == bands * pairs * 2, f"{found} {master} macros (planned {bands * pairs * 2})")
 
     # layers
