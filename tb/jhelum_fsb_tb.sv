@@ -161,6 +161,7 @@ module jhelum_fsb_tb;
   logic [31:0] apb_read_data;
   bit apb_error;
   bit stream_pending;
+  logic ready_next;
   logic [256:0] pending_beat;
   longint release_cycle;
   bit waiting_init;
@@ -337,6 +338,7 @@ module jhelum_fsb_tb;
 
   always @(negedge clk) begin
     check_core_outputs();
+    sk_tready = ready_next;
   end
 
   always @(negedge rst_n) begin
@@ -480,11 +482,11 @@ module jhelum_fsb_tb;
     if (stall_remaining > 0) begin
       stall_remaining--;
       if (stall_remaining == 0) begin
-        sk_tready <= 1'b1;
+        ready_next = 1'b1;
       end
     end else if (stall_index < stall_count && pointer >= int'(stalls[stall_index][31:0])) begin
       if (stalls[stall_index][63:32] > 0) begin
-        sk_tready <= 1'b0;
+        ready_next = 1'b0;
         stall_remaining = stalls[stall_index][63:32];
       end
       stall_index++;
@@ -514,25 +516,34 @@ module jhelum_fsb_tb;
     offered_flags <= record[67:60];
   endtask
 
+  // Called at a falling edge of clk, where the next beat would be offered.
+  // A reset on the core clock is placed at a fraction of the period after
+  // the rising edge before, and one on the APB grid at a time after a
+  // rising edge of pclk.
   task automatic apply_reset(input logic [255:0] record, input logic [127:0] beat);
     logic [31:0] flags;
     real offset_ns;
     flags = record[95:64];
-    offset_ns = record[127:96] / 1000.0;
-    desc_valid <= 1'b0;
     if (flags[RESET_ON_STREAM]) begin
+      desc_valid <= 1'b0;
       wait (pointer >= int'(record[63:32]));
       repeat (int'(flags[31:16])) @(posedge clk);
+      @(negedge clk);
     end
     if (flags[RESET_ON_PCLK_GRID]) begin
+      desc_valid <= 1'b0;
       do begin
         @(posedge pclk);
       end while ((pclk_edges - grid_origin) % 4 != 0);
-      #(offset_ns);
+      #(record[127:96] / 1000.0);
       step_off_clock_edge();
       assert_resets(flags[RESET_CORE], flags[RESET_APB], record[159:128], record[191:160]);
       present(beat);
     end else begin
+      offset_ns = record[127:96] / 1000.0 * period_ns - period_ns / 2.0;
+      if (offset_ns <= 0.0) begin
+        fail("a reset on the core clock must fall after the falling edge");
+      end
       present(beat);
       #(offset_ns);
       assert_resets(flags[RESET_CORE], flags[RESET_APB], record[159:128], record[191:160]);
@@ -546,18 +557,20 @@ module jhelum_fsb_tb;
     last_progress = cycle;
   endtask
 
+  // Inputs change at the falling edge of clk, half a cycle clear of the
+  // edge that samples them.
   task automatic drive_beats();
     logic [127:0] record;
     int gap;
     wait (rst_n === 1'b1);
-    @(posedge clk);
     for (int index = 0; index < beat_count; index++) begin
       record = beats[index];
       gap = int'(record[95:68]);
       started_index = index;
+      @(negedge clk);
       if (gap > 0) begin
         desc_valid <= 1'b0;
-        repeat (gap) @(posedge clk);
+        repeat (gap) @(negedge clk);
       end
       while (reset_index < reset_count && int'(resets[reset_index][31:0]) == index) begin
         apply_reset(resets[reset_index], record);
@@ -566,6 +579,7 @@ module jhelum_fsb_tb;
       present(record);
       wait (accepted_total > longint'(index));
     end
+    @(negedge clk);
     desc_valid <= 1'b0;
     started_index = beat_count;
     beats_done = 1;
@@ -695,6 +709,7 @@ module jhelum_fsb_tb;
     desc_close = 1'b0;
     desc_block_id = '0;
     sk_tready = 1'b1;
+    ready_next = 1'b1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;

@@ -235,9 +235,14 @@ class Case:
         else:
             self.read(address, None, AT_APB_RELEASE, self.apb_releases, flags=EXPECT_WAIT)
 
-    def reset(self, core=True, apb=False, offset_ps=400, stream_at=None, stream_delay=0, pclk_grid=False,
+    def reset(self, core=True, apb=False, offset=700, stream_at=None, stream_delay=0, pclk_grid=False,
               check_pointer=True):
-        """Asserts resets before the next beat is accepted; the next beat is offered at that moment."""
+        """Asserts resets before the next beat is accepted, with that beat offered.
+
+        The offset is in thousandths of a core cycle after a rising edge of
+        clk, past the falling edge where the beat is offered, or in ps after a
+        rising edge of pclk on the APB grid.
+        """
         time = self.next_offer_time(0)
         if stream_at is not None:
             # The reset waits for the stream and then stream_delay cycles more.
@@ -262,7 +267,7 @@ class Case:
         flags |= stream_delay << 16
         self.model.reset(core, apb)
         self.lines.append("reset " + ("both" if core and apb else "core" if core else "apb"))
-        self.resets.append((self.position, stream_at or 0, flags, offset_ps, MIN_CORE_RESET, MIN_APB_RESET,
+        self.resets.append((self.position, stream_at or 0, flags, offset, MIN_CORE_RESET, MIN_APB_RESET,
                             expected_pointer, self.pointer))
         if core:
             self.marker_times = []
@@ -753,7 +758,7 @@ def run_reset_core():
     traffic(100)
 
     # Reset in mid-traffic, with the next beat offered
-    case.reset(core=True, offset_ps=int(0.37 * 952))
+    case.reset(core=True, offset=620)
     case.read(fm.ADDR_SEED_ROW1, trigger=AT_CORE_RELEASE, value=case.core_releases, delay=5)
     case.read(fm.ADDR_ID, trigger=AT_CORE_RELEASE, value=case.core_releases, delay=20)
     case.write(fm.ADDR_SEED_ROW1, 0x13579BDF)
@@ -762,7 +767,7 @@ def run_reset_core():
     traffic(499, 0x5E500001)
 
     # Reset in mid-stream, with a beat offered
-    case.reset(core=True, offset_ps=int(0.61 * 952), stream_at=case.pointer - STREAM + 200)
+    case.reset(core=True, offset=810, stream_at=case.pointer - STREAM + 200)
     traffic(1)
     case.write(fm.ADDR_THRESHOLD_LOW, 4000)
     traffic(499, 0x5E500002)
@@ -829,7 +834,7 @@ def run_reset_both():
     # Both resets at offsets swept across one transfer period of the register crossing
     for step in range(steps):
         if step:
-            case.reset(core=True, apb=True, offset_ps=370 + step_ps * step, stream_at=case.pointer,
+            case.reset(core=True, apb=True, offset=370 + step_ps * step, stream_at=case.pointer,
                        stream_delay=300, pclk_grid=True)
             case.read(fm.ADDR_SEED_ROW0, trigger=AT_APB_RELEASE, value=case.apb_releases, flags=EXPECT_WAIT)
             case.read(fm.ADDR_ID, trigger=AT_APB_RELEASE, value=case.apb_releases)
