@@ -72,7 +72,8 @@ the cases in a scratch folder and fails if a committed file differs, and
    * - ``resets.hex``
      - beat index (32), stream beat trigger (32), flags (16: core, APB,
        wait for the stream beat, align to the APB grid, check the stream
-       position) and delay cycles (16), offset in ps (32), core and APB
+       position) and delay cycles (16), offset (32, in thousandths of a
+       core cycle, or in ps on the APB grid), core and APB
        lengths in cycles of their clocks (32 each), expected stream
        position (32), stream position to resume at (32)
    * - ``ready.hex``
@@ -117,11 +118,19 @@ One monitor process samples the link, the stream and the writer at each
 rising edge of ``clk``, and a second one samples the APB bus at each rising
 edge of ``pclk``. The drivers follow the monitors' verdicts, because the
 simulator may resume a driver after the design's registers have updated.
+For the same reason the link and ``sk_tready`` change at the falling edge of
+``clk``, and APB signals 1 ns after a rising edge of ``pclk``. Inputs that
+changed in the time step of the sampling edge were seen by the design one
+cycle early or late.
 
 * The link driver offers each beat after its idle gap and holds it until it
   is taken. A reset record placed before a beat asserts its resets between
   edges while that beat is offered, so the beat stays offered through the
-  reset and into the first cycle after it.
+  reset and into the first cycle after it. A reset on the core clock falls
+  at a given fraction of the cycle, after the falling edge where the beat
+  is offered. A reset on the APB grid falls at a given time after a rising
+  edge of ``pclk`` whose count since the last ``presetn`` release is a
+  multiple of four, moved by 40 ps if it would meet an edge of ``clk``.
 * The APB driver starts each access on its trigger: the start of a beat,
   a number of stream beats plus a delay, the release of ``presetn`` (the
   access then starts in the same cycle), or the release of ``rst_n`` plus a
@@ -156,8 +165,8 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` and reads ``tests/cases/NAME``. The
-sign-off adds ``+period_ns=0.952``. Cycles are those of a run at that
-period.
+sign-off adds ``+period_ns=0.952``. The ten runs take about 115,000 core
+cycles together.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +213,8 @@ period.
        beat on the same buckets.
      - R3
    * - ``reset_core``
-     - ``rst_n`` alone for exactly 4 cycles, asserted 0.37 of a cycle after
-       an edge in mid-traffic and 0.61 of a cycle after the 200th beat of a
+     - ``rst_n`` alone for exactly 4 cycles, asserted 0.62 of a cycle after
+       an edge in mid-traffic and 0.81 of a cycle after the 200th beat of a
        stream, each time with a beat offered; reads during the
        initialization pass; a seed written before each reset must appear
        in the next header.
