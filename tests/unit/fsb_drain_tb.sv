@@ -1,7 +1,9 @@
 // Unit testbench for the drain engine, with models of the row bands and the tracker's read port
 `timescale 1ps / 1ps
 
-module fsb_drain_tb;
+module fsb_drain_tb #(
+  parameter int HH_READ_LATENCY = 2
+);
   import fsb_pkg::*;
 
   localparam int PERIOD = 952;
@@ -46,7 +48,9 @@ module fsb_drain_tb;
   logic                               sk_tlast;
   logic                               sk_tready = 1'b0;
 
-  fsb_drain u_dut (
+  fsb_drain #(
+    .HH_READ_LATENCY(HH_READ_LATENCY)
+  ) u_dut (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
@@ -182,11 +186,20 @@ module fsb_drain_tb;
     end
   end
 
-  // Tracker model: the read port is a select of the stored entries, as in the tracker.
-  logic [127:0] hh_entry [2][HH_ENTRIES];
-  int           hh_clear_count [2];
+  // Tracker model: the read port selects the stored entries, with a register behind the
+  // select when the latency is two edges.
+  logic [127:0]           hh_entry [2][HH_ENTRIES];
+  int                     hh_clear_count [2];
+  logic [STREAM_BITS-1:0] hh_selected;
+  logic [STREAM_BITS-1:0] hh_registered;
 
-  assign hh_read_data = {hh_entry[hh_read_set][2 * hh_read_pair + 1], hh_entry[hh_read_set][2 * hh_read_pair]};
+  assign hh_selected = {hh_entry[hh_read_set][2 * hh_read_pair + 1], hh_entry[hh_read_set][2 * hh_read_pair]};
+
+  always @(posedge clk) begin
+    hh_registered <= hh_selected;
+  end
+
+  assign hh_read_data = HH_READ_LATENCY == 1 ? hh_selected : hh_registered;
 
   always @(posedge clk) begin
     if (!rst && hh_clear) begin
