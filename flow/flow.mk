@@ -7,6 +7,7 @@ LAYOUT ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).synth.v
 LAYOUT_SDC ?= constraints/$(TOP).func.sdc
 LAYOUT_SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+LAYOUT_STAMPS = $(LAYOUT)/stamps
 LAYOUT_ENV = LAYOUT_DIR='$(LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)' \
   LAYOUT_NETLIST='$(LAYOUT_NETLIST)' LAYOUT_SDC='$(LAYOUT_SDC)'
 
@@ -32,41 +33,41 @@ layout_settings = $(shell tclsh flow/settings.tcl $(1))
 # floorplan
 FLOORPLAN_CMD = $(call layout_stage,floorplan,flow/floorplan.tcl)
 
-$(STAMPS)/layout_floorplan.sha: $(STAMPS)/platform.sha FORCE | $(LAYOUT_NETLIST)
+$(LAYOUT_STAMPS)/floorplan.sha: $(STAMPS)/platform.sha FORCE | $(LAYOUT_NETLIST)
 	@$(call content_stamp,$@,$< $(LAYOUT_NETLIST) flow/floorplan.tcl flow/common.tcl,\
 	  $(call layout_settings,flow floorplan scan) $(FLOORPLAN_CMD))
 
-$(LAYOUT)/1_floorplan.odb: $(STAMPS)/layout_floorplan.sha | $(PLATFORM)/MANIFEST.txt
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha | $(PLATFORM)/MANIFEST.txt
 	@$(FLOORPLAN_CMD)
 
 # scan swap
 SCAN_CMD = $(call layout_stage,scan,flow/scan_swap.tcl)
 
-$(STAMPS)/layout_scan.sha: $(STAMPS)/layout_floorplan.sha FORCE
+$(LAYOUT_STAMPS)/scan.sha: $(LAYOUT_STAMPS)/floorplan.sha FORCE
 	@$(call content_stamp,$@,$< flow/scan_swap.tcl flow/common.tcl,\
 	  $(call layout_settings,flow scan) $(SCAN_CMD))
 
-$(LAYOUT)/2_scan.odb: $(STAMPS)/layout_scan.sha $(LAYOUT)/1_floorplan.odb
+$(LAYOUT)/2_scan.odb: $(LAYOUT_STAMPS)/scan.sha $(LAYOUT)/1_floorplan.odb
 	@$(SCAN_CMD)
 
 # taps and power grid
 PDN_CMD = $(call layout_stage,pdn,flow/pdn.tcl)
 
-$(STAMPS)/layout_pdn.sha: $(STAMPS)/layout_scan.sha FORCE
+$(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_STAMPS)/scan.sha FORCE
 	@$(call content_stamp,$@,$< flow/pdn.tcl flow/common.tcl,\
 	  $(call layout_settings,flow floorplan pdn) $(PDN_CMD))
 
-$(LAYOUT)/3_pdn.odb: $(STAMPS)/layout_pdn.sha $(LAYOUT)/2_scan.odb
+$(LAYOUT)/3_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha $(LAYOUT)/2_scan.odb
 	@$(PDN_CMD)
 
 # placement, scan stitching and repair
 PLACE_CMD = $(call layout_stage,place,flow/place.tcl)
 
-$(STAMPS)/layout_place.sha: $(STAMPS)/layout_pdn.sha FORCE
+$(LAYOUT_STAMPS)/place.sha: $(LAYOUT_STAMPS)/pdn.sha FORCE
 	@$(call content_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(LAYOUT_SDC_FILES),\
 	  $(call layout_settings,flow floorplan scan pdn place) $(PLACE_CMD))
 
-$(LAYOUT)/4_place.odb: $(STAMPS)/layout_place.sha $(LAYOUT)/3_pdn.odb
+$(LAYOUT)/4_place.odb: $(LAYOUT_STAMPS)/place.sha $(LAYOUT)/3_pdn.odb
 	@$(PLACE_CMD)
 	@cat $(LAYOUT)/reports/place_timing.txt
 

@@ -69,6 +69,16 @@ set pdn(macro_power) 0.005
 set pdn(supply_volts) 0.7
 
 # placement
+# Seeds: each unit's cells start spread over its part of the floorplan, and
+# global placement goes on from there. Patterns match instance names without
+# escapes, first match wins; bank and band take the row and bank captured.
+set place(seeds) {
+  {^g_row\[(\d+)\]\.u_row\.g_bank\[(\d+)\]\.} bank
+  {^g_row\[(\d+)\]\.u_row\.} band
+  {^u_(front|record_delay|record_valid_delay)[./]} west
+  {^u_(merger|join|tracker|drain|return_delay)[./]} east
+  {^u_(apb|cdc|apb_reset_sync|core_reset_sync)[./]} north
+}
 set place(density) 0.68
 set place(report_paths) 20
 
