@@ -1,4 +1,4 @@
-// APB register block: configuration and status registers on the APB clock.
+// APB register block with the configuration and status registers, on the APB clock.
 // The ready, read data and error flags are registered in the setup phase, so an access
 // completes with no wait state. An access whose setup phase fell in reset is answered
 // one cycle later, and a write takes effect at the edge that completes the access.

@@ -1,7 +1,7 @@
 // Configuration and status crossing between the APB clock and the core clock.
 // The APB side loads the configuration into a hold register and toggles a request one
 // cycle later. The core side pulses cfg_strobe, captures the status into its own hold
-// register and toggles the acknowledge; the APB side then takes the status, reloads the
+// register and toggles the acknowledge. The APB side then takes the status, reloads the
 // configuration and goes round again. Each side resets only its own flops.
 module fsb_config_cdc
   import fsb_pkg::*;

@@ -1,4 +1,4 @@
-// Drain engine: clears the sketch after reset and streams every closed copy.
+// Drain engine, which clears the sketch after reset and streams every closed copy.
 // After reset we write zero to every address of every bank, one address a cycle, and
 // raise init_done once the last write has left the bank pipelines. At each flip we wait
 // for token_retired from all 24 banks, then send the header, the 384 row beats and the
@@ -48,10 +48,11 @@ module fsb_drain
   input  logic                                   sk_tready
 );
 
-  // Request to buffer write: mnt register at edge m, bank R1 at m+2, row mid-band at m+5,
-  // buffer entry at m+6. A slot is held from its request until the output register takes
-  // the entry at m+7, and the freed slot counts for the request at m+8, so eight slots
-  // keep one request a cycle going. The wrapping counts below need a power of two.
+  // A request is in the mnt register at edge m, in the bank's R1 at m+2, in the row's
+  // mid-band register at m+5 and in a buffer entry at m+6. Its slot is held until the
+  // output register takes the entry at m+7, and the freed slot counts for the request at
+  // m+8, so eight slots keep one request a cycle going. The wrapping counts below need a
+  // power of two.
   localparam int REQUEST_LATENCY = 6;
   localparam int BUFFER_DEPTH = REQUEST_LATENCY + 2;
   localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);

@@ -1,4 +1,4 @@
-// Jhelum-FSB: time-bucketed flow sketch builder
+// Jhelum-FSB time-bucketed flow sketch builder
 module jhelum_fsb
   import fsb_pkg::*;
 (

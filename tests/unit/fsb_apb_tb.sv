@@ -107,7 +107,7 @@ module fsb_apb_tb;
 
   assign pready = pready_q & apb_reset_n;
 
-  // core status model: a counter that restarts with the core reset
+  // core status model, a counter that restarts with the core reset
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       core_counter <= '0;
@@ -149,7 +149,7 @@ module fsb_apb_tb;
     test_errors = 0;
   endtask
 
-  // crossing checks: data must be settled well before the side that takes it
+  // Crossing checks. The data must have settled well before the side that takes it.
   logic                   checks_enabled = 1'b0;
   logic [CFG_BITS-1:0]    config_sample;
   logic [33:0]            status_sample;

@@ -105,7 +105,7 @@ module fsb_drain_tb #(
     test_errors = 0;
   endtask
 
-  // Row band model: a request registered at edge m reaches the bank R1 at m+2, the
+  // Row band model. A request registered at edge m reaches the bank R1 at m+2, the
   // drained words sit in R3 at m+4 and in the row's mid-band register at m+5.
   logic [WORD_BITS-1:0] memory [ROWS][BANKS_PER_ROW][128];
   int                   init_writes [ROWS][BANKS_PER_ROW][128];
@@ -186,7 +186,7 @@ module fsb_drain_tb #(
     end
   end
 
-  // Tracker model: the read port selects the stored entries, with a register behind the
+  // Tracker model. The read port selects the stored entries, with a register behind the
   // select when the latency is two edges.
   logic [127:0]           hh_entry [2][HH_ENTRIES];
   int                     hh_clear_count [2];
@@ -429,7 +429,7 @@ module fsb_drain_tb #(
     repeat (extra_cycles) @(posedge clk);
   endtask
 
-  // One block: fill the closing copy, flip, retire tokens, collect and check the stream.
+  // One block. Fill the closing copy, flip, retire tokens, collect and check the stream.
   task automatic run_block(input logic closed_copy, input ready_mode_t mode, input int token_spread, input int busy_cycles,
                            output int flip_to_last);
     logic [STREAM_BITS-1:0] expected [$];
