@@ -11,7 +11,8 @@ proc open_stage {name} {
   read_db $::layout_dir/$name.odb
 }
 
-# laypnr's .odb is for the flow itself; the DEF is what other tools read.
+# The .odb carries a stage to the next one; other tools cannot read it and
+# take the DEF.
 proc save_stage {name} {
   write_db $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def
