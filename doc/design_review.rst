@@ -150,3 +150,14 @@ been made, the row says so.
      - The tracker reports a set busy while any of its beats is in flight,
        and the drain reads the heavy hitters only when it is not.
      - Bench run ``workload`` (heavy hitters checked on every block)
+   * - D3
+     - Sustained workload with heavy flows and a drain every 2 us. A drain
+       at one row beat a cycle takes one issue slot in two of each bank of
+       its row; a bank holding a heavy flow (about 0.4 updates a cycle) then
+       runs near saturation, its credits run out, and the link lost 36
+       cycles in 10,500 (1,993 descriptors per 1,000 cycles against 2,000).
+     - serious
+     - Row requests every other cycle (one slot in four), queue depth 7. The
+       drain takes about 800 cycles, against the limit of 2,000.
+     - Bench run ``workload`` (figures ``spread_desc_per_kcycle`` and
+       ``drain_cycles``)

@@ -155,9 +155,12 @@ is in the mid-band register at ``d+1`` and in the queue at ``d+2``. It can
 issue at ``d+3``, where the bank registers its credit pulse. The mid-band
 register passes the pulse at ``d+4``, and the dispatch counts it in its
 decision at ``d+5``. The round trip is therefore 5 cycles. A colliding beat
-takes two credits of one bank at once, so the queue must hold one more entry
-than the round trip, and ``QUEUE_DEPTH`` is 6. With 5 entries, pops would
-come 4 in 5 cycles in the collide case, or 0.8 descriptor a cycle.
+takes two credits of one bank at once, so the queue must hold at least one
+more entry than the round trip. With 5 entries, pops would come 4 in 5 cycles
+in the collide case, or 0.8 descriptor a cycle, and 6 entries sustain one
+update a cycle. ``QUEUE_DEPTH`` is 7: the extra entry absorbs the bursts that
+a hot bank of the draining row sees while the drain holds one of its issue
+slots in four (see Block close and drain).
 
 Bank update pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +250,13 @@ closing block is then in the SRAM.
 
 The drain streams the header, then the three rows. Beat ``k`` of a row reads
 one bucket from each of four banks (banks 0 to 3 or 4 to 7 by the parity of
-``k``), so the drain takes every other issue slot of those banks while it
-drains their row. An output buffer covers the read latency, because
-``sk_tready`` arrives late from across the chip. The four heavy-hitter beats
+``k``). Row requests go out every other cycle, so the drain takes one issue
+slot in four of each bank of the row that it drains, and updates keep the
+other three. At one slot in two, a bank that holds a heavy flow (about 0.4
+updates a cycle in the sustained workload) ran near saturation during a
+drain, and the link lost about 0.3% of its beats. An output buffer of four
+entries covers the read latency at that rate, because ``sk_tready`` arrives
+late from across the chip. The four heavy-hitter beats
 follow once the tracker has applied every beat of the closed set. After the
 last beat is accepted, the set's valid bits are cleared.
 
@@ -263,12 +270,12 @@ last beat is accepted, the set's valid bits are cleared.
    * - Token through the mid-band, queue (at most 5 entries ahead) and
        pipeline, retire pulse to the east column
      - at most 15
-   * - Header, 384 row beats, 4 heavy-hitter beats at one a cycle
-     - 389
+   * - Header, 384 row beats every other cycle, 4 heavy-hitter beats
+     - about 775
    * - Read latency and output registers
      - about 10
    * - Total
-     - about 420, against the limit of 2,000
+     - about 800, against the limit of 2,000
 
 Storage blocks can close every 2 us (2,100 cycles), so a drain ends long
 before the next marker reaches the buffer head in normal operation.

@@ -51,10 +51,10 @@ module fsb_drain
   // A request is in the mnt register at edge m, in the bank's R1 at m+2, in the row's
   // mid-band register at m+5 and in a buffer entry at m+6. Its slot is held until the
   // output register takes the entry at m+7, and the freed slot counts for the request at
-  // m+8, so eight slots keep one request a cycle going. The wrapping counts below need a
-  // power of two.
+  // m+8. Row requests go out at most every other cycle, so four slots keep them going.
+  // The wrapping counts below need a power of two.
   localparam int REQUEST_LATENCY = 6;
-  localparam int BUFFER_DEPTH = REQUEST_LATENCY + 2;
+  localparam int BUFFER_DEPTH = (REQUEST_LATENCY + 2) / 2;
   localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
   localparam int INIT_LAST = (1 << ADDR_BITS) - 1;
@@ -97,6 +97,7 @@ module fsb_drain
   logic [STREAM_BITS-1:0]   header;
 
   logic                     slot_free;
+  logic                     row_paced;
   logic                     hh_allowed;
   logic                     issue;
   logic                     issue_row;
@@ -190,10 +191,21 @@ module fsb_drain
     end
   end
 
+  // Row requests skip the cycle after each one, so that a bank gives the drain one
+  // issue slot in four. A full-rate drain took one in two, and a hot bank of the
+  // draining row then held back the link when its updates came near the other half.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_paced <= 1'b0;
+    end else begin
+      row_paced <= issue_row;
+    end
+  end
+
   // request issue
   assign slot_free = reserved != COUNT_BITS'(BUFFER_DEPTH);
   assign hh_allowed = !set_busy[closed_copy];
-  assign issue = (state == STATE_STREAM) && slot_free && (phase != PHASE_HH || hh_allowed);
+  assign issue = (state == STATE_STREAM) && slot_free && (phase != PHASE_HH || hh_allowed) && !(phase == PHASE_ROWS && row_paced);
   assign issue_row = issue && phase == PHASE_ROWS;
   assign issue_last = phase == PHASE_HH && beat_index[1:0] == 2'(HH_BEATS - 1);
 

@@ -28,7 +28,7 @@ package fsb_pkg;
   localparam logic [39:0] FP_POLY = 40'h00_0482_0009;
 
   // pipeline sizing
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
   localparam int COMPLETION_DEPTH = 7;
   localparam int WINDOW = 16;
   localparam int HH_ENTRIES = 8;
