@@ -208,9 +208,11 @@ cycles together.
      - R4
    * - ``idle_marker``
      - An idle link, then single beats that carry a marker and descriptors
-       on buckets of slots 0 to 3 (one lane, both lanes, one key on both
-       lanes, two buckets of one bank, none), and a marker right behind a
-       beat on the same buckets.
+       on buckets of slots 0 to 3 (both lanes, one key on both lanes, lane 1
+       alone, two buckets of one bank), a marker right behind a beat on the
+       same buckets, and a marker with no descriptor 6 cycles after a lone
+       update. Each comes 2,100 cycles after the one before, so the
+       previous stream has ended.
      - R3
    * - ``reset_core``
      - ``rst_n`` alone for exactly 4 cycles, asserted 0.62 of a cycle after

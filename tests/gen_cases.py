@@ -63,7 +63,6 @@ WRITE_TO_CORE_RESET = 200
 DRAIN_LIMIT = 2000
 BLOCK_SPACING = 2100
 IDLE_SPACING = 1100
-MARKER_GAP = 500
 MARKER_TRANSIT = 64
 MIN_CORE_RESET = 4
 MIN_APB_RESET = 4
@@ -722,17 +721,16 @@ def run_idle_marker():
     distinct = [(a, b) for i, a in enumerate(low) for b in low[i + 1:] if all(
         x != y for x, y in zip(buckets(a, config), buckets(b, config)))]
 
+    # Each marker beat comes after the previous stream has ended, on an idle link
     block = iter(range(0x1D1E0000, 0x1D1E0100))
     case.beat(3, low[0], 1500, low[1], 700, close=True, block_id=next(block), gap=1000)
-    case.beat(3, low[2], 64, low[2], 9000, close=True, block_id=next(block), gap=MARKER_GAP)
-    case.beat(2, 0, 0, low[3], 16383, close=True, block_id=next(block), gap=MARKER_GAP)
-    case.beat(0, close=True, block_id=next(block), gap=MARKER_GAP)
-    case.beat(3, colliding[0], 100, colliding[1], 200, close=True, block_id=next(block), gap=MARKER_GAP)
+    case.beat(3, low[2], 64, low[2], 9000, close=True, block_id=next(block), gap=BLOCK_SPACING)
+    case.beat(2, 0, 0, low[3], 16383, close=True, block_id=next(block), gap=BLOCK_SPACING)
+    case.beat(3, colliding[0], 100, colliding[1], 200, close=True, block_id=next(block), gap=BLOCK_SPACING)
     first, second = distinct[0]
-    case.beat(3, first, 300, second, 400, gap=MARKER_GAP)
+    case.beat(3, first, 300, second, 400, gap=BLOCK_SPACING)
     case.beat(3, first, 500, second, 600, close=True, block_id=next(block))
-    case.beat(1, low[4], 1, close=True, block_id=next(block), gap=MARKER_GAP)
-    case.beat(2, 0, 0, low[5], 2, gap=MARKER_GAP)
+    case.beat(1, low[4], 1, gap=BLOCK_SPACING)
     case.beat(0, close=True, block_id=next(block), gap=5)
     case.settled_reads()
     return case
