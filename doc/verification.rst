@@ -165,7 +165,7 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` and reads ``tests/cases/NAME``. The
-sign-off adds ``+period_ns=0.952``. The ten runs take about 115,000 core
+sign-off adds ``+period_ns=0.952``. The eleven runs take about 130,000 core
 cycles together.
 
 .. list-table::
@@ -241,6 +241,11 @@ cycles together.
        with both ends frequent, random idle gaps, eight blocks of 1 to 600
        beats and 10 random writer stalls in every stream.
      - R1, D1
+   * - ``random_dense``
+     - Six keys, one key on both lanes in a third of the beats, threshold
+       0, sixteen blocks with bursts of one-beat blocks whose markers queue
+       behind running streams, and 6 short writer stalls in every stream.
+     - R1, R8, R10, D1
 
 Every run also reads ``STATUS`` and ``BLOCKS_CLOSED`` once its last stream
 has ended at least 230 cycles before.
@@ -256,7 +261,7 @@ Review cases
      - Runs
      - How the bench sees it
    * - R1
-     - ``collide``, ``random``
+     - ``collide``, ``random``, ``random_dense``
      - A lost update leaves a bucket short in the stream.
    * - R2
      - ``collide``
@@ -284,15 +289,15 @@ Review cases
        output before the first reset; the gate-level runs of the sign-off
        start the design from all ones and from random states.
    * - R8
-     - ``heavy``
+     - ``heavy``, ``random_dense``
      - Heavy-hitter beats differ from the model's two-lane decisions.
    * - R9
      - none
      - Cell count, judged by synthesis.
    * - R10
-     - ``heavy``
-     - Blocks 2 and 3 reuse sets 0 and 1 and must stream only their own
-       entries.
+     - ``heavy``, ``random_dense``
+     - Blocks 2 and 3 of ``heavy`` reuse sets 0 and 1 and must stream only
+       their own entries.
    * - R11
      - none
      - Hold at the SRAM, judged by routed timing.

@@ -890,6 +890,34 @@ def run_random():
     return case
 
 
+def run_random_dense():
+    case = Case("random_dense", 21)
+    generator = case.random
+    pool = random_keys(generator, 6)
+
+    case.beat(3, pool[0], 100, pool[1], 200)
+    case.write(fm.ADDR_SEED_ROW0, generator.getrandbits(32))
+    case.write(fm.ADDR_SEED_FP_HIGH, generator.getrandbits(8))
+    case.beat(1, pool[2], 300, gap=WRITE_TO_MARKER)
+
+    # Six keys, one key on both lanes in a third of the beats, bursts of
+    # one-beat blocks, threshold 0 so that every new flow competes
+    sizes = [300, 1, 1, 1, 120, 2, 1, 250, 1, 1, 1, 1, 180, 3, 1, 200]
+    for size in sizes:
+        for index in range(size):
+            first = generator.choice(pool)
+            second = first if generator.random() < 0.33 else generator.choice(pool)
+            gap = 0 if generator.random() < 0.8 else generator.randint(1, 4)
+            case.beat(generator.choice((1, 2, 3, 3, 3, 0)), first, generator.randint(0, fm.LENGTH_MAX), second,
+                      generator.randint(0, fm.LENGTH_MAX), close=index == size - 1,
+                      block_id=generator.getrandbits(32), gap=gap)
+        base = case.pointer - STREAM
+        for offset in sorted(generator.sample(range(STREAM), 6)):
+            case.stall(base + offset, generator.randint(1, 8))
+    case.settled_reads()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "collide": run_collide,
@@ -901,6 +929,7 @@ RUNS = {
     "reset_apb": run_reset_apb,
     "reset_both": run_reset_both,
     "random": run_random,
+    "random_dense": run_random_dense,
 }
 
 
