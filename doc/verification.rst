@@ -166,7 +166,7 @@ Runs
 
 Each run is one ``+test=NAME`` and reads ``tests/cases/NAME``. The
 sign-off adds ``+period_ns=0.952``. The eleven runs take about 170,000 core
-cycles together, three quarters of them in ``reset_both``.
+cycles together, over 40% of them in ``reset_both``.
 
 .. list-table::
    :header-rows: 1
