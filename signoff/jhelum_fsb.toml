@@ -1,0 +1,77 @@
+include = "signoff/jhelum_fsb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/jhelum_fsb.synth.v"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jhelum_fsb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jhelum_fsb.shift.sdc"]
+
+# Clocks and resets: the chip's drivers at the north centre
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan ports: 40% of the chain's clock period each way
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "sk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan chains are stitched in the layout; functional comparison holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
