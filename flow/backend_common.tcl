@@ -1,0 +1,174 @@
+# Shared by the stages after placement: timing corners, constraints before
+# and after the tree, SRAM clock arrivals and timing summaries
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+
+proc corner_libraries {corner} {
+  set tag [dict get $::corners(tags) $corner]
+  return [lmap lib $::flow(slow_libs) {
+    string map [list _SS_ $tag] $::platform/lib/NLDM/$lib
+  }]
+}
+
+# Libraries go in before the database, one set for each corner.
+proc read_corners {names} {
+  define_corners {*}$names
+  foreach corner $names {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Constraints, wire values and layers. Behind a built tree the port budgets
+# count from the tree's mean arrival, so the flag is set before the SDC.
+proc read_constraints {{sdc ""}} {
+  global flow cts platform
+  if {$sdc eq ""} {
+    set sdc $::env(LAYOUT_SDC)
+  }
+  read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $cts(wire_layer)
+  set_dont_use $flow(dont_use)
+  set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+}
+
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::floorplan(macro_master)} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Clock pins by the Liberty view: the write clock launches nothing, so the
+# timer does not count it as a register clock.
+proc is_clock_pin {iterm} {
+  set port [get_property [sta::db_to_sta_pin $iterm] liberty_port]
+  return [expr {$port ne "" && [get_property $port is_clock]}]
+}
+
+proc sram_clock_iterms {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_pin $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Rising-edge arrival of a clock at a pin, midway between early and late.
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The registers that launch into an SRAM's inputs, by their clock pins.
+proc sram_launch_pins {inst clock} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![is_clock_pin $iterm]} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set found {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin is_register_clock] && $clock in [lmap c [get_property $pin clocks] {get_name $c}]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Advance of each SRAM's clock over the mean arrival at its launch registers,
+# by corner: {sram {corner {advance registers}}}.
+proc sram_clock_advances {clock names} {
+  set advances {}
+  foreach inst [sram_instances] {
+    set clock_pin [sta::db_to_sta_pin [lindex [sram_clock_iterms $inst] 0]]
+    set launch [sram_launch_pins $inst $clock]
+    foreach corner $names {
+      set times [lmap pin $launch {clock_arrival $pin $clock $corner}]
+      set times [lsearch -all -inline -not $times {}]
+      set own [clock_arrival $clock_pin $clock $corner]
+      if {![llength $times] || $own eq ""} {
+        dict set advances [$inst getName] $corner [list "" [llength $times]]
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set advances [$inst getName] $corner [list [expr {$mean - $own}] [llength $times]]
+    }
+  }
+  return $advances
+}
+
+proc report_sram_advances {advances file} {
+  set out [open $file w]
+  puts $out [format "%-52s %-6s %10s %10s" sram corner "advance (ps)" registers]
+  set summary {}
+  dict for {name by_corner} $advances {
+    dict for {corner entry} $by_corner {
+      lassign $entry advance count
+      puts $out [format "%-52s %-6s %10s %10d" [string map {\\ {}} $name] $corner \
+        [expr {$advance eq "" ? "none" : [format %.1f $advance]}] $count]
+      if {$advance ne ""} {
+        dict lappend summary $corner $advance
+      }
+    }
+  }
+  foreach corner [dict keys $summary] {
+    set values [dict get $summary $corner]
+    set line [format "sram clock advance at %s: min %.1f mean %.1f max %.1f ps over %d SRAMs" $corner \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values] [llength $values]]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}
+
+# Setup at the setup corner and hold at the hold corners, printed and kept
+# in a file; returns {setup_wns .. setup_tns .. hold_wns_CORNER ..}.
+proc timing_summary {file title} {
+  set figures {}
+  set corner $::corners(setup)
+  dict set figures setup_wns [worst_slack -max -scene $corner]
+  dict set figures setup_tns [total_negative_slack -max -scene $corner]
+  foreach corner $::corners(hold) {
+    dict set figures hold_wns_$corner [worst_slack -min -scene $corner]
+    dict set figures hold_tns_$corner [total_negative_slack -min -scene $corner]
+  }
+  set out [open $file a]
+  foreach {name value} $figures {
+    set line [format "%s: %-14s %10.1f ps" $title $name $value]
+    puts $line
+    puts $out $line
+  }
+  close $out
+  return $figures
+}
+
+proc report_paths {file corner count} {
+  report_checks -path_delay max -scenes $corner -group_path_count $count -endpoint_path_count 1 \
+    -format end -digits 1 > $file.setup_end.txt
+  report_checks -path_delay max -scenes $corner -group_path_count $count -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $file.setup.txt
+  foreach hold $::corners(hold) {
+    report_checks -path_delay min -scenes $hold -group_path_count $count -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $file.hold_$hold.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file.limits.txt
+}

@@ -1,0 +1,40 @@
+# Layout settings of jhelum_fsb after placement, one array per stage of the flow
+
+# timing corners
+# Each corner reads the slow list of the floorplan settings with its own tag
+# in place of _SS_. The SRAM has one typical view, read at every corner.
+set corners(tags) {ss _SS_ tt _TT_ ff _FF_}
+set corners(layout) {ss ff}
+set corners(setup) ss
+set corners(hold) {ss ff}
+
+# clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(cluster_size) 32
+set cts(cluster_diameter) 40
+set cts(ndr) half
+set cts(sram_advance) 50
+# SRAM clock buffers, slowest first, and the one that each SRAM starts
+# with. Each drives both clock pins of its SRAM, 50 fF, so none is smaller
+# than BUFx8 or the clock slew at the pins passes 60 ps.
+set cts(sram_buffers) {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(sram_first_size) 1
+set cts(sram_buffer_delay) 45
+set cts(sram_reach) 60
+set cts(sram_tolerance) 8
+set cts(sram_rounds) 8
+set cts(setup_margin) 5
+set cts(hold_margin) 10
+set cts(report_paths) 20
+
+# Printed a stage at a time, one setting a line, for make's content stamps:
+# tclsh flow/backend_settings.tcl STAGE...
+if {[info exists argv0] && [file tail $argv0] eq "backend_settings.tcl"} {
+  foreach stage $argv {
+    foreach name [lsort [array names $stage]] {
+      puts "$stage\($name\) [string map {\n { }} [set ${stage}($name)]]"
+    }
+  }
+}
