@@ -65,6 +65,40 @@ proc sram_clock_iterms {inst} {
   return $found
 }
 
+# SRAM pin columns
+# The SRAM pins are M4 stubs 24 nm long on one edge, 144 nm apart. At some
+# offsets of the M5 tracks to the stubs the router drops vias onto them from
+# above, and the vias of neighbouring pins short or break end-of-line
+# spacing by the thousand (seen on every east-facing SRAM of a trial
+# floorplan). An M5 obstruction over each pin column while the router runs
+# leaves only the way in along M4, which routes clean at any offset.
+proc close_sram_pin_columns {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round($::route(pin_column_margin) * [$block getDbUnitsPerMicron])}]
+  set made {}
+  foreach inst [sram_instances] {
+    set box ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    foreach layer $::route(pin_column_layers) {
+      lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1]
+    }
+  }
+  return $made
+}
+
 # Rising-edge arrival of a clock at a pin, midway between early and late.
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}

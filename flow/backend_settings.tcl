@@ -29,6 +29,20 @@ set cts(setup_margin) 5
 set cts(hold_margin) 10
 set cts(report_paths) 20
 
+# routing
+# Clock nets reach their registers on M4 and above; signals use M2 to M7 with
+# pin access on M1. M8 and M9 are the supply mesh.
+set route(layer_adjustment) {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set route(pin_column_layers) {M5}
+set route(pin_column_margin) 0.036
+# Detailed routing is not started on a setup miss beyond 5% of the period.
+set route(setup_stop) -48
+set route(setup_margin) 5
+set route(hold_margin) 10
+set route(diode) {}
+set route(end_iterations) 64
+set route(report_paths) 20
+
 # Printed a stage at a time, one setting a line, for make's content stamps:
 # tclsh flow/backend_settings.tcl STAGE...
 if {[info exists argv0] && [file tail $argv0] eq "backend_settings.tcl"} {
