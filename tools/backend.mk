@@ -1,6 +1,10 @@
-# Tool options of the layout stages after placement, included by
-# flow/backend.mk after tools/layout.mk.
+# Tool options of the layout stages after placement and the GDS merge,
+# included by flow/backend.mk after tools/layout.mk.
 
 # laypnr's tree builder spends skew on setup slack unless a limit bounds
 # it; the hold margin of the settings is planned on this skew.
 CTS_ARGS ?= -max_skew 30
+
+# The GDS is merged in KLayout, which reads the DEF and the cells' GDS.
+KLAYOUT ?= klayout
+gds_merge_run = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz $(1) -r flow/merge_gds.py > $(2) 2>&1
