@@ -1,5 +1,5 @@
-# Layout of jhelum_fsb after placement: clock tree and routing. Included
-# by the Makefile after flow/flow.mk; tool options come from
+# Layout of jhelum_fsb after placement: clock tree, routing and finish.
+# Included by the Makefile after flow/flow.mk; tool options come from
 # tools/backend.mk.
 
 include tools/backend.mk
@@ -8,10 +8,14 @@ BACKEND_ENV = $(LAYOUT_ENV) CTS_ARGS='$(CTS_ARGS)'
 BACKEND_TCL = flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl
 backend_settings = $(shell tclsh flow/backend_settings.tcl $(1))
 
-.PHONY: cts route route-picture check-keepout
+# A value of the settings for a command line: $(call layout_value,TCL)
+layout_value = $(shell printf '%s\n' 'source flow/settings.tcl' 'source flow/backend_settings.tcl' 'puts [join $(1)]' | tclsh)
+
+.PHONY: cts route finish route-picture check-keepout
 
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
+finish: $(LAYOUT)/7_finish.gds
 
 # $(call backend_stage,NAME,SCRIPT): one stage in a fresh session, with the
 # tool options of the stages after placement
@@ -47,6 +51,29 @@ $(LAYOUT)/6_route.odb: $(LAYOUT_STAMPS)/route.sha $(LAYOUT)/5_cts.odb
 	@$(ROUTE_CMD)
 	@cat $(LAYOUT)/reports/route_summary.txt
 	@$(call keepout_check,$(LAYOUT)/6_route.def)
+
+# fill cells and the GDS
+# The merge fails on a cell without layout unless the settings allow it,
+# and on a via that the reader could not find in the LEF.
+FINISH_CMD = $(call backend_stage,finish,flow/finish.tcl)
+GDS_LEFS = $(addprefix $(PLATFORM)/lef/,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]))
+GDS_CELLS = $(addprefix $(PLATFORM)/gds/,$(call layout_value,$$finish(gds_cells)))
+GDS_EMPTY = $(call layout_value,$$finish(gds_empty))
+gds_merge = $(call gds_merge_run,-rd def_file='$(1)' -rd lyt='$(PLATFORM)/KLayout/asap7.lyt' \
+  -rd lefs='$(GDS_LEFS)' -rd gds='$(GDS_CELLS)' -rd empty='$(GDS_EMPTY)' -rd top='$(TOP)' -rd out='$(2)',$(3)) || \
+  { tail -20 $(3); rm -f $(2); exit 1; } ; \
+  if grep -q 'Invalid via' $(3); then grep -m 5 'Invalid via' $(3); rm -f $(2); exit 1; fi
+
+$(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_STAMPS)/route.sha FORCE
+	@$(call content_stamp,$@,$< flow/finish.tcl flow/merge_gds.py $(BACKEND_TCL),\
+	  $(call layout_settings,flow floorplan scan pdn) $(call backend_settings,finish) $(FINISH_CMD) $(call gds_merge,D,G,L))
+
+$(LAYOUT)/7_finish.odb: $(LAYOUT_STAMPS)/finish.sha $(LAYOUT)/6_route.odb
+	@$(FINISH_CMD)
+
+$(LAYOUT)/7_finish.gds: $(LAYOUT)/7_finish.odb
+	@echo 'layout: GDS merge' && $(call gds_merge,$(LAYOUT)/7_finish.def,$@,$(LAYOUT)/logs/merge_gds.log)
+	@tail -1 $(LAYOUT)/logs/merge_gds.log
 
 # picture of the routed design
 route-picture: $(LAYOUT)/route.png

@@ -43,6 +43,13 @@ set route(diode) {}
 set route(end_iterations) 64
 set route(report_paths) 20
 
+# finish
+# Fill cells of both flavours and no decap cells, which put in after
+# routing can break spacing to the wires.
+set finish(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set finish(gds_cells) {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds}
+set finish(gds_empty) {fake.*}
+
 # Printed a stage at a time, one setting a line, for make's content stamps:
 # tclsh flow/backend_settings.tcl STAGE...
 if {[info exists argv0] && [file tail $argv0] eq "backend_settings.tcl"} {
