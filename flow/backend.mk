@@ -1,6 +1,6 @@
-# Layout of jhelum_fsb after placement: clock tree, routing and finish.
-# Included by the Makefile after flow/flow.mk; tool options come from
-# tools/backend.mk.
+# Layout of jhelum_fsb after placement: clock tree, routing, finish and
+# the engineering change stage. Included by the Makefile after
+# flow/flow.mk; tool options come from tools/backend.mk.
 
 include tools/backend.mk
 
@@ -11,11 +11,12 @@ backend_settings = $(shell tclsh flow/backend_settings.tcl $(1))
 # A value of the settings for a command line: $(call layout_value,TCL)
 layout_value = $(shell printf '%s\n' 'source flow/settings.tcl' 'source flow/backend_settings.tcl' 'puts [join $(1)]' | tclsh)
 
-.PHONY: cts route finish route-picture check-keepout
+.PHONY: cts route finish eco route-picture check-keepout
 
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
 finish: $(LAYOUT)/7_finish.gds
+eco: $(LAYOUT)/8_eco.odb
 
 # $(call backend_stage,NAME,SCRIPT): one stage in a fresh session, with the
 # tool options of the stages after placement
@@ -75,6 +76,18 @@ $(LAYOUT)/7_finish.gds: $(LAYOUT)/7_finish.odb
 	@echo 'layout: GDS merge' && $(call gds_merge,$(LAYOUT)/7_finish.def,$@,$(LAYOUT)/logs/merge_gds.log)
 	@tail -1 $(LAYOUT)/logs/merge_gds.log
 
+# engineering change, or the finished database copied through
+ECO_CMD = $(call backend_stage,eco,flow/eco.tcl)
+
+$(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_STAMPS)/finish.sha FORCE
+	@$(call content_stamp,$@,$< flow/eco.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	  $(call layout_settings,flow floorplan scan pdn) $(call backend_settings,corners cts route finish eco) $(ECO_CMD))
+
+$(LAYOUT)/8_eco.odb: $(LAYOUT_STAMPS)/eco.sha $(LAYOUT)/7_finish.odb
+	@$(ECO_CMD)
+	@cat $(LAYOUT)/reports/eco_summary.txt
+	@$(call keepout_check,$(LAYOUT)/8_eco.def)
+
 # picture of the routed design
 route-picture: $(LAYOUT)/route.png
 
@@ -83,6 +96,6 @@ $(LAYOUT)/route.png: $(LAYOUT)/6_route.odb scripts/route_picture.tcl
 	  $(PICTURE_RUN) scripts/route_picture.tcl > $(LAYOUT)/logs/route_picture.log 2>&1 || \
 	  { tail -20 $(LAYOUT)/logs/route_picture.log; exit 1; }
 
-# keep-out of the routed DEF
-check-keepout: $(LAYOUT)/6_route.odb
-	$(call keepout_check,$(LAYOUT)/6_route.def)
+# keep-out of the final DEF
+check-keepout: $(LAYOUT)/8_eco.odb
+	$(call keepout_check,$(LAYOUT)/8_eco.def)

@@ -50,6 +50,11 @@ set finish(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
 set finish(gds_cells) {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds}
 set finish(gds_empty) {fake.*}
 
+# engineering change
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+set eco(rounds) 2
+
 # Printed a stage at a time, one setting a line, for make's content stamps:
 # tclsh flow/backend_settings.tcl STAGE...
 if {[info exists argv0] && [file tail $argv0] eq "backend_settings.tcl"} {
