@@ -1,9 +1,10 @@
-# Layout of jhelum_fsb after placement: clock tree, routing, finish and
-# the engineering change stage. Included by the Makefile after
-# flow/flow.mk; tool options come from tools/backend.mk.
+# Layout of jhelum_fsb after placement: clock tree, routing, finish, the
+# engineering change stage and the hand-off views. Included by the Makefile
+# after flow/flow.mk; tool options come from tools/backend.mk.
 
 include tools/backend.mk
 
+VIEWS ?= $(BUILD)/views
 BACKEND_ENV = $(LAYOUT_ENV) CTS_ARGS='$(CTS_ARGS)'
 BACKEND_TCL = flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl
 backend_settings = $(shell tclsh flow/backend_settings.tcl $(1))
@@ -11,7 +12,7 @@ backend_settings = $(shell tclsh flow/backend_settings.tcl $(1))
 # A value of the settings for a command line: $(call layout_value,TCL)
 layout_value = $(shell printf '%s\n' 'source flow/settings.tcl' 'source flow/backend_settings.tcl' 'puts [join $(1)]' | tclsh)
 
-.PHONY: cts route finish eco route-picture check-keepout
+.PHONY: cts route finish eco views route-picture check-keepout
 
 cts: $(LAYOUT)/5_cts.odb
 route: $(LAYOUT)/6_route.odb
@@ -87,6 +88,39 @@ $(LAYOUT)/8_eco.odb: $(LAYOUT_STAMPS)/eco.sha $(LAYOUT)/7_finish.odb
 	@$(ECO_CMD)
 	@cat $(LAYOUT)/reports/eco_summary.txt
 	@$(call keepout_check,$(LAYOUT)/8_eco.def)
+
+# hand-off views
+# Each corner's Liberty and SPEF come from a session of their own, and the
+# Liberty from constraints without the driving cells of the ports.
+VIEWS_CORNERS = $(call layout_value,$$views(corners))
+VIEWS_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP).$(corner).lib $(VIEWS)/$(TOP).$(corner).spef) \
+  $(addprefix $(VIEWS)/sdc/,$(notdir $(filter constraints/%,$(LAYOUT_SDC_FILES))))
+VIEWS_ENV = $(BACKEND_ENV) VIEWS_DIR='$(VIEWS)' VIEWS_STAGE=8_eco VIEWS_SDC='$(VIEWS)/$(TOP).views.sdc'
+views_run = mkdir -p $(VIEWS)/logs && echo 'views: $(1)' && \
+  { $(VIEWS_ENV) $(2) $(call layout_run,flow/views.tcl,$(VIEWS)/logs/$(1).log) || \
+    { tail -30 $(VIEWS)/logs/$(1).log; exit 1; } ; }
+
+views: $(VIEWS_FILES)
+
+$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_STAMPS)/eco.sha FORCE
+	@$(call content_stamp,$@,$< flow/views.tcl scripts/sdc_for_views.py $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	  $(call backend_settings,corners finish views) $(call views_run,X,Y))
+
+$(VIEWS)/$(TOP).views.sdc: $(LAYOUT_STAMPS)/views.sha
+	@mkdir -p $(VIEWS) && $(PYTHON) scripts/sdc_for_views.py $(LAYOUT_SDC) --out $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).lef &: $(LAYOUT_STAMPS)/views.sha $(LAYOUT)/8_eco.odb
+	@$(call views_run,netlist,VIEWS_PART=netlist)
+
+$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.spef: $(LAYOUT_STAMPS)/views.sha $(LAYOUT)/8_eco.odb $(VIEWS)/$(TOP).views.sdc
+	@$(call views_run,$*,VIEWS_PART=corner VIEWS_CORNER=$*)
+
+$(VIEWS)/$(TOP).gds: $(LAYOUT_STAMPS)/views.sha $(LAYOUT)/8_eco.odb
+	@mkdir -p $(VIEWS)/logs && echo 'views: GDS' && $(call gds_merge,$(LAYOUT)/8_eco.def,$@,$(VIEWS)/logs/merge_gds.log)
+
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
 
 # picture of the routed design
 route-picture: $(LAYOUT)/route.png

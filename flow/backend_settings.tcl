@@ -55,6 +55,9 @@ set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(rounds) 2
 
+# hand-off views
+set views(corners) {ss tt ff}
+
 # Printed a stage at a time, one setting a line, for make's content stamps:
 # tclsh flow/backend_settings.tcl STAGE...
 if {[info exists argv0] && [file tail $argv0] eq "backend_settings.tcl"} {
