@@ -1,0 +1,30 @@
+Runs
+====
+
+One line a run. WNS and TNS are setup at SS in ``func`` mode, hold is the
+worst hold slack at FF, overflow is global routing's, and area is the
+standard-cell area without macros. A dash means the stage did not report it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - ``aa97e4c``
+     - synthesis
+     - -110 (estimate)
+     - -363 (estimate)
+     - -
+     - -
+     - -
+     - 17,138
+     - ``r01_first_synthesis.rst``
