@@ -25,7 +25,9 @@ been made, the row says so.
        updates. The pattern x, y, z, x loses one the same way.
      - serious
      - Forwarding window defined by clock edges: R3, then R4 holding the
-       word written at the read edge, newest first.
+       word written at the read edge, newest first. In this pipeline
+       x, y, z, x reads after the first write and needs no forwarding; the
+       model check shows the loss for x, y, x only.
      - Murphi model of the bank pipeline (with the add-stage-only window it
        finds the lost update); bench runs ``collide`` (x, y, x, y and
        x, y, z, x) and ``random``; unit bench of ``fsb_row``

@@ -199,7 +199,10 @@ matches, else R4, else the read data. The loop from the adder's output back
 to its own input is one cycle, a select and a 40-bit saturating add, so
 updates of one bucket issue on consecutive cycles, and so do the patterns
 x, y, x, y and x, y, z, x. A forwarding window taken from the add stage
-alone loses one update in each of those patterns.
+alone loses an update whenever one bucket comes back two issues later
+(x, y, x). In x, y, z, x the second x reads one edge after the first x's
+write, so this pipeline serves it from the SRAM, which the model check of
+the bank pipeline confirms.
 
 The drain engine's requests enter the same pipeline. A drain read returns
 the old word and writes zero. An initialization request writes zero without
