@@ -174,6 +174,25 @@ proc report_sram_advances {advances file} {
   close $out
 }
 
+# Markers of a router report, {on_nets fixed}: a marker whose sources name
+# no net lies between fixed shapes, such as two macros, and no reroute
+# mends it.
+proc router_markers {file} {
+  set on_nets 0
+  set fixed 0
+  set in [open $file]
+  set text [read $in]
+  close $in
+  foreach {all sources} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)} $text] {
+    if {[string match "*net:*" $sources]} {
+      incr on_nets
+    } else {
+      incr fixed
+    }
+  }
+  return [list $on_nets $fixed]
+}
+
 # Setup at the setup corner and hold at the hold corners, printed and kept
 # in a file; returns {setup_wns .. setup_tns .. hold_wns_CORNER ..}.
 proc timing_summary {file title} {

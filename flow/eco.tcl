@@ -20,20 +20,8 @@ proc extract {name} {
   read_spef $::layout_dir/$name.spef
 }
 
-proc count_markers {file} {
-  set markers 0
-  set in [open $file]
-  foreach line [split [read $in] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $in
-  return $markers
-}
-
 # What an engineering change would mend: setup at SS, hold at SS and FF,
-# slew and load limits, and router markers.
+# slew and load limits, and router markers on nets.
 proc violations {label} {
   global reports corners
   set figures [timing_summary $reports/eco_summary.txt $label]
@@ -52,14 +40,18 @@ proc violations {label} {
     lappend found "$limits slew, load or fanout limits"
   }
   drt::check_drc -output_file $reports/eco_drc_$label.rpt
-  set markers [count_markers $reports/eco_drc_$label.rpt]
+  lassign [router_markers $reports/eco_drc_$label.rpt] markers fixed
   if {$markers > 0} {
     lappend found "$markers router markers"
   }
+  set line "$label: [expr {[llength $found] ? [join $found {, }] : {nothing to mend}}]"
+  if {$fixed > 0} {
+    append line "; $fixed markers between fixed shapes, which no reroute mends"
+  }
   set out [open $reports/eco_summary.txt a]
-  puts $out "$label: [expr {[llength $found] ? [join $found {, }] : {nothing to mend}}]"
+  puts $out $line
   close $out
-  puts "eco: $label: [expr {[llength $found] ? [join $found {, }] : {nothing to mend}}]"
+  puts "eco: $line"
   return $found
 }
 

@@ -1,7 +1,7 @@
 # Routing: global routing on the layers of the settings, repair on its
 # parasitics, antenna check and detailed routing. The stage stops before
-# detailed routing if global routing overflows or setup is far off, since
-# neither is mended by the router.
+# detailed routing if global routing overflows or setup is still far off
+# after the repair, since the detailed router mends neither.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 
@@ -24,12 +24,8 @@ if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -
 }
 
 estimate_parasitics -global_routing
-set figures [timing_summary $reports/route_summary.txt global]
+timing_summary $reports/route_summary.txt global
 report_paths $reports/route_global $corners(setup) $route(report_paths)
-if {[dict get $figures setup_wns] < $route(setup_stop)} {
-  error "route: setup misses by [format %.1f [expr {-[dict get $figures setup_wns]}]] ps at global routing,\
-    beyond the stop at [expr {-$route(setup_stop)}] ps; detailed routing not started"
-}
 
 # repair on global routes
 global_route -start_incremental
@@ -40,8 +36,13 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
-timing_summary $reports/route_summary.txt repaired
+set figures [timing_summary $reports/route_summary.txt repaired]
+report_paths $reports/route_repaired $corners(setup) $route(report_paths)
 save_stage 6_1_global
+if {[dict get $figures setup_wns] < $route(setup_stop)} {
+  error "route: setup misses by [format %.1f [expr {-[dict get $figures setup_wns]}]] ps after repair at global routing,\
+    beyond the stop at [expr {-$route(setup_stop)}] ps; detailed routing not started"
+}
 
 # antennas
 # The kit's technology LEF has no antenna rules and no diode cell; the check
@@ -58,22 +59,13 @@ if {$antennas > 0} {
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iterations) -verbose 1
 set antennas [check_antennas -report_file $reports/route_antenna.txt]
 
-# The router's report lists one marker a violation.
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
+lassign [router_markers $reports/route_drc.rpt] markers fixed
 set out [open $reports/route_summary.txt a]
 puts $out "detailed: router violations [format %10d $markers]"
+puts $out "detailed: between fixed shapes [format %8d $fixed]"
 puts $out "detailed: antenna violations [format %9d $antennas]"
 close $out
-puts "route: $markers router violations, $antennas antenna violations"
+puts "route: $markers router violations on nets, $fixed between fixed shapes, $antennas antenna violations"
 
 # The database is written before extraction, which drops the router's patches.
 foreach obstruction $pin_columns {
