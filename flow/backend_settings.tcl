@@ -26,7 +26,7 @@ set cts(sram_reach) 60
 set cts(sram_tolerance) 8
 set cts(sram_rounds) 8
 set cts(setup_margin) 5
-set cts(hold_margin) 10
+set cts(hold_margin) 5
 set cts(report_paths) 20
 
 # routing
@@ -38,7 +38,7 @@ set route(pin_column_margin) 0.036
 # Detailed routing is not started on a setup miss beyond 5% of the period.
 set route(setup_stop) -48
 set route(setup_margin) 5
-set route(hold_margin) 10
+set route(hold_margin) 5
 set route(diode) {}
 set route(end_iterations) 64
 set route(report_paths) 20
