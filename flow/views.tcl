@@ -31,6 +31,20 @@ switch $::env(VIEWS_PART) {
     read_spef $views_dir/$top.$corner.spef
     write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/$top.$corner.lib
     report_checks -path_delay min_max -group_path_count 5 -format end > $views_dir/$top.$corner.timing.txt
+
+    # worst clock slew at the register and SRAM clock pins
+    set worst 0.0
+    set where ""
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+    set out [open $views_dir/$top.$corner.timing.txt a]
+    puts $out [format "worst clock pin slew at %s: %.1f ps at %s" $corner $worst $where]
+    close $out
   }
   default {
     error "views: VIEWS_PART is netlist or corner, not $::env(VIEWS_PART)"
