@@ -36,7 +36,13 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}[setting SYNTH_FILES]
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  file delete -force [setting SYNTH_STAGES]
+  synthesize -stages [setting SYNTH_STAGES]
+} else {
+  synthesize
+}
 
 write_netlist -flat -paths $out/$top.synth.v
 report_results > $out/$top.results.txt
