@@ -9,6 +9,8 @@ SYNTH_DIR ?= $(BUILD)/synth
 STAMPS ?= $(BUILD)/stamps
 
 include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:
@@ -39,3 +41,33 @@ $(SYNTH_DIR)/$(TOP).synth.v: $(STAMPS)/synth.sha | $(PLATFORM)/MANIFEST.txt
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH_DIR) $(STAMPS)
+
+# sign-off and checks
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CI_FUNCTION ?= lock,design,bench,goals,mutants
+
+.PHONY: ci ci-function ci-layout ci-early model signoff-run
+
+# The README's test command: function checks, the layout through detailed
+# routing with its stage checks, the early sign-off of the placed design and
+# the equivalence of the last netlist.
+ci: ci-function ci-layout ci-early equiv
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function
+
+ci-layout: route check-floorplan
+	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def --out $(SIGNOFF_OUT)/ci-early
+
+# model checks of the bank pipeline and the marker token, outside CI
+model:
+	murphi/run_models.sh
+
+# the whole sign-off run on the final layout
+signoff-run: eco finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
