@@ -9,6 +9,8 @@ SYNTH_DIR ?= $(BUILD)/synth
 STAMPS ?= $(BUILD)/stamps
 
 include tools/tools.mk
+include tools/eqcheck.mk
+include tools/checks.mk
 include flow/flow.mk
 include flow/backend.mk
 
