@@ -4,10 +4,17 @@
 # stage left over from an earlier run is passed over. Prints nothing if none
 # exists.
 
+# Times are compared in whole seconds: a stage that copies the database
+# before it through keeps its time only to the second.
 newest=
+newest_time=0
 for file in "$@"; do
-  if [ -f "$file" ] && { [ -z "$newest" ] || [ ! "$file" -ot "$newest" ]; }; then
-    newest=$file
+  if [ -f "$file" ]; then
+    time=`stat -c %Y "$file"`
+    if [ -z "$newest" ] || [ "$time" -ge "$newest_time" ]; then
+      newest=$file
+      newest_time=$time
+    fi
   fi
 done
 if [ -n "$newest" ]; then
