@@ -22,8 +22,10 @@ RTL_CLOCK_GATE_MODEL = tests/models/ICGx1_ASAP7_75t_R.sv
 poppy_run = $(TIME) -f '%e s, %M KB' -o $(2).time \
   $(POPPY) sim -f $(1) --top tb --threads $(POPPY_THREADS) $(3) > $(2) 2>&1
 
-# $(call poppy_result,NAME,LOG): the bench's summary, the log's end on failure
-poppy_result = grep -h '^$(1):' $(2) || true; echo "$(1) run: `cat $(2).time`"
+# $(call poppy_result,NAME,LOG): the bench's summary. A run that ends
+# without the bench's PASSED line fails, whatever the exit code.
+poppy_result = grep -h '^$(1):' $(2) | grep -v ' 0 mismatches' || true; echo "$(1) run: `cat $(2).time`"; \
+  grep -q '^$(1): PASSED' $(2) || { echo '$(1): no PASSED line in $(2)'; exit 1; }
 
 $(CELL_MODELS)/cells.f: $(wildcard $(CELL_MODEL_DIR)/*.v)
 	@rm -rf $(CELL_MODELS) && mkdir -p $(CELL_MODELS)
