@@ -80,6 +80,11 @@ foreach inst [$block getInsts] {
   if {![$inst isFixed]} { incr movable }
 }
 puts "placement seeds: $counts, [expr {$movable - [llength $seeded]}] of $movable cells unseeded"
+foreach {pattern kind} $place(seeds) {
+  if {![dict exists $counts $kind]} {
+    puts "\[WARNING\] placement seeds: no cell matches the $kind pattern $pattern"
+  }
+}
 
 # The other cells get their start from a wire-length placement around the
 # seeded ones, which are held for that pass only.
