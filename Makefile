@@ -53,9 +53,10 @@ CI_FUNCTION ?= lock,design,bench,goals,mutants
 .PHONY: ci ci-function ci-layout ci-early model signoff-run
 
 # The README's test command: function checks, the layout through detailed
-# routing with its stage checks, the early sign-off of the placed design and
-# the equivalence of the last netlist.
-ci: ci-function ci-layout ci-early equiv
+# routing with its stage checks, the early sign-off of the placed design, the
+# equivalence of the last netlist, the four-state reset run and the scan
+# shift through every chain.
+ci: ci-function ci-layout ci-early equiv fourstate scan-shift
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function

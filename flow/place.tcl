@@ -36,9 +36,9 @@ set region(east) [list [expr {$core_x1 - $floorplan(east_column)}] [lindex $floo
 set region(north) [list [expr {$centre_x - $floorplan(pin_apb_span) / 2}] [lindex $macro(0,0) 3] \
   [expr {$centre_x + $floorplan(pin_apb_span) / 2}] $core_y1]
 for {set row 0} {$row < $floorplan(bands)} {incr row} {
-  set top [expr {$core_y1 - $row * $band_height}]
-  set region(band,$row) [list [expr {$core_x0 + $floorplan(west_column)}] [expr {$top - $band_height}] \
-    [expr {$core_x1 - $floorplan(east_column)}] $top]
+  set band_top [expr {$core_y1 - $row * $band_height}]
+  set region(band,$row) [list [expr {$core_x0 + $floorplan(west_column)}] [expr {$band_top - $band_height}] \
+    [expr {$core_x1 - $floorplan(east_column)}] $band_top]
   for {set bank 0} {$bank < 2 * $floorplan(pairs)} {incr bank} {
     set west_edge [lindex $macro($row,[expr {$bank & ~1}]) 2]
     set east_edge [lindex $macro($row,[expr {$bank | 1}]) 0]
