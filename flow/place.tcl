@@ -43,8 +43,8 @@ for {set row 0} {$row < $floorplan(bands)} {incr row} {
     set west_edge [lindex $macro($row,[expr {$bank & ~1}]) 2]
     set east_edge [lindex $macro($row,[expr {$bank | 1}]) 0]
     set middle [expr {($west_edge + $east_edge) / 2}]
-    lassign $macro($row,$bank) - bottom - top
-    set region(bank,$row,$bank) [expr {$bank % 2 ? [list $middle $bottom $east_edge $top] : [list $west_edge $bottom $middle $top]}]
+    lassign $macro($row,$bank) - bottom - macro_top
+    set region(bank,$row,$bank) [expr {$bank % 2 ? [list $middle $bottom $east_edge $macro_top] : [list $west_edge $bottom $middle $macro_top]}]
   }
 }
 
