@@ -72,5 +72,5 @@ model:
 	murphi/run_models.sh
 
 # the whole sign-off run on the final layout
-signoff-run: eco finish
+signoff-run: eco $(VIEWS)/$(TOP).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/jhelum_fsb.synth.v"
+def = "build/layout/8_eco.def"
+gds = "build/views/jhelum_fsb.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
