@@ -51,7 +51,9 @@ def masters_from_gds(path):
     layout.read(path)
     top = layout.top_cell()
     for instance in top.each_inst():
-        yield instance.cell.name
+        # vias are placed as cells of their own in the merged GDS
+        if not instance.cell.name.upper().startswith("VIA"):
+            yield instance.cell.name
 
 
 def classify(masters, macros):
