@@ -67,6 +67,10 @@ MARKER_TRANSIT = 64
 MIN_CORE_RESET = 4
 MIN_APB_RESET = 4
 
+# Bursts on one bank, about as long as the drain of one row
+LONE_BURSTS = 12
+LOADED_BURSTS = 16
+
 # Latest start of a register write after its beat, in core cycles, when an
 # APB reset comes first: alignment, setup and access phases, and the reset.
 APB_RESET_LAG = 40
@@ -453,6 +457,58 @@ def run_collide():
         first, second = colliding_pair()
         case.beat(3, first, frame_length(generator), second, frame_length(generator), window=True)
 
+    # The merger must wait for the bank that delivers a beat's results last. Five beats with both lanes
+    # on one bank of one row fill its queue, and the beats behind them, with one lane there, find their
+    # update behind that backlog while the other rows answer at once. The three rows' bursts follow the
+    # previous block's drain row by row, since the drain takes one issue slot in four of the banks it
+    # reads and the backlog then grows.
+    by_bank = [[[key for key in pool if banks(key, config)[row] == bank] for bank in range(8)]
+               for row in range(fm.ROWS)]
+
+    def lone_pair(row, bank):
+        while True:
+            first, second = generator.sample(by_bank[row][bank], 2)
+            a, b = buckets(first, config), buckets(second, config)
+            if a[row] != b[row] and all(a[other] & 7 != b[other] & 7 for other in range(fm.ROWS) if other != row):
+                return first, second
+
+    def spread_key(keys):
+        while True:
+            key = generator.choice(pool)
+            if all(distinct_banks(key, other, config) for other in keys):
+                return key
+
+    def loaded_triple(row):
+        while True:
+            x, y = colliding_pair()
+            a, b = buckets(x, config), buckets(y, config)
+            for z in generator.sample(by_bank[row][a[row] & 7], 40):
+                c = buckets(z, config)
+                if c[row] not in (a[row], b[row]) and all(
+                        c[other] & 7 != a[other] & 7 for other in range(fm.ROWS) if other != row):
+                    return x, y, z
+
+    def bursts(sequence, count):
+        for burst in range(count):
+            for step, (first, second) in enumerate(sequence):
+                case.beat(3, first, frame_length(generator), second, frame_length(generator),
+                          gap=0 if step else 3 + burst % 8)
+
+    def lone_banks(bank, block_id):
+        pairs = [lone_pair(row, bank) for row in range(fm.ROWS)]
+        other = spread_key([key for pair in pairs for key in pair])
+        for x, y in pairs:
+            bursts(((x, y), (x, y), (y, x), (x, y), (y, x), (x, other), (other, y), (x, other), (other, y)),
+                   LONE_BURSTS)
+        case.beat(0, close=True, block_id=block_id)
+
+    # One row's bank loaded on every beat, the other rows' banks on every other beat
+    def loaded_banks(block_id):
+        for row in range(fm.ROWS):
+            x, y, z = loaded_triple(row)
+            bursts(((x, y), (x, z), (y, x), (z, x)), LOADED_BURSTS)
+        case.beat(0, close=True, block_id=block_id)
+
     def quad():
         while True:
             keys = generator.sample(generator.choice(groups), 4)
@@ -477,6 +533,9 @@ def run_collide():
         case.beat(3, *[value for key in quad()[:2] for value in (key, length())], close=True, block_id=block_id)
 
     patterns(0xC0110000)
+    for bank in range(8):
+        lone_banks(bank, 0xC0118000 + bank)
+    loaded_banks(0xC0118008)
 
     # Keys sharing a bucket in one row only
     for row in range(fm.ROWS):
@@ -853,6 +912,7 @@ def run_reset_both():
         case.write(address, fm.RW_REGISTERS[address][0])
         case.beat(*descriptor_pair())
         case.settled_reads(delay=230)
+
     return case
 
 
