@@ -67,6 +67,11 @@ MARKER_TRANSIT = 64
 MIN_CORE_RESET = 4
 MIN_APB_RESET = 4
 
+# An APB reset of this many pclk cycles (300 ns) outlasts a minimum core reset and its initialization
+# pass (about 140 core cycles), so the core loads the registers' reset values.
+LONG_APB_RESET = 30
+APB_CYCLE_CORE_CYCLES = 11
+
 # Bursts on one bank, about as long as the drain of one row
 LONE_BURSTS = 12
 LOADED_BURSTS = 16
@@ -239,7 +244,7 @@ class Case:
             self.read(address, None, AT_APB_RELEASE, self.apb_releases, flags=EXPECT_WAIT)
 
     def reset(self, core=True, apb=False, offset=700, stream_at=None, stream_delay=0, pclk_grid=False,
-              check_pointer=True):
+              check_pointer=True, apb_cycles=MIN_APB_RESET):
         """Asserts resets before the next beat is accepted, with that beat offered.
 
         The offset is in thousandths of a core cycle after a rising edge of
@@ -254,7 +259,7 @@ class Case:
             for position, write_time in self.pending_writes:
                 if 0 < time - write_time < WRITE_TO_CORE_RESET:
                     raise CaseError(f"{self.name}: write at beat {position} too close to a core reset")
-            if apb and self.model.registers.values != fm.Registers().values:
+            if apb and apb_cycles < LONG_APB_RESET and self.model.registers.values != fm.Registers().values:
                 raise CaseError(f"{self.name}: both resets with registers away from their reset values")
         flags = (RESET_CORE if core else 0) | (RESET_APB if apb else 0)
         expected_pointer = self.pointer
@@ -270,7 +275,7 @@ class Case:
         flags |= stream_delay << 16
         self.model.reset(core, apb)
         self.lines.append("reset " + ("both" if core and apb else "core" if core else "apb"))
-        self.resets.append((self.position, stream_at or 0, flags, offset, MIN_CORE_RESET, MIN_APB_RESET,
+        self.resets.append((self.position, stream_at or 0, flags, offset, MIN_CORE_RESET, apb_cycles,
                             expected_pointer, self.pointer))
         if core:
             self.marker_times = []
@@ -281,7 +286,7 @@ class Case:
             self.apb_releases += 1
             if not core:
                 self.note_write()
-        self.extra_cycles += 300 + stream_delay + 50
+        self.extra_cycles += 300 + stream_delay + 50 + (apb_cycles * APB_CYCLE_CORE_CYCLES if apb else 0)
 
     def stall(self, at_pointer, cycles):
         if self.ready and at_pointer < self.ready[-1][0]:
@@ -380,6 +385,11 @@ def disjoint_keys(generator, count, config, taken=()):
             used[row].add(bucket)
         keys.append(key)
     return keys
+
+
+def configuration_of(header):
+    """Seeds and threshold fields of a header beat."""
+    return header >> 32 & ((1 << 176) - 1)
 
 
 def frame_length(generator):
@@ -913,6 +923,36 @@ def run_reset_both():
         case.beat(*descriptor_pair())
         case.settled_reads(delay=230)
 
+    # Both resets with every register written away from its reset value. A block is counted with the
+    # written values, then presetn stays low through the initialization pass, so the next block must
+    # report and use the reset values. The short resets first settle the configuration, which the last
+    # step's late write leaves open.
+    case.reset(core=True, apb=True, offset=370, stream_at=case.pointer, stream_delay=300, pclk_grid=True)
+    case.read(fm.ADDR_SEED_ROW0, trigger=AT_APB_RELEASE, value=case.apb_releases, flags=EXPECT_WAIT)
+    case.beat(*descriptor_pair())
+    settings = {fm.ADDR_SEED_ROW0: 0x6A09E667, fm.ADDR_SEED_ROW1: 0xBB67AE85, fm.ADDR_SEED_ROW2: 0x3C6EF372,
+                fm.ADDR_SEED_FP_LOW: 0xA54FF53A, fm.ADDR_SEED_FP_HIGH: 0x51, fm.ADDR_THRESHOLD_LOW: 0x000186A0,
+                fm.ADDR_THRESHOLD_HIGH: 0x02}
+    for address, data in settings.items():
+        case.write(address, data)
+    for block_id in (0xB077FFFD, 0xB077FFFE):
+        for index in range(40):
+            case.beat(*descriptor_pair(), close=index == 39, block_id=block_id,
+                      gap=WRITE_TO_MARKER if index == 0 else 0)
+    if configuration_of(case.model.stream[-STREAM][0]) != configuration_of(
+            fm.header_beat(0, fm.Block(case.model.registers.config()))):
+        raise CaseError("reset_both: written values not in the header before the long APB reset")
+    case.reset(core=True, apb=True, offset=640, stream_at=case.pointer, stream_delay=300, apb_cycles=LONG_APB_RESET)
+    case.read(fm.ADDR_SEED_ROW0, trigger=AT_APB_RELEASE, value=case.apb_releases, flags=EXPECT_WAIT)
+    case.read(fm.ADDR_THRESHOLD_HIGH, trigger=AT_APB_RELEASE, value=case.apb_releases)
+    case.beat(0)
+    for index in range(40):
+        case.beat(*descriptor_pair(), close=index == 39, block_id=0xB077FFFF,
+                  gap=LONG_APB_RESET * APB_CYCLE_CORE_CYCLES + 100 if index == 0 else 0)
+    if configuration_of(case.model.stream[-STREAM][0]) != configuration_of(
+            fm.header_beat(0, fm.Block(fm.Registers().config()))):
+        raise CaseError("reset_both: header after the long APB reset does not hold the reset values")
+    case.settled_reads(delay=230)
     return case
 
 
