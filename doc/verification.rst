@@ -100,7 +100,8 @@ cycle for each beat and its idle gap.
    * - A marker whose state is not known this way
      - must find no register write pending
    * - Both resets together
-     - only with every register at its reset value
+     - only with every register at its reset value, unless ``presetn``
+       stays low for at least 30 APB cycles, past the initialization pass
    * - Register write in the cycle that starts an initialization pass
      - only if it leaves the value unchanged
 
@@ -165,7 +166,7 @@ Runs
 ----
 
 Each run is one ``+test=NAME`` and reads ``tests/cases/NAME``. The
-sign-off adds ``+period_ns=0.952``. The eleven runs take about 170,000 core
+sign-off adds ``+period_ns=0.952``. The eleven runs take about 185,000 core
 cycles together, over 40% of them in ``reset_both``.
 
 .. list-table::
@@ -184,8 +185,15 @@ cycles together, over 40% of them in ``reset_both``.
    * - ``collide``
      - 1,200 beats whose lanes hit two buckets of one bank in every row,
        then x, y, x, y and x, y, z, x and similar patterns on one bank with
-       idle gaps of 0 to 6 cycles, on one lane and on both, and pairs
-       sharing a bucket in one row only.
+       idle gaps of 0 to 6 cycles, on one lane and on both. Then each of
+       the 24 banks takes bursts of five beats with both lanes on two of
+       its buckets and four with one lane there, while the other rows
+       spread theirs, so that its results come back last. The bursts of
+       each row run while the previous block drains that row, and each of
+       these eight blocks holds seven flows, so every flow's last estimate
+       reaches the heavy-hitter beats. One block loads one row's bank on
+       every beat and the other rows' banks on every other beat. Last come
+       pairs sharing a bucket in one row only.
      - R1, R2, collide figure
    * - ``heavy``
      - Directed heavy-hitter cases: a full table, flows A and B of the
@@ -234,7 +242,12 @@ cycles together, over 40% of them in ``reset_both``.
        cycles, each followed by an access with wait states, a register
        write and read-back, a checked block, and ``STATUS`` and
        ``BLOCKS_CLOSED`` once settled. Every third step the written seed is
-       checked in a second block's header.
+       checked in a second block's header. Last, every register is written
+       away from its reset value and a block is counted with those values.
+       Both resets then fall, with ``rst_n`` released after 4 cycles and
+       ``presetn`` after 30 APB cycles, so the registers hold their reset
+       values through the whole initialization pass, and the next block's
+       header and buckets must show the reset values.
      - R6, R7
    * - ``random``
      - Random lane valids, keys from a pool of 20, lengths from 0 to 16,383
