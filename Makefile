@@ -50,7 +50,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
 CI_FUNCTION ?= lock,design,bench,goals,mutants
 
-.PHONY: ci ci-function ci-layout ci-early model signoff-run
+.PHONY: ci ci-function ci-layout ci-early model signoff vt-report
 
 # The README's test command: function checks, the layout through detailed
 # routing with its stage checks, the early sign-off of the placed design, the
@@ -71,6 +71,19 @@ ci-early: place
 model:
 	murphi/run_models.sh
 
-# the whole sign-off run on the final layout
-signoff-run: eco $(VIEWS)/$(TOP).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+# threshold voltage of the final layout, by instance
+vt-report: eco $(VIEWS)/$(TOP).gds
+	$(PYTHON) scripts/vt_report.py $(LAYOUT)/8_eco.def | tee $(LAYOUT)/reports/vt_report.txt
+	$(PYTHON) scripts/vt_report.py $(VIEWS)/$(TOP).gds | tee $(LAYOUT)/reports/vt_report_gds.txt
+
+# The whole sign-off from a clean checkout: the layout to GDS with its change
+# stage, the sign-off command, then our own checks. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+signoff: eco $(VIEWS)/$(TOP).gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	for check in vt-report check-floorplan check-keepout equiv fourstate scan-shift; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt || status=1; \
+	exit $$status
