@@ -28,3 +28,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - 17,138
      - ``r01_first_synthesis.rst``
+   * - r02
+     - ``fa20a7a``
+     - placement
+     - +20.4
+     - 0
+     - -
+     - -
+     - -
+     - 19,708 (after scan)
+     - ``r02_first_placement.rst``
