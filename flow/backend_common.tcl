@@ -174,6 +174,70 @@ proc report_sram_advances {advances file} {
   close $out
 }
 
+# Repair of slew and load with scan_en free
+# The functional constraints hold scan_en at 0, and repair leaves a net
+# under case analysis alone, so its buffer tree would keep slews that
+# sign-off counts in both modes. The case is lifted for the repair and set
+# again after.
+proc repair_design_with_scan_enable {} {
+  set enable [get_ports $::scan(enable)]
+  unset_case_analysis $enable
+  repair_design
+  set_case_analysis 0 $enable
+}
+
+# Slew, load and fanout violations, scan_en's tree included.
+proc limit_violations {} {
+  set enable [get_ports $::scan(enable)]
+  unset_case_analysis $enable
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set_case_analysis 0 $enable
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic: every
+# load of an input port, and the driver of an output port. A port that
+# lacks one gets a buffer beside its pin, kept from later repairs, which
+# otherwise fold it into rebuilt logic; clock ports have their trees.
+proc bare_ports {} {
+  set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set is_buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && !$is_buffer} {
+        set bare 1
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$is_buffer} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc buffer_bare_ports {} {
+  set count 0
+  foreach bterm [bare_ports] {
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set cell [dict get $::cts(port_buffers) [string tolower [$bterm getIoType]]]
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
+      -buffer_name port_$name -net_name port_$name]
+    set_dont_touch $buffer
+    incr count
+  }
+  return $count
+}
+
 # Markers of a router report, {on_nets fixed}: a marker whose sources name
 # no net lies between fixed shapes, such as two macros, and no reroute
 # mends it.

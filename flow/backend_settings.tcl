@@ -9,6 +9,7 @@ set corners(setup) ss
 set corners(hold) {ss ff}
 
 # clock tree
+set cts(port_buffers) {input BUFx2_ASAP7_75t_R output BUFx4_ASAP7_75t_R}
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(wire_layer) M5

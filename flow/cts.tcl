@@ -59,6 +59,11 @@ foreach inst [sram_instances] {
 }
 puts "cts: [dict size $sram_clock_pins] SRAMs taken off the clock nets"
 
+# port buffers, legalized before the tree is built
+set buffered [buffer_bare_ports]
+puts "cts: $buffered ports buffered"
+detailed_placement
+
 # trees
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
@@ -302,7 +307,7 @@ foreach corner $corners(layout) {
 timing_summary $reports/cts_summary.txt tree
 
 # repair
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $cts(setup_margin)
 timing_summary $reports/cts_summary.txt setup
 tune_sram_clocks setup
@@ -368,7 +373,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] || ![is_buffer $inst]} continue
   incr added
   set driver [origin [driver_iterm [[input_iterm $inst] getNet]] $before]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [string match port_* [[$driver getInst] getName]]} {
     set kind port
   } elseif {[[[$driver getInst] getMaster] isBlock]} {
     set kind sram

@@ -21,7 +21,7 @@ proc extract {name} {
 }
 
 # What an engineering change would mend: setup at SS, hold at SS and FF,
-# slew and load limits, and router markers on nets.
+# slew and load limits, ports without a buffer, and router markers on nets.
 proc violations {label} {
   global reports corners
   set figures [timing_summary $reports/eco_summary.txt $label]
@@ -34,10 +34,13 @@ proc violations {label} {
       lappend found "hold at $corner [format %.1f [dict get $figures hold_wns_$corner]] ps"
     }
   }
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set limits [regexp -all -line {VIOLATED} $text]
+  set limits [limit_violations]
   if {$limits > 0} {
     lappend found "$limits slew, load or fanout limits"
+  }
+  set bare [llength [bare_ports]]
+  if {$bare > 0} {
+    lappend found "$bare ports without a buffer"
   }
   drt::check_drc -output_file $reports/eco_drc_$label.rpt
   lassign [router_markers $reports/eco_drc_$label.rpt] markers fixed
@@ -107,7 +110,8 @@ for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
 
   # repair on extracted parasitics
   global_route -start_incremental
-  repair_design
+  buffer_bare_ports
+  repair_design_with_scan_enable
   repair_timing -setup -setup_margin $eco(setup_margin)
   repair_timing -hold -hold_margin $eco(hold_margin)
 

@@ -29,7 +29,7 @@ report_paths $reports/route_global $corners(setup) $route(report_paths)
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
