@@ -368,14 +368,17 @@ Not covered
 -----------
 
 * Counter saturation needs about 16.7 million descriptors in one bucket, or
-  :math:`2^{40}` bytes, so it is reached only in the model's self-test.
-  The bench's counters stay far below both limits.
+  :math:`2^{40}` bytes, so the bench never reaches it. It is checked in the
+  model's self-test and in the unit bench of the row band, which preloads
+  the SRAM model.
 * A register write within 300 cycles of a marker may apply at that marker
   or the next one, so no case depends on it. ``STATUS`` and
   ``BLOCKS_CLOSED`` are read only when settled, except ``STATUS`` during a
   1,500-cycle writer stall.
-* Scan shift (``scan_en`` high) is not simulated, and ``scan_out`` is not
-  checked, since the chains are stitched after placement.
-* The simulator is two-state, so X propagation from unreset payload
-  registers is seen only in the gate-level runs of the sign-off.
+* Scan shift (``scan_en`` high) is not simulated by this bench, since the
+  chains are stitched after placement. The shift through every chain is
+  simulated on the stitched netlist (*Netlist checks*).
+* The bench's simulator is two-state. X propagation from unreset payload
+  registers is seen in the gate-level runs of the sign-off and in the
+  four-state reset run (*Netlist checks*).
 * R9 and R11 are properties of the netlist and layout, not of behaviour.
