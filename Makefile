@@ -48,7 +48,7 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
-CI_FUNCTION ?= lock,design,bench,goals,mutants
+CI_FUNCTION ?= lock,design,bench,goals,mutants,coverage
 
 .PHONY: ci ci-function ci-layout ci-early model signoff vt-report
 

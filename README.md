@@ -47,8 +47,8 @@ The test command, which CI runs from a fresh clone, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, goals and
-mutants), the layout through detailed routing with its stage checks, the early
+It runs the sign-off command's function checks (lock, design, bench, goals,
+mutants and coverage), the layout through detailed routing with its stage checks, the early
 sign-off of the placed design, the equivalence of the last netlist with the
 RTL, the four-state reset run and the scan shift through all 16 chains.
 
