@@ -23,7 +23,9 @@ set cts(sram_advance) 50
 set cts(sram_buffers) {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set cts(sram_first_size) 1
 set cts(sram_buffer_delay) 45
-set cts(sram_reach) 60
+# An SRAM hangs only on a buffer that clocks at least this share of the
+# registers launching into it.
+set cts(sram_share) 0.25
 set cts(sram_tolerance) 8
 set cts(sram_rounds) 8
 set cts(setup_margin) 5

@@ -90,16 +90,18 @@ foreach clock [all_clocks] {
 }
 
 # SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# buffer of the ungated core tree whose arrival lands the pins closest to
-# the wanted advance over the registers that launch into the SRAM. Rounds of
-# measurement then move a buffer to another feed, or failing that to the
-# next size, where it misses by more than the tolerance. Setup repair can
-# shift the tree, so the rounds are run again before hold repair.
-proc ungated_tree {port} {
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a
+# buffer of the ungated core tree that also clocks the registers launching
+# into the SRAM, so that the two share their path from the root as far as
+# it goes and move together when the tree is routed. Of those, the feed
+# whose arrival lands the pins closest to the wanted advance is taken.
+# Rounds of measurement then move a buffer to another such feed, or failing
+# that to the next size, where it misses by more than the tolerance. Setup
+# repair can shift the tree, so the rounds are run again before hold repair.
+proc ungated_nets {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set found [dict create $net 1]
   set queue [list $net]
-  set found {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -107,7 +109,7 @@ proc ungated_tree {port} {
       if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
       set out [output_iterm $inst]
       if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-      lappend found $out
+      dict set found [$out getNet] 1
       lappend queue [$out getNet]
     }
   }
@@ -119,12 +121,29 @@ proc iterm_centre {iterm} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# {output iterm, x, y, arrival} of each buffer of the ungated tree
-proc measure_feeds {} {
-  global clock_port scan corners
+# {output iterm, x, y, arrival} of the ungated buffers on the clock paths
+# of at least a share of the SRAM's launch registers
+proc sram_feeds {inst} {
+  global scan corners cts
+  set ungated [ungated_nets $::clock_port]
+  set counts [dict create]
+  set launch [sram_launch_pins $inst $scan(core_clock)]
+  foreach pin $launch {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[dict exists $ungated $net] && [is_buffer $cell] && ![dict exists $::sram_feeding $cell]} {
+        dict incr counts $driver
+      }
+      set input [input_iterm $cell]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
   set feeds {}
-  foreach iterm [ungated_tree $clock_port] {
-    if {[dict exists $::sram_feeding [$iterm getInst]]} continue
+  dict for {iterm count} $counts {
+    if {$count < $cts(sram_share) * [llength $launch]} continue
     set arrival [clock_arrival [sta::db_to_sta_pin $iterm] $scan(core_clock) $corners(setup)]
     if {$arrival ne ""} {
       lappend feeds [list $iterm {*}[iterm_centre $iterm] $arrival]
@@ -142,7 +161,6 @@ proc best_feed {feeds x y target base slope} {
   foreach feed $feeds {
     lassign $feed iterm fx fy arrival
     set distance [expr {hypot($fx - $x, $fy - $y)}]
-    if {$distance > $::cts(sram_reach)} continue
     set miss [expr {$arrival + $base + $slope * $distance - $target}]
     if {abs($miss) < abs($best_miss)} {
       set best $feed
@@ -162,14 +180,11 @@ proc sram_target {inst} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $cts(sram_advance)}]
 }
 
-proc feed_of {buffer feeds} {
-  set net [[input_iterm $buffer] getNet]
-  foreach feed $feeds {
-    if {[[lindex $feed 0] getNet] eq $net} {
-      return $feed
-    }
-  }
-  error "cts: [$buffer getName] hangs on no tree buffer"
+# The feed that a buffer hangs on, measured now
+proc feed_of {buffer} {
+  set driver [driver_iterm [[input_iterm $buffer] getNet]]
+  set arrival [clock_arrival [sta::db_to_sta_pin $driver] $::scan(core_clock) $::corners(setup)]
+  return [list $driver {*}[iterm_centre $driver] $arrival]
 }
 
 # Each round measures every SRAM and fits the delay from feed to pins to
@@ -182,20 +197,23 @@ proc tune_sram_clocks {label} {
   global scan corners cts
   set ladder $cts(sram_buffers)
   estimate_parasitics -placement
-  set feeds [measure_feeds]
+  set feeds [dict create]
+  dict for {name buffer} $::sram_feeding_by_name {
+    dict set feeds $name [sram_feeds [[ord::get_db_block] findInst $name]]
+  }
   set tried [dict create]
   set moves [dict create]
   set done [dict create]
   for {set round 1} {$round <= $cts(sram_rounds)} {incr round} {
     set samples [dict create]
-    foreach {name buffer} $::sram_feeding_by_name {
+    dict for {name buffer} $::sram_feeding_by_name {
       set inst [[ord::get_db_block] findInst $name]
       set iterm [lindex [sram_clock_iterms $inst] 0]
       set arrival [clock_arrival [sta::db_to_sta_pin $iterm] $scan(core_clock) $corners(setup)]
-      set feed [feed_of $buffer $feeds]
+      set feed [feed_of $buffer]
       lassign [iterm_centre $iterm] x y
       set distance [expr {hypot([lindex $feed 1] - $x, [lindex $feed 2] - $y)}]
-      dict set samples $name [list [expr {$arrival - [sram_target $inst]}] [expr {$arrival - [lindex $feed 3]}] $distance $x $y]
+      dict set samples $name [list [expr {$arrival - [sram_target $inst]}] [expr {$arrival - [lindex $feed 3]}] $distance $x $y $feed]
     }
 
     # delay = base + slope * distance, by least squares
@@ -215,15 +233,15 @@ proc tune_sram_clocks {label} {
     set changed 0
     set worst 0.0
     dict for {name entry} $samples {
-      lassign $entry miss delay distance x y
+      lassign $entry miss delay distance x y feed
       set worst [expr {max($worst, abs($miss))}]
       if {abs($miss) <= $cts(sram_tolerance) || [dict exists $done $name]} continue
       incr changed
       set buffer [dict get $::sram_feeding_by_name $name]
       set residue [expr {$delay - $base - $slope * $distance}]
-      set target [expr {[lindex [feed_of $buffer $feeds] 3] + $delay - $miss}]
-      lassign [best_feed $feeds $x $y $target [expr {$base + $residue}] $slope] other predicted
-      if {$other ne "" && [lindex $other 0] ne [lindex [feed_of $buffer $feeds] 0] &&
+      set target [expr {[lindex $feed 3] + $delay - $miss}]
+      lassign [best_feed [dict get $feeds $name] $x $y $target [expr {$base + $residue}] $slope] other predicted
+      if {$other ne "" && [lindex $other 0] ne [lindex $feed 0] &&
           abs($predicted) < abs($miss) - $cts(sram_tolerance) &&
           (![dict exists $moves $name] || [dict get $moves $name] < 3)} {
         set input [input_iterm $buffer]
@@ -253,10 +271,12 @@ set clock_port [get_name [lindex [get_property [get_clocks $scan(core_clock)] so
 set sram_feeding [dict create]
 set sram_feeding_by_name [dict create]
 estimate_parasitics -placement
-set feeds [measure_feeds]
-puts "cts: [llength $feeds] buffers of the ungated $scan(core_clock) tree can feed an SRAM"
 dict for {name iterms} $sram_clock_pins {
   set inst [$block findInst $name]
+  set feeds [sram_feeds $inst]
+  if {![llength $feeds]} {
+    error "cts: no buffer of the ungated tree clocks the registers that launch into $name"
+  }
 
   # The buffer stands outside the pin edge, clear of the halo.
   lassign [iterm_centre [lindex $iterms 0]] x y
@@ -266,9 +286,6 @@ dict for {name iterms} $sram_clock_pins {
   set bx [expr {$x < $middle ? $x - $step : $x + $step}]
 
   set feed [lindex [best_feed $feeds $x $y [sram_target $inst] $cts(sram_buffer_delay) 0.0] 0]
-  if {$feed eq ""} {
-    error "cts: no tree buffer within $cts(sram_reach) um of $name"
-  }
   foreach iterm $iterms {
     $iterm connect [[lindex $feed 0] getNet]
   }
@@ -287,7 +304,7 @@ estimate_parasitics -placement
 set delays {}
 dict for {name buffer} $sram_feeding_by_name {
   set pin [sta::db_to_sta_pin [lindex [sram_clock_iterms [$block findInst $name]] 0]]
-  set feed [feed_of $buffer $feeds]
+  set feed [feed_of $buffer]
   lappend delays [expr {[clock_arrival $pin $scan(core_clock) $corners(setup)] - [lindex $feed 3]}]
 }
 puts [format "cts: SRAM clock buffers add %.1f to %.1f ps from their feeds" [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
@@ -331,10 +348,7 @@ report_paths $reports/cts $corners(setup) $cts(report_paths)
 report_sram_advances [sram_clock_advances $scan(core_clock) $corners(layout)] $reports/cts_sram_clock.txt
 
 # Register arrivals behind the clock gates against the ungated ones
-set ungated [dict create [[$block findBTerm $clock_port] getNet] 1]
-foreach iterm [ungated_tree $clock_port] {
-  dict set ungated [$iterm getNet] 1
-}
+set ungated [ungated_nets $clock_port]
 set arrivals [dict create]
 foreach pin [all_registers -clock $scan(core_clock) -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
