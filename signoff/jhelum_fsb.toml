@@ -77,3 +77,35 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings: the refresh loop between the APB registers and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "toggles of the refresh loop, each taken by a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_n", "u_core_reset_sync.synced_n"]
+modes = ["func"]
+reason = "core reset: asserted asynchronously, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_n", "u_apb_reset_sync.synced_n"]
+modes = ["func"]
+reason = "APB reset: asserted asynchronously, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_hold"]
+to = ["u_front.u_config.pending_cfg", "u_front.u_config.pending_seed_bucket", "u_front.u_config.pending_seed_fingerprint"]
+reason = "configuration held stable on the APB side while the request toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+to = ["u_cdc.status_apb"]
+reason = "status held stable on the core side while the acknowledge toggle crosses; loaded on the synchronized toggle"
