@@ -38,3 +38,23 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - 19,708 (after scan)
      - ``r02_first_placement.rst``
+   * - r03
+     - ``3011009``
+     - detailed routing
+     - +25.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 21,746 (after routing)
+     - ``r03_first_route.rst``
+   * - r05
+     - ``3011009``
+     - sign-off (FAIL)
+     - +31.8
+     - 0
+     - +6.1
+     - 0
+     - 346 (V1.S.3)
+     - 21,746
+     - ``r05_first_signoff.rst``
