@@ -309,8 +309,8 @@ Floorplan
 
 The core is a 1.6:1 rectangle at 62% starting utilization, counting cells
 and macros over the core. With about 15,000 um2 of cells after scan and
-6,740 um2 of macros, that is a core near 237 x 148 um. The outline is fixed
-at RTL freeze from the synthesized area.
+6,740 um2 of macros, that is a core near 237 x 148 um. The outline was fixed
+at RTL freeze from the synthesized area (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,36 @@ LEF, GDS and cell-list entry, and nothing else. At least 30% of the logic
 instances must be RVT: flops, hold buffers and non-critical logic default to
 RVT, and LVT goes where slack needs it. Tap, fill and decap cells are
 counted apart.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bc4f678``. The last change that a run called
+for was the drain's pace and the queue depth (commit ``99df1de``, from the
+workload's throughput).
+The first whole sign-off run on it asked for no further RTL change. Its
+synthesis gives 103,662 cells and 23,880 um2 (17,138 um2 of cells and
+6,742 um2 of macros), and 19,708 um2 of cells after the scan swap. At 62%
+starting utilization and 1.6:1 that fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Origin (um)
+   * - Die
+     - 268.272
+     - 167.670
+     - 0, 0
+   * - Core
+     - 261.144
+     - 163.350
+     - 3.564, 2.160
+
+The outline is pinned in the layout settings. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Sizing parameter
 ----------------

@@ -19,10 +19,11 @@ set flow(clock_layers) M4-M7
 set flow(supply_layers) M8-M9
 
 # floorplan
-# Fixed outline once the RTL is frozen, in um: die {0 0 x y}, core {x0 y0 x1 y1}.
-# Empty, the core is sized from the netlist at the utilization below.
-set floorplan(die_area) {}
-set floorplan(core_area) {}
+# Outline fixed at RTL freeze, in um: die {0 0 x y}, core {x0 y0 x1 y1}. It is
+# what 62% at 1.6:1 gave on the frozen netlist (19,708 um2 of cells after the
+# scan swap and 6,742 um2 of macros). Empty, the core is sized from the netlist.
+set floorplan(die_area) {0 0 268.272 167.670}
+set floorplan(core_area) {3.564 2.160 264.708 165.510}
 set floorplan(utilization) 0.62
 set floorplan(aspect) 1.6
 set floorplan(core_margin_y) 2.16

@@ -15,7 +15,9 @@ the merger, tracker and drain](runs/r02_placed.png)
 *Placed design of run r02 (SRAMs in pairs facing their bank channels, pins on
 the west, north and east edges, keep-out at the south-east corner).*
 
-**Status: not signed off.** The layout reaches a routed, filled GDS with no
+**RTL freeze** is declared at commit `bc4f678`, with the outline of the
+specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um, from
+23,880 um2 synthesized). **Status: not signed off.** The layout reaches a routed, filled GDS with no
 router markers and positive slack in the flow's own timing, but the sign-off
 command has not yet passed on it. Open items are listed in `signoff/pending`
 and in the run records.
