@@ -157,6 +157,24 @@ foreach inst $macros {
   puts [format "macro row %d bank %d pair %d %s at (%.3f %.3f) %s" $row $bank $pair $orient $x $y $name]
 }
 
+# Back-to-back macros of neighbouring pairs touch only through their blocked
+# sides. Closer than one site, their obstructions give spacing markers that no
+# route can mend, so we stop here instead.
+foreach key [dict keys $taken] {
+  lassign [split $key ,] row bank
+  if {$bank % 2 == 1 && [dict exists $taken $row,[expr {$bank + 1}]]} {
+    set next [expr {$bank + 1}]
+  } else {
+    continue
+  }
+  set east [[[$block findInst [dict get $taken $row,$bank]] getBBox] xMax]
+  set west [[[$block findInst [dict get $taken $row,$next]] getBBox] xMin]
+  set gap [expr {($west - $east) / double([$block getDbUnitsPerMicron])}]
+  if {$gap < $site_width - 1e-6} {
+    error [format "floorplan: macros of row %d, banks %d and %d, are %.3f um apart (less than a site)" $row $bank $next $gap]
+  }
+}
+
 lassign $floorplan(macro_halo) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
