@@ -17,31 +17,38 @@ the west, north and east edges, keep-out at the south-east corner).*
 
 **RTL freeze** is declared at commit `bc4f678`, with the outline of the
 specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um, from
-23,880 um2 synthesized). **Status: not signed off.** The layout reaches a routed, filled GDS with no
-router markers and positive slack in the flow's own timing, but the sign-off
-command has not yet passed on it. Open items are listed in `signoff/pending`
+23,880 um2 synthesized).
+
+**Status: not signed off.** The layout reaches a routed, filled GDS with no
+router markers. The first whole sign-off run (r05) passed 25 checks, slack at
+every corner and mode among them, and failed four: the clock-domain crossings
+(since listed, and passing), the kit's DRC deck on V1 corner spacing beside the
+power grid's via stacks, port buffers and scan-enable slew (both mended in the
+flow since), and the record of figures. Open items are listed in `signoff/pending`
 and in the run records.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +25.2 ps (flow's own extraction) | r03 |
-| Hold at SS and FF | >= 0 | +27.1 ps (SS), +6.3 ps (FF) | r03 |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +31.8 ps (sign-off, `func`; `shift` +329 ps) | r05 |
+| Hold at SS, TT and FF | >= 0 | +6.1 ps (FF), +16.8 ps (TT), +28.5 ps (SS) | r05 |
 | Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | bench run `workload` |
 | Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | bench run `collide` |
 | Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | bench runs `collide`, `workload` |
-| SLVT instances | 0 | 0 (netlist and GDS) | r03, `make vt-report` |
-| RVT share of logic instances | >= 30% | 85.3% | r03, `make vt-report` |
+| SLVT instances | 0 | 0 (netlist and GDS) | r05, `make vt-report` |
+| RVT share of logic instances | >= 30% | 85.3% of 124,150 | r05, `make vt-report` |
 | Starting utilization | 62% | 62.0% (core 261.1 x 163.4 um, die 268.3 x 167.7 um) | r02 |
 | Outline | 1.6:1 | 1.600 | r02 |
-| Router DRC markers | 0 | 0 | r03 |
-| Static IR drop per rail | <= 3% | 1.08% VDD, 0.77% VSS (estimate at placement) | r02 |
+| Router DRC markers | 0 | 0 | r05 |
+| Kit DRC deck beyond a stock block | 0 | 346 (V1.S.3), being mended | r05 |
+| Static IR drop per rail | <= 3% | 1.17% (sign-off, at 295 mW on the workload; an estimate, since the SRAM power is stated, not modelled) | r05 |
 | Synthesized cells | planned 85,000 | 103,662 | r01 |
 
 Figures that rest on the SRAM's typical-only Liberty view (every path into or
-out of a macro) are estimates. The table's commit is the one that adds this
-file; the run records in `runs/` give the commit of each run.
+out of a macro) are estimates. The layout and sign-off figures come from commit
+`3011009` (runs r03 and r05), the bench figures from the function checks of
+the same commit, and each record in `runs/` names its commit.
 
 ## Building and testing
 
