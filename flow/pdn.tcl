@@ -1,4 +1,4 @@
-# Taps and power grid: M1 rails, M5 to M9 straps, and M5 straps over each SRAM
+# Taps and power grid: M1 and M2 rails, M5 to M9 straps, and M5 straps over each SRAM
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -22,7 +22,17 @@ set_voltage_domain -power VDD -ground VSS
 # SRAM reaches a pin through each layer in turn.
 lassign [split $flow(supply_layers) -] lowest_supply highest_supply
 define_pdn_grid -name core -pins $highest_supply
-add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
+
+# rails
+# M2 rails lie on the M1 rails, so each strap's via stack lands on M2 and
+# the router finds the rail's M2 track taken. With M1 rails alone, the
+# stack's V1 stood beside a free M2 track, and the router's vias there broke
+# the deck's V1 corner spacing (V1.S.3), which its own rules do not hold.
+foreach layer $pdn(rail_layers) {
+  add_pdn_stripe -grid core -layer $layer -width $pdn(rail_width) -followpins
+}
+
+# straps
 foreach {layer width pitch offset} $pdn(straps) {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
@@ -36,7 +46,7 @@ proc connect_layers {grid lower upper} {
   }
 }
 
-set layers [list M1 {*}[lmap {layer width pitch offset} $pdn(straps) {set layer}]]
+set layers [list {*}$pdn(rail_layers) {*}[lmap {layer width pitch offset} $pdn(straps) {set layer}]]
 foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
   connect_layers core $lower $upper
 }

@@ -55,6 +55,7 @@ set scan(chains_file) scan_chains.txt
 # power grid
 set pdn(tap_master) TAPCELL_ASAP7_75t_R
 set pdn(tap_distance) 25
+set pdn(rail_layers) {M1 M2}
 set pdn(rail_width) 0.018
 set pdn(straps) {
   M5 0.120 2.70 0.300
