@@ -334,7 +334,7 @@ at RTL freeze from the synthesized area (see RTL freeze).
 
 Descriptors enter on the west edge, the stream leaves on the east edge, and
 APB, scan, clocks and resets sit on the north edge. Signals route on M1 to
-M7, and M8 and M9 carry only power. The grid has M1 rails, M5 and M6 straps
+M7, and M8 and M9 carry only power. The grid has M1 rails with M2 rails over them, M5 and M6 straps
 that also reach each macro's M4 supply pins, and M7 to M9 straps. At roughly
 0.17 W in 0.035 mm2 it is sized for 3% static drop per rail with 5 mW per
 macro.

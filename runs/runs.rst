@@ -58,3 +58,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 346 (V1.S.3)
      - 21,746
      - ``r05_first_signoff.rst``
+   * - r04
+     - ``5e24641``
+     - detailed routing, DRC
+     - +45.8
+     - 0
+     - +4.3
+     - 0
+     - 0 (sampled windows)
+     - about 21,800
+     - ``r04_drc_v1.rst``
