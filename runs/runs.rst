@@ -68,3 +68,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0 (sampled windows)
      - about 21,800
      - ``r04_drc_v1.rst``
+   * - r06
+     - ``5e24641``
+     - sign-off (26 pass, DRC open)
+     - +47.3
+     - 0
+     - +5.5
+     - 0
+     - 332 (V1.S.3)
+     - 21,946
+     - ``r06_second_signoff.rst``

@@ -20,35 +20,34 @@ specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um, from
 23,880 um2 synthesized).
 
 **Status: not signed off.** The layout reaches a routed, filled GDS with no
-router markers. The first whole sign-off run (r05) passed 25 checks, slack at
-every corner and mode among them, and failed four: the clock-domain crossings
-(since listed, and passing), the kit's DRC deck on V1 corner spacing beside the
-power grid's via stacks, port buffers and scan-enable slew (both mended in the
-flow since), and the record of figures. Open items are listed in `signoff/pending`
-and in the run records.
+router markers. The second whole sign-off run (r06, commit `5e24641`) passed
+26 checks, slack in both modes at SS, TT and FF among them, and left one
+open: the kit's DRC deck found 332 V1 corner-spacing markers beside the power
+grid's via stacks. The reworked grid (M2 rails over the M1 rails, run r04)
+clears them on the checked windows, but no whole run has been made on it
+yet. The two other failures of r06 were pending rows for items that already
+passed, since removed. Each run and its open items are in `runs/`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +31.8 ps (sign-off, `func`; `shift` +329 ps) | r05 |
-| Hold at SS, TT and FF | >= 0 | +6.1 ps (FF), +16.8 ps (TT), +28.5 ps (SS) | r05 |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | bench run `workload` |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | bench run `collide` |
-| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | bench runs `collide`, `workload` |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +47.3 ps (sign-off, `func`; `shift` +311 ps) | r06 |
+| Hold at SS, TT and FF | >= 0 | +5.5 ps (FF), +14.9 ps (TT), +25.4 ps (SS) | r06 |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | r06, bench run `workload` |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | r06, bench run `collide` |
+| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | r06, bench runs `collide` and `workload` |
 | SLVT instances | 0 | 0 (netlist and GDS) | r05, `make vt-report` |
 | RVT share of logic instances | >= 30% | 85.3% of 124,150 | r05, `make vt-report` |
 | Starting utilization | 62% | 62.0% (core 261.1 x 163.4 um, die 268.3 x 167.7 um) | r02 |
 | Outline | 1.6:1 | 1.600 | r02 |
-| Router DRC markers | 0 | 0 | r05 |
-| Kit DRC deck beyond a stock block | 0 | 346 (V1.S.3), being mended | r05 |
-| Static IR drop per rail | <= 3% | 1.17% (sign-off, at 295 mW on the workload; an estimate, since the SRAM power is stated, not modelled) | r05 |
+| Router DRC markers | 0 | 0 | r06 |
+| Kit DRC deck beyond a stock block | 0 | 0 on two draws of the checked windows, after M2 rails (332 before) | r04 (r06 still had 332) |
+| Static IR drop per rail | <= 3% | 1.11% VDD, 0.84% VSS (sign-off `ir`, at 295 mW on the workload; an estimate, since the SRAM power is stated, not modelled) | r04 |
 | Synthesized cells | planned 85,000 | 103,662 | r01 |
 
 Figures that rest on the SRAM's typical-only Liberty view (every path into or
-out of a macro) are estimates. The layout and sign-off figures come from commit
-`3011009` (runs r03 and r05), the bench figures from the function checks of
-the same commit, and each record in `runs/` names its commit.
+out of a macro) are estimates. Each row names its run, and each record in `runs/` names its commit.
 
 ## Building and testing
 
