@@ -48,3 +48,7 @@ not the sign-off figure, which is still to be measured.
 ``signoff run --early`` on the placed DEF passed lock, the tap rule, sdc,
 constrained and exceptions in both modes (SIGNOFF PARTIAL, 7 minutes), and
 the floorplan check (``make check-floorplan``) passed every rule.
+
+The picture ``r02_placed.png`` beside this record is generated: ``make
+layout-picture`` (``scripts/layout_picture.tcl``) drew it from the placed DEF
+of this run.
