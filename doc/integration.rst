@@ -37,6 +37,11 @@ The SRAM's Liberty has a typical view only, so every arc through a macro in
 the block's Liberty is an estimate, and the block's own timing carries a 10%
 derate on the macros.
 
+The constraints take their port budgets from the mean clock arrival at the
+block's registers through the sign-off command's own helper, which they
+source. A chip flow without it must replace those lines with the arrival
+that the block's Liberty reports.
+
 Clocks and resets
 -----------------
 

@@ -117,7 +117,7 @@ var
   bank : bank_t;
   source : source_t;
 
--- helpers
+-- functions
 function other_copy(copy : copy_t) : copy_t;
 begin
   for c : copy_t do
