@@ -78,3 +78,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 332 (V1.S.3)
      - 21,946
      - ``r06_second_signoff.rst``
+   * - r07
+     - ``a1cba0a``
+     - sign-off (PASS)
+     - +52.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 21,902
+     - ``r07_signoff_pass.rst``

@@ -6,7 +6,7 @@ sketch of three rows of 512 buckets held in 24 SRAM banks, tracks the eight
 heaviest flows, and at every block-close marker streams the closed copy of the
 sketch (389 beats of 256 bits) to the storage writer while the next block is
 counted in the other copy. It is built in ASAP7 without SLVT cells at
-1.05 GHz, as one flat level of about 124,000 cells and 24 macros.
+1.05 GHz, as one flat level of about 125,500 cells and 24 macros.
 
 ![Placed layout: three bands of eight SRAMs in facing pairs, the west column
 for ingress and dispatch, the east column above the south-east keep-out for
@@ -19,31 +19,29 @@ the west, north and east edges, keep-out at the south-east corner).*
 specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um, from
 23,880 um2 synthesized).
 
-**Status: not signed off.** The layout reaches a routed, filled GDS with no
-router markers. The second whole sign-off run (r06, commit `5e24641`) passed
-26 checks, slack in both modes at SS, TT and FF among them, and left one
-open: the kit's DRC deck found 332 V1 corner-spacing markers beside the power
-grid's via stacks. The reworked grid (M2 rails over the M1 rails, run r04)
-clears them on the checked windows, but no whole run has been made on it
-yet. The two other failures of r06 were pending rows for items that already
-passed, since removed. Each run and its open items are in `runs/`.
+**Status: signed off.** Run r07 (`make signoff` from a fresh clone at
+commit `a1cba0a`) ended `SIGNOFF PASS`: 29 checks passed, both modes at SS, TT
+and FF, and every own check passed (Vt report, floorplan and scan rules,
+keep-out, equivalence, four-state reset, scan shift, stage check). Figures
+that rest on the SRAM's typical-only view are estimates, and hold at FF has
+3.3 ps to spare.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +47.3 ps (sign-off, `func`; `shift` +311 ps) | r06 |
-| Hold at SS, TT and FF | >= 0 | +5.5 ps (FF), +14.9 ps (TT), +25.4 ps (SS) | r06 |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | r06, bench run `workload` |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | r06, bench run `collide` |
-| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | r06, bench runs `collide` and `workload` |
-| SLVT instances | 0 | 0 (netlist and GDS) | r05, `make vt-report` |
-| RVT share of logic instances | >= 30% | 85.3% of 124,150 | r05, `make vt-report` |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +52.9 ps (sign-off, `func`; `shift` +329 ps) | r07 |
+| Hold at SS, TT and FF | >= 0 | +3.3 ps (FF), +14.2 ps (TT), +22.0 ps (SS) | r07 |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | r07, bench run `workload` |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | r07, bench run `collide` |
+| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | r07, bench runs `collide` and `workload` |
+| SLVT instances | 0 | 0 (netlist and GDS) | r07, `make vt-report` |
+| RVT share of logic instances | >= 30% | 85.5% of 125,546 | r07, `make vt-report` |
 | Starting utilization | 62% | 62.0% (core 261.1 x 163.4 um, die 268.3 x 167.7 um) | r02 |
 | Outline | 1.6:1 | 1.600 | r02 |
-| Router DRC markers | 0 | 0 | r06 |
-| Kit DRC deck beyond a stock block | 0 | 0 on two draws of the checked windows, after M2 rails (332 before) | r04 (r06 still had 332) |
-| Static IR drop per rail | <= 3% | 1.11% VDD, 0.84% VSS (sign-off `ir`, at 295 mW on the workload; an estimate, since the SRAM power is stated, not modelled) | r04 |
+| Router DRC markers | 0 | 0 | r07 |
+| Kit DRC deck beyond a stock block | 0 | 0 (332 before the M2 rails of r04) | r07 |
+| Static IR drop per rail | <= 3% | 1.11% (sign-off, at 295 mW on the workload; an estimate, since the SRAM power is stated, not modelled) | r07 |
 | Synthesized cells | planned 85,000 | 103,662 | r01 |
 
 Figures that rest on the SRAM's typical-only Liberty view (every path into or
