@@ -74,3 +74,10 @@ min = 1000
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 2000
+
+# Outline fixed at RTL freeze: 62% starting utilization at 1.6:1 on the frozen netlist
+# (die 268.272 x 167.670 um)
+[[goal]]
+figure = "die_area_um2"
+min = 44980.0
+max = 44982.0
