@@ -48,18 +48,21 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
-CI_FUNCTION ?= lock,design,bench,goals,mutants,coverage
+CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
 .PHONY: ci ci-function ci-layout ci-early model signoff vt-report
 
-# The README's test command: function checks, the layout through detailed
-# routing with its stage checks, the early sign-off of the placed design, the
-# equivalence of the last netlist, the four-state reset run and the scan
-# shift through every chain.
-ci: ci-function ci-layout ci-early equiv fourstate scan-shift
+# The README's test command: the layout through detailed routing with its
+# stage checks, the function checks, the early sign-off of the placed
+# design, the equivalence of the last netlist, the four-state reset run and
+# the scan shift through every chain.
+ci: ci-layout ci-function ci-early equiv fourstate scan-shift
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-function
+# The goals need the bench's figures and the outline together, so the
+# function run also measures the routed DEF's placement.
+ci-function: route
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -D layout_def=$(LAYOUT)/6_route.def \
+	  --out $(SIGNOFF_OUT)/ci-function
 
 ci-layout: route check-floorplan
 	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt

@@ -1,9 +1,13 @@
 include = "signoff/jhelum_fsb.limits.toml"
 design = "design.json"
 
+# CI judges the outline on the routed DEF, before the finish stages.
+[vars]
+layout_def = "build/layout/8_eco.def"
+
 [files]
 synth = "build/synth/jhelum_fsb.synth.v"
-def = "build/layout/8_eco.def"
+def = "$layout_def"
 gds = "build/views/jhelum_fsb.gds"
 
 [[macro]]
