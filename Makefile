@@ -71,10 +71,9 @@ ci-early: place
 model:
 	murphi/run_models.sh
 
-# threshold voltage of the final layout, by instance
-vt-report: eco $(VIEWS)/$(TOP).gds
-	$(PYTHON) scripts/vt_report.py $(LAYOUT)/8_eco.def | tee $(LAYOUT)/reports/vt_report.txt
-	$(PYTHON) scripts/vt_report.py $(VIEWS)/$(TOP).gds | tee $(LAYOUT)/reports/vt_report_gds.txt
+# threshold voltage of the final layout, by instance, from the DEF and the GDS
+vt-report: $(VIEWS)/$(TOP).vt_summary.txt
+	@cat $<
 
 # The whole sign-off from a clean checkout: the layout to GDS with its change
 # stage, the sign-off command, then our own checks. Every step runs even when

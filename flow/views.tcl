@@ -1,36 +1,111 @@
-# Hand-off views of the final block. VIEWS_PART netlist writes the Verilog
-# netlist and the LEF abstract; VIEWS_PART corner writes the SPEF and the
-# Liberty timing model of VIEWS_CORNER. Each corner runs in a session of its
-# own with only that corner's libraries loaded, and from constraints without
-# set_driving_cell, so that no view takes another corner's clock-to-output
-# or the port driver's delay.
+# Hand-off views of the final block, one part a session (VIEWS_PART).
+# Timing parts load only the libraries of VIEWS_CORNER: with several corners
+# loaded, a fast view takes the slow corner's clock-to-output and hides hold
+# misses at the top.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 
 set views_dir $::env(VIEWS_DIR)
-file mkdir $views_dir
+set work_dir $views_dir/work
+file mkdir $views_dir $work_dir
 set final $::env(VIEWS_STAGE)
+
+# Setup and hold slack at every port, INF where nothing is timed.
+proc write_port_slacks {file} {
+  set out [open $file w]
+  foreach port [lsort -dictionary [get_ports *]] {
+    puts $out [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
+      [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  close $out
+}
+
+# Timing of the routed block: one corner's libraries, its parasitics, and
+# constraints read with the tree built. A load set by the SDC is timed right
+# only once the SPEF has been read after it, so the SPEF is read twice.
+proc open_timing {corner sdc} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+  open_stage $::final
+  set ::clock_tree_built 1
+  set spef $::views_dir/$::top.$corner.spef
+  read_spef $spef
+  read_constraints $sdc
+  read_spef $spef
+}
 
 switch $::env(VIEWS_PART) {
   netlist {
     open_stage $final
     set physical [concat $finish(fillers) $pdn(tap_master)]
     write_verilog -remove_cells $physical $views_dir/$top.v
-    write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/$top.lef
   }
-  corner {
-    set corner $::env(VIEWS_CORNER)
-    foreach lib [corner_libraries $corner] {
-      read_liberty $lib
-    }
+
+  parasitics {
+    # ASAP7 has one set of extraction rules, so one extraction serves
+    # every corner and each corner's file holds the same parasitics.
     open_stage $final
-    set ::clock_tree_built 1
-    read_constraints $::env(VIEWS_SDC)
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views_dir/$top.$corner.spef
-    read_spef $views_dir/$top.$corner.spef
+    foreach corner $views(corners) {
+      write_spef $views_dir/$top.$corner.spef
+    }
+  }
+
+  constraints {
+    # The project's constraints count port delays from a register's clock
+    # arrival (-reference_pin). write_sdc keeps that pin, so its early and
+    # late arrival at this corner go beside the file, and the numbers are
+    # put in afterwards.
+    set corner $::env(VIEWS_CORNER)
+    set mode $::env(VIEWS_MODE)
+    open_timing $corner constraints/$top.$mode.sdc
+    set raw $work_dir/$top.$mode.$corner.raw.sdc
+    write_sdc -digits 4 $raw
+
+    set in [open $raw]
+    set text [read $in]
+    close $in
+    set pins {}
+    foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+      lappend pins $pin
+    }
+    set out [open $work_dir/$top.$mode.$corner.arrivals.txt w]
+    foreach pin [lsort -unique $pins] {
+      with_output_to_variable arrival {report_arrival -digits 6 [get_pins $pin]}
+      foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+          puts $out "$pin\t$name\t$early\t$late"
+        }
+      }
+    }
+    close $out
+    write_port_slacks $work_dir/$top.$mode.$corner.reference.txt
+
+    # Common-path credit off: the timer credits the clock path that the
+    # reference pin shares with each launching register, which no plain
+    # number can carry.
+    set ::sta_crpr_enabled 0
+    write_port_slacks $work_dir/$top.$mode.$corner.reference.nocredit.txt
+  }
+
+  check {
+    open_timing $::env(VIEWS_CORNER) $::env(VIEWS_SDC)
+    write_port_slacks $::env(VIEWS_SLACKS).txt
+    set ::sta_crpr_enabled 0
+    write_port_slacks $::env(VIEWS_SLACKS).nocredit.txt
+  }
+
+  liberty {
+    # The constraints here have no set_driving_cell, or the model would count
+    # the port driver into every arc.
+    set corner $::env(VIEWS_CORNER)
+    open_timing $corner $::env(VIEWS_SDC)
     write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/$top.$corner.lib
-    report_checks -path_delay min_max -group_path_count 5 -format end > $views_dir/$top.$corner.timing.txt
+    set summary $views_dir/$top.$corner.timing.txt
+    report_checks -path_delay min_max -group_path_count 5 -format end > $summary
 
     # worst clock slew at the register and SRAM clock pins
     set worst 0.0
@@ -42,11 +117,12 @@ switch $::env(VIEWS_PART) {
         set where [get_full_name $pin]
       }
     }
-    set out [open $views_dir/$top.$corner.timing.txt a]
+    set out [open $summary a]
     puts $out [format "worst clock pin slew at %s: %.1f ps at %s" $corner $worst $where]
     close $out
   }
+
   default {
-    error "views: VIEWS_PART is netlist or corner, not $::env(VIEWS_PART)"
+    error "views: no part $::env(VIEWS_PART)"
   }
 }
