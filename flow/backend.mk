@@ -35,7 +35,7 @@ keepout_check = $(PYTHON) scripts/check_keepout.py --def $(1)
 CTS_CMD = $(call backend_stage,cts,flow/cts.tcl)
 
 $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_STAMPS)/place.sha FORCE
-	@$(call content_stamp,$@,$< flow/cts.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	@$(call content_stamp,$@,$< flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
 	  $(call layout_settings,flow floorplan scan) $(call backend_settings,corners cts) $(CTS_CMD))
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT_STAMPS)/cts.sha $(LAYOUT)/4_place.odb

@@ -289,3 +289,90 @@ proc report_paths {file corner count} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file.limits.txt
 }
+
+proc cell_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc cell_clock_arrival {cell clock corner} {
+  set pin [cell_clock_pin $cell]
+  return [expr {$pin eq "" ? "" : [clock_arrival $pin [get_name $clock] $corner]}]
+}
+
+# Hold ends under a margin by class: what drives them (port, register,
+# SRAM) and what they are (scan input, data input, SRAM input, output
+# port), with the worst slack and the mean of capture less launch arrival.
+proc hold_classes {file title margin} {
+  set out [open $file a]
+  foreach corner $::corners(hold) {
+    set classes [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set from [expr {[get_property $start is_port] ? "port" : "register"}]
+      set launch ""
+      if {$from eq "register"} {
+        set cell [get_property $start instance]
+        if {[get_property $cell is_macro]} {
+          set from sram
+        }
+        set launch [cell_clock_arrival $cell [get_property $path startpoint_clock] $corner]
+      }
+      set capture ""
+      if {[get_property $end is_port]} {
+        set to "output port"
+      } else {
+        set cell [get_property $end instance]
+        set pin [get_property $end lib_pin_name]
+        set to [expr {[get_property $cell is_macro] ? "SRAM input" : ($pin eq "SI" ? "scan input" : "data input")}]
+        set capture [cell_clock_arrival $cell [get_property $path endpoint_clock] $corner]
+      }
+      set key "$from -> $to"
+      dict incr classes $key
+      if {![dict exists $classes "$key worst"] || $slack < [dict get $classes "$key worst"]} {
+        dict set classes "$key worst" $slack
+      }
+      if {$launch ne "" && $capture ne ""} {
+        dict lappend classes "$key skew" [expr {$capture - $launch}]
+        set nets [lmap cell [list [get_property $start instance] [get_property $end instance]] {
+          get_full_name [get_nets -of_objects [cell_clock_pin $cell]]
+        }]
+        if {[lindex $nets 0] eq [lindex $nets 1]} {
+          dict incr classes "$key leaf"
+        }
+      }
+    }
+    foreach key [lsort [dict keys $classes]] {
+      if {[regexp { (worst|skew|leaf)$} $key]} continue
+      set skew ""
+      if {[dict exists $classes "$key skew"]} {
+        set times [dict get $classes "$key skew"]
+        set leaf [expr {[dict exists $classes "$key leaf"] ? [dict get $classes "$key leaf"] : 0}]
+        set skew [format ", capture less launch mean %.1f ps, %d on one clock net" \
+          [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $leaf]
+      }
+      set line [format "%s: hold under %.0f ps at %s, %-28s %6d ends, worst %6.1f ps%s" $title $margin $corner \
+        $key [dict get $classes $key] [dict get $classes "$key worst"] $skew]
+      puts $line
+      puts $out $line
+    }
+  }
+  close $out
+}
+
+# Hold repair with delay cells
+# The flow bars the weak xp67 cells, which leaves BUFx2 (about 26 ps at SS)
+# as the smallest step, so a port input that needs 45 ps took three. The
+# kit's RVT delay cells are freed for hold repair alone.
+proc repair_hold {margin args} {
+  unset_dont_use $::flow(hold_cells)
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $::flow(hold_cells)
+}

@@ -41,7 +41,10 @@ set route(pin_column_margin) 0.036
 # Detailed routing is not started on a setup miss beyond 5% of the period.
 set route(setup_stop) -48
 set route(setup_margin) 5
-set route(hold_margin) 5
+# Hold is repaired to this margin at global routing and no further. FF hold
+# fell about 5 ps from there to the extracted wires, and sign-off's
+# extraction reads about 4 ps less again.
+set route(hold_margin) 15
 set route(diode) {}
 set route(end_iterations) 64
 set route(report_paths) 20

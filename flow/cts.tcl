@@ -310,6 +310,10 @@ dict for {name buffer} $sram_feeding_by_name {
 puts [format "cts: SRAM clock buffers add %.1f to %.1f ps from their feeds" [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
 tune_sram_clocks tree
 
+# scan chains in tree order
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 save_stage 5_1_cts
 
 # constraints against the tree
@@ -322,6 +326,8 @@ foreach corner $corners(layout) {
   report_clock_skew -hold -scenes $corner >> $reports/cts_latency.txt
 }
 timing_summary $reports/cts_summary.txt tree
+file delete $reports/cts_hold_classes.txt
+hold_classes $reports/cts_hold_classes.txt tree $cts(hold_margin)
 
 # repair
 repair_design_with_scan_enable
@@ -337,7 +343,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $cts(hold_margin)
+# Ends that meet the margin get no padding here, since hold is repaired
+# again on the routed wires.
+repair_hold $cts(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 
@@ -370,10 +378,10 @@ dict for {key times} $arrivals {
 }
 close $out
 
-# Hold buffers by driver
-# Each new buffer is traced back through other new buffers to the cell or
-# port that drove the net before repair; chains into SRAM inputs are
-# counted pin by pin.
+# Hold buffers by driver and by end
+# Each new cell is traced back through other new cells to the cell or port
+# that drove the net before repair, and each input pin or output port is
+# counted with the new cells ahead of it.
 proc origin {iterm before} {
   while {$iterm ne "NULL" && ![dict exists $before [[$iterm getInst] getName]]} {
     set iterm [driver_iterm [[input_iterm [$iterm getInst]] getNet]]
@@ -381,11 +389,23 @@ proc origin {iterm before} {
   return $iterm
 }
 
+proc cells_ahead {net before} {
+  set length 0
+  set driver [driver_iterm $net]
+  while {$driver ne "NULL" && ![dict exists $before [[$driver getInst] getName]]} {
+    incr length
+    set driver [driver_iterm [[input_iterm [$driver getInst]] getNet]]
+  }
+  return $length
+}
+
 set kinds [dict create]
+set masters [dict create]
 set added 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || ![is_buffer $inst]} continue
+  if {[dict exists $before [$inst getName]]} continue
   incr added
+  dict incr masters [[$inst getMaster] getName]
   set driver [origin [driver_iterm [[input_iterm $inst] getNet]] $before]
   if {$driver eq "NULL" || [string match port_* [[$driver getInst] getName]]} {
     set kind port
@@ -399,31 +419,56 @@ foreach inst [$block getInsts] {
   dict incr kinds $kind
 }
 
+set ends [dict create]
 set chains [dict create]
-foreach inst [sram_instances] {
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [driver_iterm [$iterm getNet]]
-    if {$driver eq "NULL"} continue
-    set length 0
-    while {$driver ne "NULL" && ![dict exists $before [[$driver getInst] getName]]} {
-      incr length
-      set driver [driver_iterm [[input_iterm [$driver getInst]] getNet]]
+    set length [cells_ahead [$iterm getNet] $before]
+    if {[$master isBlock]} {
+      dict incr chains $length
+      set end "SRAM input"
+    } elseif {[$master isSequential]} {
+      set end [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan input" : "register input"}]
+    } else {
+      set end "logic input"
     }
-    dict incr chains $length
+    if {$length} {
+      dict incr ends "$end cells" $length
+      dict incr ends "$end pins"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set length [cells_ahead [$bterm getNet] $before]
+  if {$length} {
+    dict incr ends "output port cells" $length
+    dict incr ends "output port pins"
   }
 }
 
 set out [open $reports/cts_hold_buffers.txt w]
-puts $out "hold buffers added: $added"
+puts $out "hold cells added: $added"
 dict for {kind count} $kinds {
   puts $out [format "  driven from %-9s %6d" $kind $count]
 }
-puts $out "SRAM inputs by hold buffers ahead of them:"
+puts $out "by the end they serve (a cell that serves several ends counts for each):"
+foreach end {"scan input" "register input" "SRAM input" "logic input" "output port"} {
+  if {![dict exists $ends "$end cells"]} continue
+  puts $out [format "  %-15s %6d cells ahead of %6d pins" $end [dict get $ends "$end cells"] [dict get $ends "$end pins"]]
+}
+puts $out "by master:"
+dict for {master count} $masters {
+  puts $out [format "  %-22s %6d" $master $count]
+}
+puts $out "SRAM inputs by hold cells ahead of them:"
 foreach length [lsort -integer [dict keys $chains]] {
-  puts $out [format "  %2d buffers %6d inputs" $length [dict get $chains $length]]
+  puts $out [format "  %2d cells %6d inputs" $length [dict get $chains $length]]
 }
 close $out
-puts "cts: $added hold buffers ([join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }])"
+puts "cts: $added hold cells ([join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }])"
 
 save_stage 5_cts

@@ -113,7 +113,7 @@ for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
   buffer_bare_ports
   repair_design_with_scan_enable
   repair_timing -setup -setup_margin $eco(setup_margin)
-  repair_timing -hold -hold_margin $eco(hold_margin)
+  repair_hold $eco(hold_margin) -hold_missed_only
 
   # Cells that the repair left alone are locked, so that legalization moves
   # only the new and resized ones.

@@ -31,7 +31,7 @@ report_paths $reports/route_global $corners(setup) $route(report_paths)
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_hold $route(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -130,7 +130,7 @@ proc output_net {inst} {
 
 # stitch
 set file [open $layout_dir/$scan(chains_file) w]
-puts $file "# Scan chains of $top from scan_in to scan_out, one flop a line, names as in the netlist."
+puts $file "# Scan chains of $::env(LAYOUT_TOP) from scan_in to scan_out, one flop a line, names as in the netlist."
 puts $file "# Every stage is an SDFH flop whose QN drives the next SI, so each stage inverts."
 dict for {chain order} $chains {
   set port_in [$block findBTerm "scan_in\[$chain\]"]

@@ -14,6 +14,7 @@ set flow(slow_libs) {
   fakeregfile_128x64.lib
 }
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set flow(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
 set flow(supply_layers) M8-M9
@@ -51,6 +52,7 @@ set scan(apb_clock) apb_clk
 set scan(apb_chain) 15
 set scan(snake_bin) 5.4
 set scan(chains_file) scan_chains.txt
+set scan(tree_chains_file) scan_chains_tree.txt
 
 # power grid
 set pdn(tap_master) TAPCELL_ASAP7_75t_R

@@ -1,0 +1,270 @@
+# Scan chains in clock tree order, sourced by cts.tcl once the tree is built.
+# Chains stitched by location before the tree join flops on different
+# branches, and each such hop has the derate of both unshared clock paths
+# against its one clock-to-output. Here the flops of each clock are put in
+# the order of a walk down their tree, so that most hops share a leaf and
+# the rest share a branch as low as it can be. At each branch point the
+# later subtree goes first, so that a hop across branches runs from later
+# to earlier clock arrival. The walk is cut into chains of equal length.
+
+set block [ord::get_db_block]
+
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# loads of a clock net: scan flops, and the buffers, inverters and clock
+# gates that drive the clock on
+proc clock_loads {net} {
+  set flops {}
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      }
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend cells $out
+      }
+    }
+  }
+  return [list $flops $cells]
+}
+
+# Mean hold-corner arrival of the scan flops below a net, by net name
+proc subtree_arrivals {net clock corner} {
+  lassign [clock_loads $net] flops cells
+  set sum 0.0
+  set count 0
+  foreach inst $flops {
+    set time [clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]] $clock $corner]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  foreach out $cells {
+    lassign [subtree_arrivals [$out getNet] $clock $corner] below number
+    set sum [expr {$sum + $below * $number}]
+    incr count $number
+  }
+  set mean [expr {$count ? $sum / $count : 0.0}]
+  dict set ::subtree_mean [$net getName] $mean
+  return [list $mean $count]
+}
+
+# Flops of a net nearest first from the last one placed, then the
+# subtrees below it, latest first
+proc walk_tree {net} {
+  lassign [clock_loads $net] flops cells
+  set order {}
+  set children [lsort -real -decreasing -index 1 [lmap out $cells {
+    list [$out getNet] [dict get $::subtree_mean [[$out getNet] getName]]
+  }]]
+  foreach child $children {
+    lappend order {*}[walk_tree [lindex $child 0]]
+  }
+  set left $flops
+  while {[llength $left]} {
+    if {[llength $order]} {
+      lassign [flop_centre [lindex $order end]] x y
+    } else {
+      lassign [flop_centre [lindex $left 0]] x y
+    }
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach inst $left {
+      lassign [flop_centre $inst] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lappend order [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# The chain ends as stitched: the net that feeds the first SI from
+# scan_in, and the load on the last flop's output that leads to scan_out
+proc chain_ends {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  while {$head eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+        break
+      }
+      set out [output_iterm [$iterm getInst]]
+      if {$out ne "NULL"} {
+        set next [$out getNet]
+      }
+    }
+    if {$head eq "" && $next eq ""} {
+      error "scan: no flop after scan_in\[$chain\]"
+    }
+    if {$head eq ""} {
+      set net $next
+    }
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set tail $port
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      error "scan: scan_out\[$chain\] has no driver"
+    }
+    if {[is_scan_flop [$driver getInst]]} break
+    set input [input_iterm [$driver getInst]]
+    set tail $input
+    set net [$input getNet]
+  }
+  return [list $head $tail]
+}
+
+# chains in tree order
+set chain_clocks [dict create $scan(core_clock) $scan(core_chains) $scan(apb_clock) 1]
+set ends [dict create]
+for {set chain 0} {$chain <= $scan(apb_chain)} {incr chain} {
+  dict set ends $chain [chain_ends $chain]
+}
+
+set restitched [dict create]
+set next_chain 0
+dict for {clock count} $chain_clocks {
+  set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set root [[$block findBTerm $port] getNet]
+  set subtree_mean [dict create]
+  subtree_arrivals $root $clock [lindex $corners(hold) end]
+  set walk [walk_tree $root]
+  set total [llength $walk]
+  set segments {}
+  for {set part 0} {$part < $count} {incr part} {
+    set segment [lrange $walk [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set xs [lmap inst $segment {lindex [flop_centre $inst] 0}]
+    lappend segments [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $segment]
+  }
+
+  # Chains take their ports west to east, as the ports stand on the edge.
+  foreach segment [lsort -real -index 0 $segments] {
+    dict set restitched $next_chain [lindex $segment 1]
+    incr next_chain
+  }
+}
+
+# A chain must not end on the first stage of a synchronizer.
+set domain [dict create]
+dict for {chain order} $restitched {
+  set clock [expr {$chain < $scan(core_chains) ? $scan(core_clock) : $scan(apb_clock)}]
+  foreach inst $order {
+    dict set domain [$inst getName] $clock
+  }
+}
+
+proc synchronizer_first_stage {inst} {
+  set own [dict get $::domain [$inst getName]]
+  foreach start [get_fanin -to [sta::db_to_sta_pin [$inst findITerm D]] -startpoints_only -only_cells -flat] {
+    set start [sta::sta_to_db_inst $start]
+    if {$start eq "NULL"} continue
+    set name [$start getName]
+    if {[dict exists $::domain $name] && [dict get $::domain $name] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
+dict for {chain order} $restitched {
+  set position [expr {[llength $order] - 1}]
+  while {$position > 0 && [synchronizer_first_stage [lindex $order $position]]} {
+    incr position -1
+  }
+  set tail [lindex $order $position]
+  dict set restitched $chain [concat [lreplace $order $position $position] [list $tail]]
+}
+
+# restitch
+# Port buffers and their nets are kept from repairs as dont_touch, which also
+# refuses a new connection: it is lifted around each one.
+proc untouched {pin script} {
+  set objects {}
+  if {![catch {$pin getInst} inst]} {
+    lappend objects $inst
+  }
+  foreach object [list [$pin getNet] [uplevel 1 [list set net]]] {
+    if {$object ne "NULL" && $object ne ""} {
+      lappend objects $object
+    }
+  }
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $script
+  foreach object $objects keep $kept {
+    $object setDoNotTouch $keep
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    [$inst findITerm SI] disconnect
+  }
+}
+set file [open $layout_dir/$scan(tree_chains_file) w]
+puts $file "# Scan chains of $::env(LAYOUT_TOP) in clock tree order, from scan_in to scan_out, one flop a line."
+puts $file "# Every stage is an SDFH flop whose QN drives the next SI, so each stage inverts."
+dict for {chain order} $restitched {
+  lassign [dict get $ends $chain] net tail
+  foreach inst $order {
+    untouched [$inst findITerm SI] {
+      [$inst findITerm SI] connect $net
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]"]
+      $output connect $net
+    }
+  }
+  untouched $tail {
+    $tail disconnect
+    $tail connect $net
+  }
+  set clock [dict get $domain [[lindex $order 0] getName]]
+  puts $file "chain $chain clock $clock in scan_in\[$chain\] out scan_out\[$chain\] length [llength $order]"
+  foreach inst $order {
+    puts $file [string map {\\ {}} [$inst getName]]
+  }
+  puts [format "scan: chain %2d on %-8s %6d flops in tree order" $chain $clock [llength $order]]
+}
+close $file
+
+# QN nets that no longer drive anything
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || ![is_scan_flop [$driver getInst]]} continue
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    $driver disconnect
+    odb::dbNet_destroy $net
+  }
+}
