@@ -69,19 +69,25 @@ fourstate-netlist: $(CELL_MODELS)/cells.f
 # scan shift through every chain
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_BENCH = tests/scan/scan_shift_tb.sv
-SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+# Chains are stitched by location after placement and again in tree order
+# with the tree; the list follows the checkpoint.
+SCAN_CHAINS ?=
 SCAN_SEED ?= 1
 
 scan-shift: $(CELL_MODELS)/cells.f
 	@set -e; mkdir -p $(SCAN_DIR); \
 	checkpoint=`sh scripts/newest_checkpoint.sh $(foreach stage,$(LAYOUT_CHECKPOINTS),$(LAYOUT)/$(stage).odb)`; \
 	test -n "$$checkpoint" || { echo "scan shift: no layout checkpoint after stitching in $(LAYOUT); run make place"; exit 1; }; \
-	test -f $(SCAN_CHAINS) || { echo "scan shift: no chain list $(SCAN_CHAINS)"; exit 1; }; \
-	echo "scan shift: $$checkpoint with the chains of $(SCAN_CHAINS)"; \
+	chains='$(SCAN_CHAINS)'; \
+	if [ -z "$$chains" ]; then \
+	  case $$checkpoint in */4_place.odb) chains=$(LAYOUT)/scan_chains.txt ;; *) chains=$(LAYOUT)/scan_chains_tree.txt ;; esac; \
+	fi; \
+	test -f $$chains || { echo "scan shift: no chain list $$chains"; exit 1; }; \
+	echo "scan shift: $$checkpoint with the chains of $$chains"; \
 	NETLIST_ODB=$$checkpoint NETLIST_VERILOG=$(SCAN_DIR)/netlist.v \
 	  $(LAYOUT_TOOL) -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 || \
 	  { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }; \
-	$(PYTHON) scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/netlist.v \
+	$(PYTHON) scripts/scan_bench.py --chains $$chains --netlist $(SCAN_DIR)/netlist.v \
 	  --out $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/scan_bench.log; \
 	grep 'on the scan paths' $(SCAN_DIR)/scan_bench.log; \
 	{ cat $<; printf '%s\n' $(SCAN_DIR)/netlist.v $(SRAM_MODEL) +incdir+$(SCAN_DIR) $(SCAN_BENCH); } > $(SCAN_DIR)/sim.f; \
