@@ -48,9 +48,10 @@ clean:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
-.PHONY: ci ci-function ci-layout ci-early model signoff vt-report
+.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report
 
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
@@ -83,9 +84,17 @@ vt-report: $(VIEWS)/$(TOP).vt_summary.txt
 # an earlier one fails, and the target fails if any did.
 signoff: eco $(VIEWS)/$(TOP).gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in vt-report check-floorplan check-keepout equiv fourstate scan-shift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt || status=1; \
+	exit $$status
+
+# Release, from a clean checkout: the sign-off above under the release bars,
+# where an open item fails, then the hand-off views and their manifest.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
