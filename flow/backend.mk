@@ -6,7 +6,7 @@ include tools/backend.mk
 
 VIEWS ?= $(BUILD)/views
 BACKEND_ENV = $(LAYOUT_ENV) CTS_ARGS='$(CTS_ARGS)'
-BACKEND_TCL = flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl
+BACKEND_TCL = flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl flow/netlist_procs.tcl
 backend_settings = $(shell tclsh flow/backend_settings.tcl $(1))
 
 # A value of the settings for a command line: $(call layout_value,TCL)

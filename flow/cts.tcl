@@ -4,6 +4,7 @@
 # against the built tree, and setup is repaired at SS and hold at SS and FF.
 
 source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] netlist_procs.tcl]
 
 read_corners $corners(layout)
 open_stage 4_place
@@ -14,33 +15,6 @@ file delete $reports/cts_summary.txt
 
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # SRAM clock pins off the tree

@@ -171,7 +171,7 @@ dict for {clock count} $chain_clocks {
   }
 }
 
-# A chain must not end on the first stage of a synchronizer.
+# no chain ends on a synchronizer's first stage
 set domain [dict create]
 dict for {chain order} $restitched {
   set clock [expr {$chain < $scan(core_chains) ? $scan(core_clock) : $scan(apb_clock)}]
@@ -179,27 +179,8 @@ dict for {chain order} $restitched {
     dict set domain [$inst getName] $clock
   }
 }
-
-proc synchronizer_first_stage {inst} {
-  set own [dict get $::domain [$inst getName]]
-  foreach start [get_fanin -to [sta::db_to_sta_pin [$inst findITerm D]] -startpoints_only -only_cells -flat] {
-    set start [sta::sta_to_db_inst $start]
-    if {$start eq "NULL"} continue
-    set name [$start getName]
-    if {[dict exists $::domain $name] && [dict get $::domain $name] ne $own} {
-      return 1
-    }
-  }
-  return 0
-}
-
 dict for {chain order} $restitched {
-  set position [expr {[llength $order] - 1}]
-  while {$position > 0 && [synchronizer_first_stage [lindex $order $position]]} {
-    incr position -1
-  }
-  set tail [lindex $order $position]
-  dict set restitched $chain [concat [lreplace $order $position $position] [list $tail]]
+  dict set restitched $chain [end_off_receivers $chain $order $domain]
 }
 
 # restitch
@@ -239,23 +220,13 @@ dict for {chain order} $restitched {
     untouched [$inst findITerm SI] {
       [$inst findITerm SI] connect $net
     }
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_[$inst getName]"]
-      $output connect $net
-    }
+    set net [output_net $inst]
   }
   untouched $tail {
     $tail disconnect
     $tail connect $net
   }
-  set clock [dict get $domain [[lindex $order 0] getName]]
-  puts $file "chain $chain clock $clock in scan_in\[$chain\] out scan_out\[$chain\] length [llength $order]"
-  foreach inst $order {
-    puts $file [string map {\\ {}} [$inst getName]]
-  }
-  puts [format "scan: chain %2d on %-8s %6d flops in tree order" $chain $clock [llength $order]]
+  write_chain $file $chain $order [dict get $domain [[lindex $order 0] getName]]
 }
 close $file
 

@@ -5,6 +5,8 @@
 # east half, so it starts and ends near its ports on the north edge. The
 # apb_clk flops form the last chain the same way.
 
+source [file join [file dirname [info script]] netlist_procs.tcl]
+
 set block [ord::get_db_block]
 
 # scan flops by clock
@@ -65,31 +67,9 @@ for {set chain 0} {$chain < $scan(core_chains)} {incr chain} {
 }
 dict set chains $scan(apb_chain) [strip_order [dict get $members $scan(apb_clock)]]
 
-# A chain must not end on the first stage of a synchronizer, whose D comes
-# from the other clock: such a flop is moved away from the end.
-proc crossing_receiver {inst} {
-  set own [dict get $::domain [$inst getName]]
-  foreach start [get_fanin -to [sta::db_to_sta_pin [$inst findITerm D]] -startpoints_only -only_cells -flat] {
-    set start [sta::sta_to_db_inst $start]
-    if {$start eq "NULL"} continue
-    set name [$start getName]
-    if {[dict exists $::domain $name] && [dict get $::domain $name] ne $own} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# no chain ends on a synchronizer's first stage
 dict for {chain order} $chains {
-  set position [expr {[llength $order] - 1}]
-  while {$position > 0 && [crossing_receiver [lindex $order $position]]} {
-    incr position -1
-  }
-  if {$position == 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
-  }
-  set tail [lindex $order $position]
-  dict set chains $chain [concat [lreplace $order $position $position] [list $tail]]
+  dict set chains $chain [end_off_receivers $chain $order $domain]
 }
 
 # The RTL ties the scan outputs low. The tie, and the port buffer that
@@ -118,16 +98,6 @@ proc remove_dead_drivers {net} {
   }
 }
 
-proc output_net {inst} {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
-    $pin connect $net
-  }
-  return $net
-}
-
 # stitch
 set file [open $layout_dir/$scan(chains_file) w]
 puts $file "# Scan chains of $::env(LAYOUT_TOP) from scan_in to scan_out, one flop a line, names as in the netlist."
@@ -149,11 +119,6 @@ dict for {chain order} $chains {
   if {$tied ne "NULL"} {
     remove_dead_drivers $tied
   }
-  set clock [dict get $domain [[lindex $order 0] getName]]
-  puts $file "chain $chain clock $clock in scan_in\[$chain\] out scan_out\[$chain\] length [llength $order]"
-  foreach inst $order {
-    puts $file [string map {\\ {}} [$inst getName]]
-  }
-  puts [format "scan chain %2d on %-8s %6d flops" $chain $clock [llength $order]]
+  write_chain $file $chain $order [dict get $domain [[lindex $order 0] getName]]
 }
 close $file

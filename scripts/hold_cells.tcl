@@ -2,6 +2,8 @@
 # the net before them. Hold repair names its cells hold*, so a cell counts
 # when its name says so. HOLD_DB is the database, HOLD_REPORT the output.
 
+source [file join [file dirname [info script]] .. flow netlist_procs.tcl]
+
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
@@ -9,32 +11,14 @@ proc is_hold {inst} {
   return [string match hold* [$inst getName]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # hold cells ahead of a net, and what drives the first of them
 proc trace {net} {
   set length 0
-  set driver [driver_of $net]
+  set driver [driver_iterm $net]
   while {$driver ne "NULL" && [is_hold [$driver getInst]]} {
     incr length
-    set net [[input_of [$driver getInst]] getNet]
-    set driver [driver_of $net]
+    set net [[input_iterm [$driver getInst]] getNet]
+    set driver [driver_iterm $net]
   }
   if {$driver eq "NULL"} {
     set origin port
