@@ -286,6 +286,9 @@ tune_sram_clocks tree
 
 # scan chains in tree order
 source [file join [file dirname [info script]] scan_restitch.tcl]
+set buffered [buffer_bare_ports]
+puts "cts: $buffered ports buffered after restitching"
+detailed_placement
 estimate_parasitics -placement
 
 save_stage 5_1_cts

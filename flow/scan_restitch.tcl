@@ -125,6 +125,9 @@ proc chain_ends {chain} {
     }
   }
 
+  # Back from scan_out through buffers that serve the port alone. A buffer
+  # that also feeds logic belongs to the function: the walk stops at its
+  # output net, so that only the port's own branch moves.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set tail $port
@@ -133,7 +136,9 @@ proc chain_ends {chain} {
     if {$driver eq "NULL"} {
       error "scan: scan_out\[$chain\] has no driver"
     }
-    if {[is_scan_flop [$driver getInst]]} break
+    set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {[is_scan_flop [$driver getInst]] || $sinks > 1 ||
+        ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
     set input [input_iterm [$driver getInst]]
     set tail $input
     set net [$input getNet]
@@ -182,6 +187,70 @@ dict for {chain order} $restitched {
 dict for {chain order} $restitched {
   dict set restitched $chain [end_off_receivers $chain $order $domain]
 }
+
+# The logic source of each pin outside the scan path: its driver, traced
+# back through buffers and inverters, with the inversions counted. The
+# chain ends are left out, since they are the scan path's own pins.
+proc logic_source {net} {
+  if {[dict exists $::sources $net]} {
+    return [dict get $::sources $net]
+  }
+  set start $net
+  set inversions 0
+  set source ""
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      set source [join [lmap bterm [$net getBTerms] {$bterm getName}]]
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      set source "[$cell getName]/[[$driver getMTerm] getName]"
+      break
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[input_iterm $cell] getNet]
+  }
+  set result "$source [expr {$inversions % 2}]"
+  dict set ::sources $start $result
+  return $result
+}
+
+proc functional_drivers {skip} {
+  set ::sources [dict create]
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $skip $pin]} continue
+      if {$source eq ""} {
+        set source [logic_source $net]
+      }
+      dict set found $pin $source
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        dict set found [$bterm getName] [logic_source $net]
+      }
+    }
+  }
+  return $found
+}
+
+set chain_ends [dict create]
+dict for {chain pair} $ends {
+  set tail [lindex $pair 1]
+  if {![catch {$tail getInst} inst]} {
+    dict set chain_ends "[$inst getName]/[[$tail getMTerm] getName]" 1
+  }
+}
+set function_before [functional_drivers $chain_ends]
 
 # restitch
 # Port buffers and their nets are kept from repairs as dont_touch, which also
@@ -238,4 +307,26 @@ foreach net [$block getNets] {
     $driver disconnect
     odb::dbNet_destroy $net
   }
+}
+
+# The function must come through unchanged: a pin off the scan path that
+# now has another driver means the stitch cut into the logic.
+set moved 0
+set after [functional_drivers $chain_ends]
+dict for {pin source} $after {
+  if {![dict exists $function_before $pin] || [dict get $function_before $pin] ne $source} {
+    if {$moved < 10} {
+      puts "scan: $pin was driven by [expr {[dict exists $function_before $pin] ? [dict get $function_before $pin] : {nothing}}], now by $source"
+    }
+    incr moved
+  }
+}
+dict for {pin source} $function_before {
+  if {![dict exists $after $pin]} {
+    puts "scan: $pin was driven by $source, now by nothing"
+    incr moved
+  }
+}
+if {$moved} {
+  error "scan: restitching changed the driver of $moved pins off the scan path"
 }
