@@ -51,7 +51,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
-.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report
+.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report worst-paths
 
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
@@ -78,6 +78,20 @@ model:
 # threshold voltage of the final layout, by instance, from the DEF and the GDS
 vt-report: $(VIEWS)/$(TOP).vt_summary.txt
 	@cat $<
+
+# Ten worst setup paths at SS and hold paths at FF of the last whole
+# sign-off run, by mode, from that run's own database and parasitics
+PATHS_DIR = $(BUILD)/checks/paths
+PATHS_JOBS = func.SS.max func.FF.min shift.SS.max shift.FF.min
+
+worst-paths: $(foreach job,$(PATHS_JOBS),$(PATHS_DIR)/$(job).tsv)
+
+$(PATHS_DIR)/%.tsv: FORCE
+	@mkdir -p $(PATHS_DIR) && echo 'worst paths: $*' && \
+	PATHS_RUN=$(SIGNOFF_OUT)/$(TOP) PATHS_ROOT=$(CURDIR) PATHS_MODE=$(word 1,$(subst ., ,$*)) \
+	  PATHS_CORNER=$(word 2,$(subst ., ,$*)) PATHS_DELAY=$(word 3,$(subst ., ,$*)) PATHS_COUNT=10 PATHS_OUT=$@ \
+	  openroad -no_splash -threads 2 -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || \
+	  { tail -5 $(PATHS_DIR)/$*.log; rm -f $@; exit 1; }
 
 # The whole sign-off from a clean checkout: the layout to GDS with its change
 # stage, the sign-off command, then our own checks. Every step runs even when
