@@ -88,3 +88,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 21,902
      - ``r07_signoff_pass.rst``
+   * - r08
+     - ``19693ce``
+     - sign-off (stopped, FAIL)
+     - +39.0 (layout)
+     - 0
+     - +8.7 (layout)
+     - 0
+     - 0
+     - about 20,800
+     - ``r08_restitch_fault.rst``
