@@ -96,5 +96,5 @@ standard-cell area without macros. A dash means the stage did not report it.
      - +8.7 (layout)
      - 0
      - 0
-     - about 20,800
+     - -
      - ``r08_restitch_fault.rst``
