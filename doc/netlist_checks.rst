@@ -54,7 +54,9 @@ newest layout checkpoint: ``scan_en`` high, both clocks at 10 ns with
 ``pclk`` 2 ns behind ``clk``, and a pseudo-random sequence shifted into all
 16 chains. Each ``scan_out`` must show its ``scan_in`` exactly the chain's
 length later, with the chain's polarity, and still X one edge before. The
-lengths come from the chain list ``build/layout/scan_chains.txt``. The
+lengths come from the chain list of the checkpoint:
+``build/layout/scan_chains.txt`` (by location) for the placed design and
+``build/layout/scan_chains_tree.txt`` (tree order) from the tree on. The
 polarity is the parity of the inverting stages (every scan flop leaves by
 QN) and of the inverters on the scan paths, as
 ``scripts/scan_bench.py`` reads them from the netlist. A chain that passed

@@ -358,6 +358,21 @@ stitched by location after global placement: chains 0 to 14 in the core
 domain and chain 15 in the APB domain, so no chain mixes clocks. The reset
 synchronizers stay out of the chains.
 
+Once the tree is built, the chains are stitched again in the order of a
+walk down each clock's tree, cut into the same 16 chains of equal length.
+Most scan hops then join two flops on one leaf net, where the common clock
+path takes the derate off both ends. A hop between branches goes from the
+later subtree to the earlier one. With chains by location every hop crossed
+clock nets, and at FF a hop has only the flop's clock-to-output (about 37
+ps) against the 8 ps hold uncertainty, the 7 ps hold time and the derate of
+both unshared clock paths. That cost some 7,500 hold cells in run r07.
+
+Hold is repaired with the kit's RVT delay cells (``HB1xp67`` to
+``HB4xp67``), which the flow otherwise bars. A port input needs about 45 ps
+at SS, because its minimum delay of 0 counts from the mean clock arrival
+while the capture flop's clock is derated late, and one delay cell gives
+that where it took three ``BUFx2``.
+
 Threshold voltage
 -----------------
 
