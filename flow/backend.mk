@@ -215,11 +215,11 @@ $(VIEWS)/MANIFEST.txt: $(VIEWS_FILES) scripts/views_manifest.py FORCE
 	  --note '$(TOP).*.spef=ASAP7 has one set of extraction rules, so every corner holds the same parasitics' \
 	  --note '$(TOP).*.lib=mode func, written from the hand-off SDC without set_driving_cell'
 
-# picture of the routed design
+# picture of the final routed design, for the README
 route-picture: $(LAYOUT)/route.png
 
-$(LAYOUT)/route.png: $(LAYOUT)/6_route.odb scripts/route_picture.tcl
-	@PLATFORM='$(PLATFORM)' PICTURE_DEF='$(LAYOUT)/6_route.def' PICTURE_PNG='$@' PICTURE_WIDTH=1200 \
+$(LAYOUT)/route.png: $(LAYOUT)/8_eco.odb scripts/route_picture.tcl
+	@PLATFORM='$(PLATFORM)' PICTURE_DEF='$(LAYOUT)/8_eco.def' PICTURE_PNG='$@' PICTURE_WIDTH=800 \
 	  $(PICTURE_RUN) scripts/route_picture.tcl > $(LAYOUT)/logs/route_picture.log 2>&1 || \
 	  { tail -20 $(LAYOUT)/logs/route_picture.log; exit 1; }
 
