@@ -106,9 +106,10 @@ signoff: eco $(VIEWS)/$(TOP).gds
 	exit $$status
 
 # Release, from a clean checkout: the sign-off above under the release bars,
-# where an open item fails, then the hand-off views and their manifest.
+# where an open item fails, then the hand-off views with their manifest and
+# the picture of the routed block.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views route-picture || status=1; \
 	exit $$status
