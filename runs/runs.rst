@@ -98,3 +98,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - -
      - ``r08_restitch_fault.rst``
+   * - r09
+     - ``e086a9a``
+     - sign-off (PASS)
+     - +38.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 21,226
+     - ``r09_hold_at_cause.rst``

@@ -39,12 +39,15 @@ foreach sdc $::so::sdc {
   read_sdc $sdc
 }
 
+proc is_macro {cell} {
+  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+}
+
 proc kind {pin} {
   if {[$pin is_top_level_port]} {
     return port
   }
-  set cell [$pin instance]
-  if {[get_property $cell is_macro]} {
+  if {[is_macro [$pin instance]]} {
     return sram
   }
   set name [get_property $pin lib_pin_name]
@@ -68,13 +71,14 @@ foreach path [lrange $paths 0 [expr {$::env(PATHS_COUNT) - 1}]] {
   set through no
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {![$pin is_top_level_port] && [get_property [$pin instance] is_macro]} {
+    if {![$pin is_top_level_port] && [is_macro [$pin instance]]} {
       set through yes
     }
   }
   set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}]
+  set clock [get_property $path endpoint_clock]
+  set group [expr {$clock eq "" ? "-" : [get_name $clock]}]
   puts $out [format "%.1f\t%s\t%s\t%s\t%s\t%s\t%s" $slack \
-    [get_full_name $start] [kind $start] [get_full_name $end] [kind $end] $through \
-    [get_property [get_property $path endpoint_clock] full_name]]
+    [get_full_name $start] [kind $start] [get_full_name $end] [kind $end] $through $group]
 }
 close $out
