@@ -108,3 +108,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 21,226
      - ``r09_hold_at_cause.rst``
+   * - r10
+     - ``d380a6b``
+     - release (PASS)
+     - +38.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 21,226
+     - ``r10_release.rst``
