@@ -55,6 +55,23 @@ the mean-arrival reference pin, the ``scan_out`` ports show up to 31.3 ps
 more slack at SS than the hand-off SDC gives them. The LEF and each Liberty
 were read back in a fresh timing session without a warning.
 
+The Vt report lists every one of the 558,213 instances of the final DEF
+with its master and class in ``build/views/jhelum_fsb.vt_instances.txt.gz``,
+and finds the GDS instance for instance the same. Its summary:
+
+.. code-block:: text
+
+   Vt of build/layout/8_eco.def
+   class         logic    share   tap/fill
+   RVT           99937   85.03%     399052
+   LVT           17598   14.97%      41602
+   SLVT              0    0.00%          0
+   all          117535              440654
+   macros (apart): fakeregfile_128x64 24
+   build/views/jhelum_fsb.gds against build/layout/8_eco.def: 0 instances
+   missing, 0 more, 0 with another master
+   VT REPORT PASS
+
 Not checked: the SRAM's timing, power and drop rest on a typical view only;
 the DRC deck ran on 92 of 459 windows; the equivalence runs have their
 control rule off with two clocks; the three SPEF files hold the same
