@@ -2,33 +2,20 @@ Integration notes
 =================
 
 Jhelum-FSB is delivered as one flat hard block, ``jhelum_fsb``, of
-268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 117,901 logic
-instances (83.5% of them RVT) and 24 ``fakeregfile_128x64`` SRAM macros, and
-it runs ``clk`` at 952 ps and ``pclk`` at 10 ns. It sits behind the parser
-at the west and streams to the storage writer at the east. The measured
-figures on this page come from run r08, a build from a clean clone of commit
-``19693ce``, and the hand-off views were written from that run's final
-database, the engineering change stage ``8_eco``. Port behaviour, registers
-and the stream format are in *Jhelum-FSB interface*, and the floorplan and
-clocking are in *Jhelum-FSB specification*.
+268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 117,535 placed
+logic instances (85.03% of them RVT and the rest LVT) and 24
+``fakeregfile_128x64`` SRAM macros, and it runs ``clk`` at 952 ps and
+``pclk`` at 10 ns. It sits behind the parser at the west and streams to the
+storage writer at the east. Port behaviour, registers and the stream format
+are in *Jhelum-FSB interface*, and the floorplan and clocking are in
+*Jhelum-FSB specification*.
 
-Status of run r08
------------------
-
-Run r08 did not pass sign-off, and its views must not go to the chip. Its
-final netlist differs from the RTL in the next state of 233 registers and
-from the synthesized netlist in 234, and the testbench fails on it at gate
-level. The fault is in the layout. When the scan chains are restitched in
-clock tree order, the input of each ``scan_out`` port buffer moves to the
-new last flop of its chain, but these buffers also drive functional logic
-that read the old last flop. For example, logic in ``u_cdc`` that read
-``u_cdc.status_hold[5]`` now reads a bank register through the buffer of
-``scan_out[6]``, which the sign-off command's crossing check reported as a
-crossing with no entry. The DRC, LVS, electrical and slack checks of the
-sign-off run passed, but the run was stopped before its clock check, so it
-gave no clock latency or skew. The outline, pins, supply and keep-out below
-do not depend on those nets, and the timing figures are to be taken again
-from the first run that passes.
+Release 1.0 is commit ``d380a6b`` (see *Jhelum-FSB release 1.0*). It was
+built and judged in run r10, ``make release`` from a clean clone, in which
+sign-off passed under the release bars (29 checks) and every check of the
+project's own passed. The hand-off views were written from that run's final
+database, the engineering change stage ``8_eco``, and the measured figures on
+this page all come from run r10.
 
 Outline and pins
 ----------------
@@ -36,7 +23,7 @@ Outline and pins
 The die spans (0, 0) to (268.272, 167.670) um and the core (3.564, 2.160) to
 (264.708, 165.510) um. Signal pins lie on the west, north and east edges,
 and the south edge has none. The positions below are pin centres from the
-final DEF of run r08, in um along the edge from the south-west corner.
+final DEF of run r10, in um along the edge from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +48,24 @@ final DEF of run r08, in um along the edge from the south-west corner.
      - M5
      - ``apb_*`` (47 inputs, 34 outputs), ``scan_en``, ``scan_in[15]``,
        ``scan_out[15]``
-     - x 114.1 to 154.1 (a 40 um span on the centre line)
+     - x 114.2 to 154.1 (a 40 um span on the centre line)
    * - North
      - M5
      - ``scan_in[0]`` to ``scan_in[14]`` and ``scan_out[0]`` to
        ``scan_out[14]``, each pair 1.2 um apart, west to east in chain order
      - x 11.7 to 256.6 (see Scan chains)
 
-Every switching port has a buffer beside its pin (``BUFx2_ASAP7_75t_R`` on
-inputs, ``BUFx4_ASAP7_75t_R`` on outputs), so the chip sees one small gate
-at each pin. In the Liberty of run r08 a data input presents 0.7 to 1.5 fF,
-``rst_n`` 3.7 fF, ``clk`` 15.0 to 15.5 fF and ``pclk`` 10.9 to 11.3 fF over
-the three corners.
+Every switching port has a buffer beside its pin, so the chip sees one gate
+at each pin. In the netlist of run r10 this is a
+``BUFx2_ASAP7_75t_R`` on the inputs and a ``BUFx4_ASAP7_75t_R`` on the
+outputs, with a few exceptions. Timing repair put a ``BUFx4_ASAP7_75t_R`` on
+``apb_pwdata[2]`` to ``apb_pwdata[7]`` and a ``BUFx3_ASAP7_75t_R`` on
+``apb_pwdata[8]``, ``rst_n`` has a ``BUFx2_ASAP7_75t_L``, ``scan_out[15]``
+is driven by a ``BUFx2_ASAP7_75t_R``, and ``clk`` and ``pclk`` go straight
+to the ``BUFx16f_ASAP7_75t_L`` at the root of their trees. In the Liberty of
+run r10 a data input presents 0.7 to 1.5 fF over the three corners, except
+``apb_pwdata`` bits 3, 4, 5, 27 and 29 at 1.8 to 3.1 fF. ``rst_n`` presents
+3.3 to 3.4 fF, ``clk`` 15.1 to 15.6 fF and ``pclk`` 10.5 to 11.0 fF.
 
 Supply
 ------
@@ -104,17 +97,21 @@ layers, which carry the supply pins:
      - 25, centres at x = 4.564 + 10.8k um
 
 ``VDD`` and ``VSS`` straps alternate 5.4 um apart on both layers. In the LEF
-both nets are pins (``USE POWER`` and ``USE GROUND``) whose port shapes are
-every M8 and M9 strap, 39 shapes for ``VDD`` and 41 for ``VSS``, and M8 and
-M9 have no obstruction, so the chip's grid can land on any strap. The DEF
-gives the M9 straps alone as the pins.
+of run r10 both nets are pins (``USE POWER`` and ``USE GROUND``) whose port
+shapes are all the M8 and M9 straps, 39 shapes for ``VDD`` and 41 for
+``VSS``, and M8 and M9 have no obstruction, so the chip's grid can land on
+any strap. The DEF gives the M9 straps alone as the pins. No signal of the
+block uses M8 or M9, and a chip route that crosses the block on those
+layers must keep to the spaces between the straps.
 
-The chip must connect both nets to every M9 strap. The drop analysis of the
-layout assumes the supply at all of them, and the block was sized for 3% per
-rail. After placement in run r08 it gave 0.88% on ``VDD`` and 0.52% on
-``VSS`` at an estimated 0.231 W, with 5 mW stated for each SRAM. No signal
-of the block uses M8 or M9, and a chip route that crosses the block on
-those layers must keep to the spaces between the straps.
+The chip must connect both nets to every M9 strap, because the drop
+analysis assumes the supply at all of them. The block was sized for 3% per
+rail. The sign-off command's static analysis of run r10, with ideal supplies
+at the 24 ``VDD`` and 25 ``VSS`` straps on M9, gave 1.11% (7.8 mV) on
+``VDD`` and 0.84% (5.9 mV) on ``VSS`` at 294.7 mW, the power of the workload
+test at TT. Of that power, 259.0 mW is in the SRAMs, and it is only what
+their typical Liberty view and a stated 5 mW for each SRAM give (see Known
+limits).
 
 South-east keep-out
 -------------------
@@ -124,25 +121,25 @@ free for the chip's process monitor. It holds no cell of the block (the rows
 stop at its west edge and a placement blockage covers it) and no routing on
 M1 to M4. The block's M5 to M9 straps and its M5 to M7 signal routes may
 pass over it. The LEF carries the keep-out as an obstruction on M1, M2, M3
-and M4, and the keep-out check of run r08 found nothing inside it in the
+and M4, and the keep-out check of run r10 found nothing inside it in the
 final DEF.
 
 Clocks
 ------
 
 ``clk`` drives ``core_clk`` (952 ps) and ``pclk`` drives ``apb_clk``
-(10 ns). The two come from unrelated sources, and the paths between them
-goes through the configuration crossing, which is bounded at one core period
+(10 ns). The two come from unrelated sources, and the paths between them go
+through the configuration crossing, which is bounded at one core period
 inside the block. Each clock has one tree from its pin at the north centre.
 The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each clock pin, and
 30 ps of setup and 8 ps of hold uncertainty.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip's tree should treat each clock pin as a sink with that much
-insertion delay. The latency to assume at the top is the arrival
-at the register nearest the mean, counted from the input of the assumed
-driver, and we give it as the midpoint of the early and late arrival. The
-hand-off SDC of each corner holds both.
+insertion delay. The latency to assume at the top is the arrival at the
+register nearest the mean (the reference register), counted from the input
+of the assumed driver, and we give it as the midpoint of the early and late
+arrival. The hand-off SDC of each corner holds both.
 
 .. list-table::
    :header-rows: 1
@@ -151,51 +148,75 @@ hand-off SDC of each corner holds both.
      - Corner
      - Latency to assume (ps)
      - Early to late at the reference register (ps)
+     - Sign-off mean arrival (ps)
+     - Sign-off port skew (ps)
      - Clock tree path in the Liberty, min to max (ps)
    * - ``core_clk``
      - SS
-     - 333
-     - 307.3 to 359.3
-     - 237.5 to 334.2
+     - 331
+     - 305.4 to 357.5
+     - 331.2
+     - 14.6
+     - 233.2 to 324.9
    * - ``core_clk``
      - TT
-     - 241
-     - 222.5 to 260.0
-     - 178.9 to 253.2
+     - 240
+     - 221.0 to 258.7
+     - 240.1
+     - 12.3
+     - 174.1 to 244.5
    * - ``core_clk``
      - FF
-     - 191
-     - 176.3 to 205.1
-     - 143.8 to 207.9
+     - 189
+     - 176.3 to 202.5
+     - 190.4
+     - 11.1
+     - 140.9 to 199.9
    * - ``apb_clk``
      - SS
-     - 115
-     - 105.1 to 124.0
-     - 80.5 to 90.7
+     - 114
+     - 104.2 to 123.0
+     - 118.4
+     - 1.4
+     - 80.9 to 88.7
    * - ``apb_clk``
      - TT
      - 83
-     - 76.5 to 89.8
-     - 62.5 to 70.4
+     - 75.9 to 89.2
+     - 85.9
+     - 1.3
+     - 62.6 to 68.9
    * - ``apb_clk``
      - FF
-     - 66
-     - 60.8 to 70.9
-     - 52.2 to 58.9
+     - 65
+     - 60.3 to 70.5
+     - 67.9
+     - 1.3
+     - 52.2 to 57.5
 
-All figures are from run r08 on the extracted parasitics of the final
+All figures are from run r10 on the extracted parasitics of the final
 layout. The early and late arrivals carry the 5% derates of the
-constraints. The Liberty's clock tree path is counted from the pin itself,
-for an edge with no transition and without the assumed driver, so its
-figures are lower, and it covers every sink, so its range is wider. The
-earliest sinks are the SRAM clock pins, which are clocked ahead of their
-launch registers by design. After routing in run r08 that advance was
-46.3 ps on average at SS and 23.3 ps at FF.
+constraints. The sign-off command's clock check takes the mean arrival over
+the registers that the ports reach (614 on ``core_clk`` and 212 on
+``apb_clk``), and its port skew is the largest distance of one of them from
+that mean, against a limit of 47.6 ps for ``core_clk`` in the functional
+mode and 500 ps otherwise. Its mean agrees with the reference register
+within about 1 ps on ``core_clk`` and lies 2.5 to 4.8 ps later on
+``apb_clk``. The sign-off command also reports a clock slew of 32.3 ps at TT
+(60 ps allowed) and a clock skew of 39.6 ps for the block, a single figure
+that is not given by clock or corner.
 
-The clock tree stage of run r08 measured, on placement parasitics, the
-``core_clk`` registers at 317.2 to 345.2 ps at SS (mean 329.5 ps behind
-clock gates and 333.0 ps on the ungated branches) and 179.2 to 205.8 ps at
-FF (means 189.4 and 194.5 ps). These agree with the routed figures above to
+The Liberty's clock tree path is counted from the pin itself, for a rising
+edge with no transition and without the assumed driver, so its figures are
+lower, and it covers all sinks, so its range is wider. The earliest sinks
+are the SRAM clock pins, which are clocked ahead of their launch registers
+by design. In the final layout of run r10 that advance was 46.7 ps on
+average at SS (34.3 to 55.3 ps) and 23.6 ps at FF (12.9 to 31.7 ps).
+
+The clock tree stage of run r10 measured, on placement parasitics, the
+``core_clk`` registers at 317.1 to 345.1 ps at SS (mean 329.2 ps behind
+clock gates and 332.9 ps on the ungated branches) and 179.1 to 206.0 ps at
+FF (means 189.2 and 194.4 ps). These agree with the routed figures above to
 within a few picoseconds.
 
 Resets
@@ -244,8 +265,9 @@ accesses go on during a core reset. *Jhelum-FSB interface*, section Resets,
 gives what each reset clears.
 
 In the constraints, each reset pin has 952 ps from the pin to its two
-synchronizer flops, and no hold check. Run r08 meets that bound with
-850.6 ps to spare on ``rst_n`` and 938.0 ps on ``presetn`` at SS.
+synchronizer flops, and no hold check. In run r10 the layout tool's timer
+gave 857.6 ps to spare on ``rst_n`` and 938.1 ps on ``presetn`` at SS, and
+the sign-off command's recovery check gave 859.9 ps on ``rst_n``.
 
 Port timing
 -----------
@@ -303,8 +325,9 @@ clocks. ``scan_en``, ``rst_n`` and ``presetn`` are driven by
 ``BUFx2_ASAP7_75t_R``. ``scan_en`` has no delay, because each mode holds it
 constant, and the resets are covered in Resets.
 
-The worst port slacks of run r08 in the functional mode, timed with the
-hand-off SDC of each corner on the final layout, are:
+The worst port slacks of run r10 in the functional mode, timed by the
+layout tool's timer with the hand-off SDC of each corner on the final
+layout, are:
 
 .. list-table::
    :header-rows: 1
@@ -317,107 +340,113 @@ hand-off SDC of each corner on the final layout, are:
      - Hold TT (ps)
      - Hold FF (ps)
    * - ``desc_*`` inputs (320)
-     - 165.0
-     - 280.8
-     - 350.1
-     - 28.1
-     - 14.8
-     - 5.5
+     - 178.9
+     - 288.6
+     - 356.5
+     - 51.8
+     - 30.3
+     - 17.7
    * - ``desc_ready``
-     - 122.2
-     - 242.2
-     - 310.2
-     - 107.3
-     - 70.0
-     - 48.2
+     - 68.0
+     - 210.9
+     - 292.4
+     - 91.7
+     - 60.2
+     - 43.8
    * - ``sk_tready``
-     - 53.7
-     - 174.9
-     - 237.2
-     - 64.0
-     - 37.8
-     - 20.7
+     - 33.2
+     - 164.4
+     - 232.2
+     - 61.8
+     - 36.5
+     - 23.5
    * - ``sk_*`` outputs (258)
-     - 71.5
-     - 190.6
-     - 249.5
-     - 63.4
-     - 38.7
-     - 24.1
+     - 50.8
+     - 171.7
+     - 241.9
+     - 59.4
+     - 35.2
+     - 22.3
    * - ``apb_*`` inputs (47)
-     - 4,140.1
-     - 4,593.0
-     - 4,848.4
-     - 75.2
-     - 48.3
-     - 33.4
+     - 4,156.5
+     - 4,602.1
+     - 4,854.4
+     - 72.8
+     - 48.1
+     - 34.1
    * - ``apb_*`` outputs (34)
-     - 5,091.3
-     - 5,222.4
-     - 5,296.8
-     - 179.1
-     - 117.2
-     - 81.4
+     - 5,082.6
+     - 5,215.6
+     - 5,291.1
+     - 178.8
+     - 117.3
+     - 81.9
    * - ``scan_in[0..14]``
-     - 170.8
-     - 291.3
-     - 358.7
-     - 41.1
-     - 26.0
-     - 12.9
+     - 201.8
+     - 303.6
+     - 366.1
+     - 49.1
+     - 29.5
+     - 17.1
    * - ``scan_out[0..14]``
-     - 104.9
-     - 243.3
-     - 317.9
-     - 79.1
-     - 46.5
-     - 26.7
+     - 126.2
+     - 259.1
+     - 327.6
+     - 66.8
+     - 38.4
+     - 22.5
    * - ``scan_in[15]``
-     - 5,815.9
-     - 5,868.4
-     - 5,896.7
-     - 65.8
-     - 36.9
-     - 20.3
+     - 5,813.4
+     - 5,866.5
+     - 5,895.2
+     - 68.5
+     - 38.6
+     - 21.8
    * - ``scan_out[15]``
-     - 5,733.3
-     - 5,811.5
-     - 5,854.7
-     - 158.2
-     - 103.4
-     - 73.0
+     - 5,720.0
+     - 5,804.2
+     - 5,850.9
+     - 166.8
+     - 108.0
+     - 75.6
 
-The tightest figure is hold on the descriptor inputs at FF (5.5 ps at
-``desc_block_id[26]``), so the parser's outputs must not change before the
-block's mean clock arrival, the zero of the budgets. In shift mode the hold
-figures are the same, and the worst setup slack at SS is 5,599.6 ps on
-``scan_in[0..14]`` and 5,533.7 ps on ``scan_out[0..14]``. Inside the block,
-the layout tool's timer on the extracted wires of run r08 gave +39.0 ps of
-setup at SS and +30.0 ps and +8.7 ps of hold at SS and FF.
+The tightest figures are setup on ``sk_tready`` at SS (33.2 ps) and hold on
+the scan and descriptor inputs at FF (17.1 ps at ``scan_in[13]`` and
+17.7 ps at ``desc_block_id[26]``). The parser's outputs must therefore not
+change before the block's mean clock arrival, the zero of the budgets. In
+shift mode the hold figures are the same, and the worst setup slack at SS is
+5,630.6 ps on ``scan_in[0..14]`` and 5,555.0 ps on ``scan_out[0..14]``.
 
-The figures come from the port-slack comparison of ``make views``. For each
-mode and corner it times each port twice, once with the project's
-constraints and once with the hand-off SDC. In run r08, 697 ports are timed
-for setup and 695 for hold in each of the six cases, and without
-common-path credit the two agree at each port within 0.001 ps. With the
-credit, the project's constraints gain up to 26.5 ps at SS, 19.5 ps at TT
-and 18.2 ps at FF, all at output ports (see Known limits). The table above
-is the hand-off SDC's, without that gain.
+Inside the block, the sign-off command gave +38.3 ps of setup at SS and
++34.6, +21.8 and +5.4 ps of hold at SS, TT and FF. The layout tool's timer,
+which gave the port figures above, is more pessimistic on setup at SS. It
+gave +25.7 ps at the same endpoint, with +36.1 ps and +7.8 ps of hold at SS
+and FF. We have not traced the difference between the two timers, and the
+release rests on the sign-off figures.
+
+The port figures come from the port-slack comparison of ``make views``. For
+each mode and corner it times each port twice, once with the project's
+constraints and once with the hand-off SDC. In run r10, 697 ports are timed
+for setup and 695 for hold in each of the six cases, and without common-path
+credit the two agree at each port within 0.001 ps. With the credit, the
+project's constraints gain up to 31.3 ps at SS, 23.0 ps at TT and 10.9 ps at
+FF, all at output ports and the most at a ``scan_out`` port (see Known
+limits). The table above is the hand-off SDC's, without that gain.
 
 Scan chains
 -----------
 
-The block has 16 chains of 33,373 scan flops in all. Every flop is an SDFH
+The block has 16 chains of 33,373 scan flops in all. Each flop is an SDFH
 whose ``QN`` drives the next ``SI``, so the data inverts at each stage. No
 chain mixes clocks, and the reset synchronizers are left out. The chains
 were stitched by location after placement and restitched in clock tree order
 once the tree was built, and the final layout uses the tree order. The
-tree-order chain list of run r08 (``build/layout/scan_chains_tree.txt``)
+tree-order chain list of run r10 (``build/layout/scan_chains_tree.txt``)
 names each flop in shift order and must be the one given to the test
 program, not the placement-order list beside it. It lies with the layout,
 not among the hand-off views, and the manifest does not cover it. The
-polarity below is read from the run r08 netlist, counting the stages and the
-inverters on the scan path.
+polarity below was read from the run r10 netlist by the scan shift check,
+which counts the stages and the inverters on the scan path.
 
 .. list-table::
    :header-rows: 1
@@ -528,14 +557,16 @@ inverters on the scan path.
 To shift, hold ``scan_en`` high and both resets high, and run both clocks
 at 10 ns. They stay two separate clocks, and the constraints of the shift
 mode treat them as such. The longest chain needs 2,197 shifts, about
-22 us at 10 ns. Capture in scan mode has no constraints and
-has not been simulated (*Netlist checks*, section Scan shift).
+22 us at 10 ns. In run r10 the scan shift check simulated shifting through
+all 16 chains of the final netlist with no mismatch. Capture in scan mode
+has no constraints and has not been simulated (*Netlist checks*, section
+Scan shift).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/views/``. Those of run r08 are:
+``build/views/``. Those of run r10 are:
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +603,7 @@ Hand-off views
      - ``MANIFEST.txt``
      - Size and SHA-256 of each file, the commit and the database
 
-The Vt summary of run r08 counts 98,437 RVT and 19,464 LVT logic instances
+The Vt summary of run r10 counts 99,937 RVT and 17,598 LVT logic instances
 and no SLVT, with the same masters in the DEF and the GDS.
 
 How the views were made
@@ -589,23 +620,23 @@ reference. We replace each such delay with a number for that corner. A
 maximum input delay becomes the budget plus the late arrival and a minimum
 one the budget plus the early arrival, while an output delay becomes the
 budget less the early arrival (maximum) or less the late arrival (minimum).
-For example, at SS the reference register sees ``core_clk`` at
-307.35 ps early and 359.26 ps late, so ``desc_valid`` gets
-``set_input_delay -max 739.2613`` (380 + 359.26) and ``-min 307.3459``, and
-``desc_ready`` gets ``set_output_delay -max 72.6541`` (380 - 307.35) and
-``-min -359.2613``. Each file therefore serves one corner. Each
-file is then timed again on the final layout and compared port by port with
-the project's constraints, which gives the figures in Port timing.
+For example, at SS in run r10 the reference register sees ``core_clk`` at
+305.36 ps early and 357.52 ps late, so ``desc_valid`` gets
+``set_input_delay -max 737.5211`` (380 + 357.52) and ``-min 305.3625``, and
+``desc_ready`` gets ``set_output_delay -max 74.6375`` (380 - 305.36) and
+``-min -357.5211``. Each file therefore serves one corner. Each file is then
+timed again on the final layout and compared port by port with the project's
+constraints, which gives the figures in Port timing.
 
 The Liberty of each corner is written from the functional hand-off SDC of
 that corner without its ``set_driving_cell`` lines, since the model would
 otherwise count the chip's driver into each arc. The LEF starts from the
-layout tool's abstract, and ``scripts/abstract_lef.py`` then makes every M8
+layout tool's abstract, and ``scripts/abstract_lef.py`` then makes each M8
 and M9 strap a supply pin shape, takes the blanket obstruction off M8 and
 M9, and adds the keep-out from the DEF. The LEF and each Liberty are then
 read back with the kit's technology LEF, compared pin for pin (698 signal
-pins in both in run r08), and timed through a wrapper netlist. The manifest
-comes last and names commit ``19693ce`` and the checksum of the final
+pins in both in run r10), and timed through a wrapper netlist. The manifest
+comes last and names commit ``d380a6b`` and the checksum of the final
 database.
 
 Known limits
@@ -614,27 +645,36 @@ Known limits
 * The SRAM has a typical Liberty view only, which all corners read. Every
   path into or out of a macro, in the block's timing and in the arcs of
   its Liberty, is an estimate, carried with a 10% derate in place of 5%.
-  The power and static drop figures rest on a stated 5 mW for each SRAM,
-  not on a model.
+  The power and static drop figures rest on what that view and a stated
+  5 mW for each SRAM give, not on a model of the SRAM, and the switching
+  activity comes from a simulation without cell delays, so glitch power is
+  left out.
 * The GDS holds no SRAM layout. The chip must place the SRAM layout in
   the 24 placeholder cells.
 * The sign-off command runs the kit's DRC deck on 92 of the die's 459
-  windows (in run r08 as in the runs before it), so the rest of the die has
+  windows (in run r10 as in the runs before it), so the rest of the die has
   been checked against the router's own rules alone, which found no marker
-  in run r08. Markers in the 17 rules that stock blocks break too are not
-  judged (128,895 of them in run r08). ASAP7 has no antenna rules, so
+  in run r10. Markers in the 17 rules that stock blocks break too are not
+  judged (126,990 of them in run r10). ASAP7 has no antenna rules, so
   antennas have not been checked.
-* The equivalence run has its control rule turned off, because with two
+* The equivalence runs have their control rule turned off, because with two
   clocks that rule gives no answer. Glitches on clocks and resets and the
   crossings between ``clk`` and ``pclk`` rest on the sign-off command's
   crossing check and on the testbench. Scan mode is not compared, and
   ``scan_out`` is left to the shift simulation.
+* In run r10 the sign-off command proved the final netlist equal to the
+  synthesized one at all 33,377 registers, but against the RTL it proved
+  33,255 registers' next states. The other 122 (the ``terms_bucket`` and
+  ``terms_fingerprint`` registers of ``u_front.u_hash``) rest on 64 random runs of 20,000 cycles,
+  which showed no difference. The project's own equivalence run proved the
+  final layout equal to the RTL.
 * The three SPEF files are the same file, because ASAP7 has one set of
   extraction rules. The corners differ in their cell libraries only.
 * The project's constraints earn common-path credit at output ports through
-  the reference register of the mean-arrival procedure, up to 26.5 ps at SS
-  in run r08 in the layout tool's timer. The hand-off SDC has no reference
-  register and so no such credit, and the chip sees the smaller slack.
+  the reference register of the mean-arrival procedure, up to 31.3 ps at SS
+  in run r10 (at ``scan_out[13]``) in the layout tool's timer. The hand-off
+  SDC has no reference register and so no such credit, and the chip sees
+  the smaller slack.
 * The Liberty is written for the functional mode only, and it leaves out
   exceptions with ``-through`` or ``-to``, which may make it too tight. In
   the constraints those are the bounds on the clock crossing. Shift timing
