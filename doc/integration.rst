@@ -665,9 +665,9 @@ Known limits
 * In run r10 the sign-off command proved the final netlist equal to the
   synthesized one at all 33,377 registers, but against the RTL it proved
   33,255 registers' next states. The other 122 (the ``terms_bucket`` and
-  ``terms_fingerprint`` registers of ``u_front.u_hash``) rest on 64 random runs of 20,000 cycles,
-  which showed no difference. The project's own equivalence run proved the
-  final layout equal to the RTL.
+  ``terms_fingerprint`` registers of ``u_front.u_hash``) rest on 64 random
+  runs of 20,000 cycles, which showed no difference. The project's own
+  equivalence run proved the final layout equal to the RTL.
 * The three SPEF files are the same file, because ASAP7 has one set of
   extraction rules. The corners differ in their cell libraries only.
 * The project's constraints earn common-path credit at output ports through
