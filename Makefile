@@ -51,7 +51,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
-.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report worst-paths
+.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report cell-origins worst-paths
 
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
@@ -78,6 +78,13 @@ model:
 # threshold voltage of the final layout, by instance, from the DEF and the GDS
 vt-report: $(VIEWS)/$(TOP).vt_summary.txt
 	@cat $<
+
+# placed logic cells of a layout checkpoint and their area, by origin and Vt
+CHECKPOINT ?= 8_eco
+cell-origins:
+	@$(PYTHON) scripts/cell_origins.py $(LAYOUT)/$(CHECKPOINT).def \
+	  $(addprefix $(PLATFORM)/lef/,$(call layout_value,$$flow(cell_lefs))) \
+	  --out $(CHECKS_DIR)/cell_origins/$(CHECKPOINT).txt
 
 # Ten worst setup paths at SS and hold paths at FF of the last whole
 # sign-off run, by mode, from that run's own database and parasitics
