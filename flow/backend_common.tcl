@@ -230,12 +230,59 @@ proc buffer_bare_ports {} {
     set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set name [string map {[ _ ] _} [$bterm getName]]
     set cell [dict get $::cts(port_buffers) [string tolower [$bterm getIoType]]]
-    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
-      -buffer_name port_$name -net_name port_$name]
+    if {[$bterm getIoType] eq "OUTPUT" && [port_net_has_loads $bterm]} {
+      set buffer [buffer_shared_output $bterm $cell port_$name]
+    } else {
+      set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
+        -buffer_name port_$name -net_name port_$name]
+    }
     set_dont_touch $buffer
     incr count
   }
   return $count
+}
+
+proc port_net_has_loads {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Output port on a net with other loads
+# A scan chain can end on a flop whose output also feeds logic. Buffering
+# that net after its driver would hang the logic behind the port's buffer
+# at the die edge (in release 1.0 up to 230 um away and back, -650 ps after
+# the tree). The buffer is put beside the driver and drives the port alone.
+proc buffer_shared_output {bterm cell name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set port_net [odb::dbNet_create $block $name]
+  $bterm disconnect
+  $bterm connect $port_net
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+  if {$driver ne ""} {
+    $inst setLocation {*}[[$driver getInst] getLocation]
+  } else {
+    $inst setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
+  }
+  $inst setPlacementStatus PLACED
+  return [sta::db_to_sta_inst $inst]
 }
 
 # Markers of a router report, {on_nets fixed}: a marker whose sources name
