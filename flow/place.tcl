@@ -97,12 +97,170 @@ foreach inst $seeded {
 }
 
 # global placement
-global_placement -skip_initial_place -timing_driven -density $place(density)
+# The placer's own repairs stay virtual: they weight the nets but add no
+# cells. Kept, they buffered nets of a placement that had not converged
+# (7,800 cells in release 1.0) and no later step took them out. Design
+# repair after stitching and the repairs behind the tree do the real work.
+global_placement -skip_initial_place -timing_driven -density $place(density) -keep_resize_below_overflow 0
 save_stage 4_1_global
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage 4_2_stitched
+
+# SRAM tie groups
+# Synthesis ties each SRAM's 64 write-mask pins high from one cell, and
+# design repair would give every pin a tie cell of its own (1,523 cells in
+# release 1.0). The pins stand 144 nm apart in one column, so a tie cell
+# beside each group of place(tie_pins) pins keeps every tie wire a few
+# microns long; the nets are then kept from repair.
+set block [ord::get_db_block]
+set tie_cells 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  set net [[output_iterm $inst] getNet]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : ""}
+  }] {}]
+  if {![llength $loads] || [llength $loads] != [llength [$net getITerms]] - 1} continue
+  set sram [[lindex $loads 0] getInst]
+  set box [$sram getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set loads [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $loads]
+  set step [expr {round(([lindex $floorplan(macro_halo) 0] + 1.0) * [$block getDbUnitsPerMicron])}]
+  for {set first 0} {$first < [llength $loads]} {incr first $place(tie_pins)} {
+    set group [lrange $loads $first [expr {$first + $place(tie_pins) - 1}]]
+    set pin [[lindex $group [expr {[llength $group] / 2}]] getBBox]
+    set x [expr {[$pin xMin] < $middle ? [$pin xMin] - $step : [$pin xMax] + $step}]
+    if {$first == 0} {
+      set tie $inst
+      set tie_net $net
+    } else {
+      set name sram_tie_$tie_cells
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block $name]
+      [output_iterm $tie] connect $tie_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+    }
+    $tie setLocation $x [$pin yMin]
+    $tie setPlacementStatus PLACED
+    lappend tie_nets $tie_net
+    incr tie_cells
+  }
+}
+foreach net $tie_nets {
+  set_dont_touch [sta::db_to_sta_net $net]
+}
+puts "placement: $tie_cells tie cells for SRAM pins, $place(tie_pins) pins each"
+
+# scan enable tree
+# Design repair buffered scan_en's 33,000 loads as a chain of small
+# buffers 26 levels deep (1,346 cells in release 1.0). The loads are cut
+# instead into groups by place, each group fed by one buffer at its
+# middle, and those buffers again, up to the port. Repair then mends
+# whatever slew the tree misses.
+proc split_by_place {points parts} {
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set left [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $left / $parts}]
+  return [concat [split_by_place [lrange $sorted 0 $cut-1] $left] \
+    [split_by_place [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
+
+set enable_net [[$block findBTerm $scan(enable)] getNet]
+
+# Buffers that global placement put on the net go first.
+set queue [list $enable_net]
+set loads {}
+set buffers {}
+set nets {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend nets [[output_iterm $inst] getNet]
+      lappend queue [[output_iterm $inst] getNet]
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+foreach inst $buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $nets {
+  odb::dbNet_destroy $net
+}
+set removed [llength $buffers]
+
+set points {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] - x y
+  lappend points [list $iterm $x $y]
+}
+set level 0
+set tree_cells 0
+foreach {size cell} $scan(enable_tree) {
+  if {[llength $points] <= $size} break
+  set parents {}
+  foreach group [split_by_place $points [expr {([llength $points] + $size - 1) / $size}]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    set name scan_enable_${level}_$tree_cells
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    foreach point $group {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $net
+    }
+    [output_iterm $buffer] connect $net
+    set input [input_iterm $buffer]
+    $input connect $enable_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend parents [list $input $x $y]
+    incr tree_cells
+  }
+  set points $parents
+  incr level
+}
+# One buffer amid the top of the tree drives it, so that no wire of the
+# tree crosses the whole die; the port's own driver reaches that buffer.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan(enable_root)] scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root]
+foreach point $points {
+  [lindex $point 0] disconnect
+  [lindex $point 0] connect $root_net
+}
+[output_iterm $root] connect $root_net
+[input_iterm $root] connect $enable_net
+set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points]))}]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+incr tree_cells
+
+puts "placement: $removed buffers taken off scan_en; scan enable tree of $tree_cells buffers in $level levels and a root"
 
 # repair
 # scan_en is held at 0 in functional mode, and repair leaves a net under case

@@ -46,6 +46,10 @@ set scan(twins) {DFFHQN SDFH DFFLQN SDFL}
 set scan(kept_flops) {^DFFASRHQN}
 set scan(registers) {^(DFF|SDF|DHL|DLL|ASYNC)}
 set scan(enable) scan_en
+# scan_en tree by level, from the flops up: most loads or buffers on one
+# buffer, and its cell. One more buffer drives the top level.
+set scan(enable_tree) {64 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R}
+set scan(enable_root) BUFx16f_ASAP7_75t_R
 set scan(core_clock) core_clk
 set scan(core_chains) 15
 set scan(apb_clock) apb_clk
@@ -84,6 +88,7 @@ set place(seeds) {
   {^u_(apb|cdc|apb_reset_sync|core_reset_sync)[./]} north
 }
 set place(density) 0.68
+set place(tie_pins) 8
 set place(report_paths) 20
 
 # Printed a stage at a time, one setting a line, for make's content stamps
