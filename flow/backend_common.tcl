@@ -423,3 +423,75 @@ proc repair_hold {margin args} {
   repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $::flow(hold_cells)
 }
+
+# Vt recovery
+# LVT cells go back to RVT where setup at the setup corner allows. The two
+# flavours have the same LEF but for the implant layer, so a swap needs no
+# new placement or routing. Cells go back in rounds from the most slack
+# down, and a swapped cell that ends on a path under the margin is put
+# back to LVT. Clock tree cells and cells under dont_touch stay. A cell's
+# slack is the worst of its outputs (a full adder has two).
+proc cell_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recover_vt {margin thresholds} {
+  set block [ord::get_db_block]
+  set corner $::corners(setup)
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] || [$inst isDoNotTouch]} continue
+    if {[regexp {^(clkbuf|sram_clock|port_)} [$inst getName]] || [string match ICG* $base]} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {$twin eq "NULL" || ![llength $pins]} continue
+    lappend candidates [list $inst [$inst getMaster] $twin $pins]
+  }
+  set swapped {}
+  foreach threshold $thresholds {
+    set round 0
+    foreach entry $candidates {
+      lassign $entry inst low high pins
+      if {[$inst getMaster] ne $low} continue
+      set slack [cell_slack $pins]
+      if {$slack eq "" || $slack < $threshold} continue
+      $inst swapMaster $high
+      lappend swapped $entry
+      incr round
+    }
+
+    # Any swapped cell left on a path under the margin goes back.
+    set back 0
+    while {[worst_slack -max -scene $corner] < $margin} {
+      set kept {}
+      set missed 0
+      foreach entry $swapped {
+        lassign $entry inst low high pins
+        if {[cell_slack $pins] < $margin} {
+          $inst swapMaster $low
+          incr missed
+        } else {
+          lappend kept $entry
+        }
+      }
+      set swapped $kept
+      incr back $missed
+      if {!$missed} break
+    }
+    puts [format "Vt recovery above %s ps: %d cells to RVT, %d back, setup %.1f ps" \
+      $threshold $round $back [worst_slack -max -scene $corner]]
+  }
+  return [llength $swapped]
+}

@@ -60,6 +60,12 @@ set finish(gds_empty) {fake.*}
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(rounds) 2
+# LVT cells go back to RVT while setup at SS keeps this margin on the
+# layout's extraction, in rounds from the most slack down. Sign-off's
+# extraction reads from 3 to 13 ps more slack on the worst paths (run r11),
+# and a trial recovered to 5 ps signed off at +10.8 ps.
+set eco(recover_margin) 8
+set eco(recover_steps) {150 100 70 50 35 25 18 12 8}
 
 # hand-off views
 set views(corners) {ss tt ff}

@@ -2,7 +2,8 @@
 # extracted parasitics and checked for router markers; with nothing to mend
 # it is copied through unchanged. Otherwise each round takes the fill out,
 # repairs on the extracted timing, legalizes only the new and resized cells,
-# reroutes the nets whose pins changed or moved, and fills again.
+# reroutes the nets whose pins changed or moved, and fills again. Once
+# nothing is left to mend, LVT cells with slack to spare go back to RVT.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 
@@ -151,6 +152,20 @@ for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
 
   extract 8_eco
   set found [violations round_$round]
+}
+
+# Vt recovery on the extracted wires
+# The layout's extraction reads more capacitance than sign-off's, so the
+# margin here leaves sign-off more than this in hand (see the settings).
+if {![llength $found]} {
+  set swapped [recover_vt $eco(recover_margin) $eco(recover_steps)]
+  if {$swapped} {
+    save_stage 8_eco
+    set found [violations recovered]
+  }
+  set out [open $reports/eco_summary.txt a]
+  puts $out "recovered: $swapped cells from LVT to RVT"
+  close $out
 }
 
 report_paths $reports/eco $corners(setup) $route(report_paths)
