@@ -60,6 +60,9 @@ set finish(gds_empty) {fake.*}
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 set eco(rounds) 2
+# Cells are sized down while setup at SS keeps this margin on the
+# layout's extraction.
+set eco(size_margin) 15
 # LVT cells go back to RVT while setup at SS keeps this margin on the
 # layout's extraction, in rounds from the most slack down. Sign-off's
 # extraction reads from 3 to 13 ps more slack on the worst paths (run r11),

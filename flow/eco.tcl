@@ -3,7 +3,8 @@
 # it is copied through unchanged. Otherwise each round takes the fill out,
 # repairs on the extracted timing, legalizes only the new and resized cells,
 # reroutes the nets whose pins changed or moved, and fills again. Once
-# nothing is left to mend, LVT cells with slack to spare go back to RVT.
+# nothing is left to mend, cells with slack to spare are sized down in a
+# round of their own, and then LVT cells go back to RVT.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 
@@ -97,27 +98,17 @@ proc stale_nets {before} {
   return $stale
 }
 
-extract 8_eco_start
-set found [violations routed]
-if {![llength $found]} {
-  file copy -force $layout_dir/7_finish.odb $layout_dir/8_eco.odb
-  file copy -force $layout_dir/7_finish.def $layout_dir/8_eco.def
-  puts "eco: the routed database is copied through"
-}
-
-for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
+# One round of change: the fill comes out, the given repair runs on the
+# extracted timing, cells that it left alone are locked so that
+# legalization moves only the new and resized ones, the nets whose pins
+# changed or moved are routed again, and the fill goes back.
+proc change_round {label repair} {
+  global block reports route finish
   remove_fillers
   set before [snapshot]
-
-  # repair on extracted parasitics
   global_route -start_incremental
-  buffer_bare_ports
-  repair_design_with_scan_enable
-  repair_timing -setup -setup_margin $eco(setup_margin)
-  repair_hold $eco(hold_margin) -hold_missed_only
+  uplevel #0 $repair
 
-  # Cells that the repair left alone are locked, so that legalization moves
-  # only the new and resized ones.
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists [lindex $before 0] [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
@@ -132,15 +123,14 @@ for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
   }
   check_placement -verbose
 
-  # reroute
   set stale [stale_nets $before]
   foreach net $stale {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: round $round reroutes [llength $stale] nets"
+  puts "eco: $label reroutes [llength $stale] nets"
   set pin_columns [close_sram_pin_columns]
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_route_$round.rpt -droute_end_iter $route(end_iterations) -verbose 1
+  detailed_route -output_drc $reports/eco_route_$label.rpt -droute_end_iter $route(end_iterations) -verbose 1
   foreach obstruction $pin_columns {
     odb::dbObstruction_destroy $obstruction
   }
@@ -149,9 +139,40 @@ for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
   global_connect
   check_placement -verbose
   save_stage 8_eco
-
   extract 8_eco
-  set found [violations round_$round]
+  return [violations $label]
+}
+
+proc repair_rounds {found} {
+  global eco
+  for {set round 1} {$round <= $eco(rounds) && [llength $found]} {incr round} {
+    set found [change_round round_$round {
+      buffer_bare_ports
+      repair_design_with_scan_enable
+      repair_timing -setup -setup_margin $eco(setup_margin)
+      repair_hold $eco(hold_margin) -hold_missed_only
+    }]
+  }
+  return $found
+}
+
+extract 8_eco_start
+set found [violations routed]
+if {![llength $found]} {
+  file copy -force $layout_dir/7_finish.odb $layout_dir/8_eco.odb
+  file copy -force $layout_dir/7_finish.def $layout_dir/8_eco.def
+  puts "eco: the routed database is copied through"
+}
+set found [repair_rounds $found]
+
+# Cell size recovery
+# Cells on paths with slack to spare are sized down, in their own Vt, and
+# the nets around them routed again.
+if {![llength $found]} {
+  set found [change_round resized {
+    repair_timing -recover_power 100 -setup_margin $eco(size_margin) -skip_vt_swap
+  }]
+  set found [repair_rounds $found]
 }
 
 # Vt recovery on the extracted wires

@@ -48,7 +48,7 @@ set scan(registers) {^(DFF|SDF|DHL|DLL|ASYNC)}
 set scan(enable) scan_en
 # scan_en tree by level, from the flops up: most loads or buffers on one
 # buffer, and its cell. One more buffer drives the top level.
-set scan(enable_tree) {64 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R}
+set scan(enable_tree) {64 BUFx4_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_R}
 set scan(enable_root) BUFx16f_ASAP7_75t_R
 set scan(core_clock) core_clk
 set scan(core_chains) 15
