@@ -265,7 +265,7 @@ proc buffer_shared_output {bterm cell name} {
       set driver $iterm
     }
   }
-  set port_net [odb::dbNet_create $block $name]
+  set port_net [odb::dbNet_create $block ${name}_out]
   $bterm disconnect
   $bterm connect $port_net
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]

@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
     } else {
       set name sram_tie_$tie_cells
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_out]
       [output_iterm $tie] connect $tie_net
       foreach iterm $group {
         $iterm disconnect
@@ -228,7 +228,7 @@ foreach {size cell} $scan(enable_tree) {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
     set name scan_enable_${level}_$tree_cells
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     foreach point $group {
       [lindex $point 0] disconnect
       [lindex $point 0] connect $net
@@ -247,7 +247,7 @@ foreach {size cell} $scan(enable_tree) {
 # One buffer amid the top of the tree drives it, so that no wire of the
 # tree crosses the whole die; the port's own driver reaches that buffer.
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan(enable_root)] scan_enable_root]
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root_out]
 foreach point $points {
   [lindex $point 0] disconnect
   [lindex $point 0] connect $root_net
