@@ -13,7 +13,21 @@ set flow(slow_libs) {
   asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
   fakeregfile_128x64.lib
 }
-set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+# Weak and odd-sized cells
+# xp33 is allowed: its pins offer as many on-track vias as the x1 cells', and
+# the repair keeps it under the 320 ps slew limit, which it reaches at 6 to 12 fF.
+# xp5 is not shown safe. With it in repair alone, 15 pins ended over the slew
+# limit after extraction and the router took twice as long, and with it in
+# synthesis setup still missed by 131 ps after repair at global routing.
+# xp67 stays barred because OAI31xp67 left router violations at its A1 pin,
+# which has two on-track vias, and INV, NAND2 and NOR2 in xp67 are no smaller
+# than x1. x1p5 routes and drives well but is larger than x1, and it added
+# cell area both in repair and in synthesis. The xp25, xp2 and xp75 cells are
+# untried. HB1xp67 to HB4xp67 are freed for hold repair alone.
+set flow(dont_use) {
+  *x1p*_ASAP7* *xp5_ASAP7* *xp67_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp75_ASAP7*
+  SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+}
 set flow(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
