@@ -21,6 +21,11 @@ set_load 4 [get_ports apb_* -filter "direction == output"]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in[*]}]
 set_load 4 [get_ports scan_out[*]]
 
+# output slew
+# Outputs are held to 80 ps at the pin, a quarter of the library's 320 ps,
+# so the chip's first repeater sees an edge well inside its tables.
+set_max_transition 80 [all_outputs]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -57,6 +57,64 @@ the clock gates are held open in reset (``fsb_clock_gate``). Four cycles also
 cover the two-stage toggle synchronizers of the configuration crossing, whose
 own half is cleared in its domain.
 
+Output slew
+~~~~~~~~~~~
+
+Every output port is held to a transition of 80 ps at SS in both modes
+(``set_max_transition`` on all outputs in the constraints). The library's
+own limit would be 320 ps, which is the last point of the cells' input
+transition tables (5 to 320 ps). An edge at that limit leaves the chip's
+first cell at the border of what was characterized, and the chip's wire
+beyond our pin only slows it further.
+
+The chip decides what follows our pin. The stream crosses the chip to the
+storage writer, so its first receiver is a repeater, while the descriptor
+link reaches the parser right at the west edge and APB and scan stay on the
+north edge. What the receiver needs from us is an edge that costs it little
+delay. For a ``BUFx4_ASAP7_75t_R`` repeater driving 23 fF at SS, the
+library gives this delay against the edge at its input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input edge (ps)
+     - Rise delay (ps)
+     - Fall delay (ps)
+     - Added over a 20 ps edge (ps)
+   * - 20
+     - 74.3
+     - 74.8
+     - 0
+   * - 80
+     - 95.2
+     - 96.1
+     - 21
+   * - 160
+     - 114.7
+     - 118.1
+     - 43
+   * - 320
+     - 141.9
+     - 147.2
+     - 72
+
+At 80 ps the receiver loses at most about 21 ps, under 5% of the 475 ps
+that the chip has for the stream. If the chip timed our pin with a sharp
+edge, 21 ps is also the most it could be off. At the library's limit the
+receiver would lose 72 ps, or 15%. 80 ps is also a table point with points
+at 40 and 160 ps around it, well inside the tables.
+
+A buffer at the pin meets the limit with room. The timer gives a
+``BUFx4_ASAP7_75t_R`` into the 8 fF of the stream 33 ps with a sharp input
+and 47 ps with a 320 ps one, and the descriptor, APB and scan outputs carry
+only 2 to 4 fF. What breaks it is load inside the block on the same net.
+Run r10 had no limit, and on its final layout 53 outputs were over 80 ps at
+SS. At ``sk_tdata[126]`` (118.5 ps) the port buffer also drove a pin inside
+the block and saw 27.6 fF in all, and ``scan_out[15]`` (138.6 ps) was
+driven by a ``BUFx2_ASAP7_75t_R`` 80 um from its pin. With the limit the
+repairs place and size the output buffers to meet it. One value serves every output, and we keep it at TT and FF,
+where the same cells are faster.
+
 Pipeline
 --------
 
