@@ -184,13 +184,15 @@ $(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.timing.txt: $(LAYOUT_STAMPS)/views.sha $
   $(VIEWS_WORK)/$(TOP).%.views.sdc
 	@$(call views_run,liberty.$*,VIEWS_PART=liberty VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/$(TOP).$*.views.sdc)
 
-# The abstract and each timing model read back as the chip reads them.
+# The abstract and each timing model read back as the chip reads them, with
+# the output slew limits of the model checked against the functional SDC.
 READBACK_TECH_LEF = $(PLATFORM)/lef/$(call layout_value,$$flow(tech_lef))
 
-$(VIEWS)/reports/readback.%.txt: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).%.lib $(LAYOUT_STAMPS)/views_checks.sha
+$(VIEWS)/reports/readback.%.txt: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).%.lib $(VIEWS)/sdc/$(TOP).func.%.sdc \
+  $(LAYOUT_STAMPS)/views_checks.sha
 	@mkdir -p $(dir $@) $(VIEWS)/logs && echo 'views: read back $*' && \
 	  { READBACK_TOP='$(TOP)' READBACK_DIR='$(VIEWS_WORK)/readback.$*' READBACK_TECH_LEF='$(READBACK_TECH_LEF)' \
-	    READBACK_LEF='$(VIEWS)/$(TOP).lef' READBACK_LIB='$(VIEWS)/$(TOP).$*.lib' \
+	    READBACK_LEF='$(VIEWS)/$(TOP).lef' READBACK_LIB='$(VIEWS)/$(TOP).$*.lib' READBACK_SDC='$(VIEWS)/sdc/$(TOP).func.$*.sdc' \
 	    $(call layout_run,scripts/views_readback.tcl,$(VIEWS)/logs/readback.$*.log) || \
 	    { tail -30 $(VIEWS)/logs/readback.$*.log; exit 1; } ; }
 	@$(call views_log_clean,$(VIEWS)/logs/readback.$*.log)

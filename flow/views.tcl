@@ -10,12 +10,13 @@ set work_dir $views_dir/work
 file mkdir $views_dir $work_dir
 set final $::env(VIEWS_STAGE)
 
-# Setup and hold slack at every port, INF where nothing is timed.
+# Setup and hold slack at every port, INF where nothing is timed, and the
+# port's slew.
 proc write_port_slacks {file} {
   set out [open $file w]
   foreach port [lsort -dictionary [get_ports *]] {
-    puts $out [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
-      [get_property $port slack_max] [get_property $port slack_min]]
+    puts $out [format "%s %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+      [get_property $port slack_max] [get_property $port slack_min] [get_property $port slew_max]]
   }
   close $out
 }
@@ -103,7 +104,60 @@ switch $::env(VIEWS_PART) {
     # the port driver into every arc.
     set corner $::env(VIEWS_CORNER)
     open_timing $corner $::env(VIEWS_SDC)
-    write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/$top.$corner.lib
+    set lib_file $views_dir/$top.$corner.lib
+    write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+
+    # output slew limits
+    # The model writer puts the table limit of the cell behind each output
+    # there (320 ps), not the constraints' set_max_transition. Each output
+    # pin therefore gets the limit of its port in the SDC, so that the chip's
+    # timer holds the net beyond our pin to it.
+    set in [open $::env(VIEWS_SDC)]
+    set sdc_text [read $in]
+    close $in
+    set limits [dict create]
+    foreach {match value names} [regexp -all -inline -line {^set_max_transition ([0-9.]+) \[get_ports \{([^\}]*)\}\]$} $sdc_text] {
+      foreach name $names {
+        dict set limits $name $value
+      }
+    }
+    set in [open $lib_file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set kept {}
+    set pin ""
+    set output 0
+    set limited 0
+    foreach line $lines {
+      if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+        set pin [expr {$kind eq "pin" ? $name : ""}]
+        set output 0
+      } elseif {[regexp {^\s*timing\s*\(} $line]} {
+        set pin ""
+        set output 0
+      }
+      if {$pin ne "" && [regexp {^(\s*)direction : output;} $line -> indent]} {
+        if {![dict exists $limits $pin]} {
+          error "views: output $pin has no set_max_transition in $::env(VIEWS_SDC)"
+        }
+        lappend kept $line "${indent}max_transition : [dict get $limits $pin];"
+        set output 1
+        incr limited
+        continue
+      }
+      if {$output && [regexp {^\s*max_transition :} $line]} {
+        continue
+      }
+      lappend kept $line
+    }
+    if {!$limited} {
+      error "views: no output pin found in $lib_file"
+    }
+    set out [open $lib_file w]
+    puts -nonewline $out [join $kept "\n"]
+    close $out
+    puts "views: max_transition of the SDC on $limited output pins of $lib_file"
+
     set summary $views_dir/$top.$corner.timing.txt
     report_checks -path_delay min_max -group_path_count 5 -format end > $summary
 

@@ -6,12 +6,13 @@ Each reference file (TOP.MODE.CORNER.reference.txt) has a twin timed with the
 hand-off SDC (TOP.MODE.CORNER.written.txt), and both have a .nocredit.txt
 twin timed without common-path credit. Each file holds one port a line:
 name, direction, setup slack and hold slack in ps, or INF where the port is
-not timed.
+not timed, and the slew at the port in ps.
 
 Without the credit every port must agree on both sides within the
 tolerance. With it, the project's constraints earn credit for the clock path
 that their reference pin shares with the launching register, so the
-hand-off SDC may show less slack there but never more.
+hand-off SDC may show less slack there but never more. Slews must agree
+within the tolerance, and the report gives the largest output slew.
 """
 
 import argparse
@@ -27,10 +28,10 @@ def read_slacks(path):
     slacks = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
-        if len(words) != 4:
+        if len(words) != 5:
             raise ValueError(f"{path}:{number}: unreadable line: {line}")
-        port, direction, setup, hold = words
-        slacks[port] = (direction, float(setup), float(hold))
+        port, direction, setup, hold, slew = words
+        slacks[port] = (direction, float(setup), float(hold), float(slew))
     if not slacks:
         raise ValueError(f"{path}: no port")
     return slacks
@@ -52,8 +53,13 @@ def compare(reference_path, written_path, tolerance, one_sided):
     worst = {"setup": (0.0, ""), "hold": (0.0, "")}
     timed = {"setup": 0, "hold": 0}
     for port in sorted(set(reference) & set(written)):
-        direction, *expected = reference[port]
-        for side, value, got in zip(("setup", "hold"), expected, written[port][1:]):
+        direction, *expected, slew = reference[port]
+        # A copy of a written file with the slew of sk_tdata[3] raised
+        # failed here, on that port alone.
+        if abs(written[port][3] - slew) > tolerance:
+            faults.append(f"{port} ({direction}) slew: {slew} ps by the project's constraints, "
+                          f"{written[port][3]} ps by the hand-off SDC")
+        for side, value, got in zip(("setup", "hold"), expected, written[port][1:3]):
             delta = difference(value, got)
             if not math.isinf(value):
                 timed[side] += 1
@@ -87,28 +93,34 @@ def main():
             faults += [f"{label}, no credit: {fault}" for fault in found]
             _, _, credit, found = compare(path, written, args.tolerance, True)
             faults += [f"{label}, with credit: {fault}" for fault in found]
-            worst_slack = {side: min(entry[index] for entry in read_slacks(written).values())
+            written_slacks = read_slacks(written)
+            worst_slack = {side: min(entry[index] for entry in written_slacks.values())
                            for side, index in (("setup", 1), ("hold", 2))}
+            outputs = [(entry[3], port) for port, entry in written_slacks.items() if entry[0] == "output"]
+            if not outputs:
+                raise ValueError(f"{written}: no output port")
+            output_slew = max(outputs)
         except (OSError, ValueError) as error:
             sys.exit(f"compare_port_slacks: {error}")
-        rows.append((match["mode"], match["corner"], ports, timed, flat, credit, worst_slack))
+        rows.append((match["mode"], match["corner"], ports, timed, flat, credit, worst_slack, output_slew))
 
     lines = [f"Port slacks of the hand-off SDC against the project's constraints, tolerance {args.tolerance} ps",
              "",
              f"{'mode':<6} {'corner':<6} {'ports':>5} {'setup':>6} {'hold':>6} {'|d| setup':>10} {'|d| hold':>9} "
-             f"{'credit setup':>13} {'credit hold':>12} {'setup':>8} {'hold':>8}"]
-    for mode, corner, ports, timed, flat, credit, worst_slack in rows:
+             f"{'credit setup':>13} {'credit hold':>12} {'setup':>8} {'hold':>8} {'out slew':>9}"]
+    for mode, corner, ports, timed, flat, credit, worst_slack, output_slew in rows:
         lines.append(f"{mode:<6} {corner:<6} {ports:>5} {timed['setup']:>6} {timed['hold']:>6} "
                      f"{abs(flat['setup'][0]):>10.4f} {abs(flat['hold'][0]):>9.4f} "
                      f"{-credit['setup'][0]:>13.2f} {-credit['hold'][0]:>12.2f} "
-                     f"{worst_slack['setup']:>8.2f} {worst_slack['hold']:>8.2f}")
+                     f"{worst_slack['setup']:>8.2f} {worst_slack['hold']:>8.2f} {output_slew[0]:>9.2f}")
     lines += ["",
               "|d|: largest difference at any port without common-path credit. credit: largest slack that the",
               "project's constraints gain over the hand-off SDC with it. setup, hold: worst port slack by the",
-              "hand-off SDC with credit, in ps.",
+              "hand-off SDC with credit, in ps. out slew: largest slew at an output port by the hand-off SDC, in ps.",
               ""]
-    for mode, corner, _, _, _, credit, _ in rows:
-        lines.append(f"largest credit at {mode} {corner}: setup at {credit['setup'][1] or '-'}, hold at {credit['hold'][1] or '-'}")
+    for mode, corner, _, _, _, credit, _, output_slew in rows:
+        lines.append(f"largest credit at {mode} {corner}: setup at {credit['setup'][1] or '-'}, hold at {credit['hold'][1] or '-'}; "
+                     f"largest output slew at {output_slew[1]}")
     lines.append("")
     lines += [f"FAIL: {fault}" for fault in faults[:100]]
     if len(faults) > 100:

@@ -9,7 +9,8 @@ pin's early and late rising arrival at the corner. Each delay takes the
 arrival that is pessimistic for its check: an input delay becomes delay +
 late (-max) or delay + early (-min), an output delay becomes delay - early
 (-max) or delay - late (-min). With --no-driving-cells the set_driving_cell
-lines are left out, for the timing model.
+lines are left out, for the timing model. Port slew limits pass through as
+they are, and the count of set_max_transition lines is printed.
 """
 
 import argparse
@@ -24,6 +25,7 @@ PORT_DELAY = re.compile(
 )
 REFUSED = re.compile(r"-reference_pin|^\s*source\b|^\s*proc\b|at_mean_arrival|mean_clock_arrival|clock_tree_built")
 DRIVER = re.compile(r"^\s*set_driving_cell\b")
+SLEW_LIMIT = re.compile(r"^\s*set_max_transition\b")
 
 
 def read_arrivals(path):
@@ -71,7 +73,7 @@ def main():
     while lines and lines[0].startswith("#"):
         lines.pop(0)
 
-    text, resolved, dropped, faults = [], 0, 0, []
+    text, resolved, dropped, slew_limits, faults = [], 0, 0, 0, []
     for command in commands(lines):
         match = PORT_DELAY.match(command)
         if match:
@@ -93,6 +95,7 @@ def main():
         elif REFUSED.search(command):
             faults.append(f"left unresolved: {command}")
         else:
+            slew_limits += bool(SLEW_LIMIT.match(command))
             text.append(command)
 
     if args.arrivals and not resolved:
@@ -109,7 +112,8 @@ def main():
               "set_cmd_units -time ps -capacitance fF"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(header + text) + "\n")
-    print(f"sdc_for_views: {args.out}: {resolved} port delays made numbers, {dropped} set_driving_cell lines left out")
+    print(f"sdc_for_views: {args.out}: {resolved} port delays made numbers, {dropped} set_driving_cell lines left out, "
+          f"{slew_limits} set_max_transition lines kept")
 
 
 if __name__ == "__main__":

@@ -67,6 +67,46 @@ dict for {layer boxes} $obstructions {
 }
 puts [format "readback: %s is %.3f x %.3f um" $top [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
 
+# output slew limits of the model against the hand-off SDC
+# The timer keeps a pin's max_transition to itself, so the Liberty text is read.
+set in [open $::env(READBACK_SDC)]
+set sdc_limits [dict create]
+foreach {match value names} [regexp -all -inline -line {^set_max_transition ([0-9.]+) \[get_ports \{([^\}]*)\}\]$} [read $in]] {
+  foreach name $names {
+    dict set sdc_limits $name $value
+  }
+}
+close $in
+set in [open $::env(READBACK_LIB)]
+set lib_limits [dict create]
+set pin ""
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set output 0
+  } elseif {[regexp {^\s*(bus|timing)\s*\(} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {direction : output;} $line]} {
+    set output 1
+  } elseif {$pin ne "" && $output && [regexp {max_transition : ([0-9.]+);} $line -> value]} {
+    dict set lib_limits $pin $value
+  }
+}
+close $in
+set outputs [lsort [dict keys [dict filter $signals value output]]]
+set mismatches {}
+foreach name $outputs {
+  set sdc [expr {[dict exists $sdc_limits $name] ? [dict get $sdc_limits $name] : "none"}]
+  set lib [expr {[dict exists $lib_limits $name] ? [dict get $lib_limits $name] : "none"}]
+  if {$sdc eq "none" || $lib eq "none" || abs($sdc - $lib) > 0.001} {
+    lappend mismatches "$name (SDC $sdc, Liberty $lib)"
+  }
+}
+if {![llength $outputs] || [llength $mismatches]} {
+  error "readback: output max_transition differs from the SDC at [llength $mismatches] of [llength $outputs] outputs: [lrange $mismatches 0 9]"
+}
+set values [lsort -real -unique [dict values $lib_limits]]
+puts "readback: [llength $outputs] outputs hold the SDC's max_transition in the Liberty ([join [lmap value $values {format %g $value}] {, }] ps)"
+
 # wrapper netlist, buses rebuilt from the bit names
 set buses {}
 dict for {name direction} $signals {
