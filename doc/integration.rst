@@ -639,6 +639,16 @@ pins in both in run r10), and timed through a wrapper netlist. The manifest
 comes last and names commit ``d380a6b`` and the checksum of the final
 database.
 
+Every output is held to a transition of 80 ps at its pin, at every corner
+and in both modes (*Jhelum-FSB specification*, section Output slew). The
+hand-off SDC carries it as ``set_max_transition`` on each output port, and
+each Liberty as ``max_transition`` on each output pin, in place of the
+320 ps that the model writer takes from the cell behind the pin, so the
+chip's timer checks it at the chip's own load. The views of run r10 predate
+the limit. On a layout rebuilt with it, which is not yet a release run, the
+largest output slew was 48.0 ps at SS (``apb_prdata[28]``), 31.1 ps at TT
+and 24.5 ps at FF.
+
 Known limits
 ------------
 
@@ -655,8 +665,16 @@ Known limits
   windows (in run r10 as in the runs before it), so the rest of the die has
   been checked against the router's own rules alone, which found no marker
   in run r10. Markers in the 17 rules that stock blocks break too are not
-  judged (126,990 of them in run r10). ASAP7 has no antenna rules, so
-  antennas have not been checked.
+  judged (126,990 of them in run r10).
+* Antennas have not been checked. The sign-off run lists its antenna check
+  as not applicable, because the kit's technology LEF has no antenna rules.
+  The layout's own antenna check runs after global and after detailed
+  routing, but with no rules in the LEF it has nothing to measure and
+  reports nothing (its reports of run r10 are empty), so it covers nothing
+  in place of the sign-off check. The chip's top level must check antennas
+  on the nets that cross the block edge with its own deck, if it has one.
+  Note that the block's LEF gives no antenna areas on its pins, since the
+  kit's cell LEFs give none either.
 * The equivalence runs have their control rule turned off, because with two
   clocks that rule gives no answer. Glitches on clocks and resets and the
   crossings between ``clk`` and ``pclk`` rest on the sign-off command's
