@@ -60,8 +60,9 @@ own half is cleared in its domain.
 Output slew
 ~~~~~~~~~~~
 
-Every output port is held to a transition of 80 ps at SS in both modes
-(``set_max_transition`` on all outputs in the constraints). The library's
+Every output port is held to a transition of 80 ps in both modes and at
+every corner (``set_max_transition`` on all outputs in the constraints),
+and we derive the value at SS. The library's
 own limit would be 320 ps, which is the last point of the cells' input
 transition tables (5 to 320 ps). An edge at that limit leaves the chip's
 first cell at the border of what was characterized, and the chip's wire
