@@ -231,7 +231,7 @@ proc buffer_bare_ports {} {
     set name [string map {[ _ ] _} [$bterm getName]]
     set cell [dict get $::cts(port_buffers) [string tolower [$bterm getIoType]]]
     if {[$bterm getIoType] eq "OUTPUT" && [port_net_has_loads $bterm]} {
-      set buffer [buffer_shared_output $bterm $cell port_$name]
+      set buffer [buffer_shared_output $bterm $cell port_$name $location]
     } else {
       set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
         -buffer_name port_$name -net_name port_$name]
@@ -251,20 +251,26 @@ proc port_net_has_loads {bterm} {
   return 0
 }
 
+# Port buffers stay where they were legalized, beside their pins. Setup
+# repair moves cells along late paths, and a port buffer pulled inside
+# leaves the port a wire that breaks its slew limit.
+proc hold_port_buffers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # Output port on a net with other loads
 # A scan chain can end on a flop whose output also feeds logic. Buffering
 # that net after its driver would hang the logic behind the port's buffer
 # at the die edge (in release 1.0 up to 230 um away and back, -650 ps after
-# the tree). The buffer is put beside the driver and drives the port alone.
-proc buffer_shared_output {bterm cell name} {
+# the tree). The buffer at the port drives the port alone, and its input
+# joins the net like any other load, which repair buffers if it must.
+proc buffer_shared_output {bterm cell name location} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
   set port_net [odb::dbNet_create $block ${name}_out]
   $bterm disconnect
   $bterm connect $port_net
@@ -276,11 +282,8 @@ proc buffer_shared_output {bterm cell name} {
       $iterm connect $port_net
     }
   }
-  if {$driver ne ""} {
-    $inst setLocation {*}[[$driver getInst] getLocation]
-  } else {
-    $inst setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
-  }
+  set units [$block getDbUnitsPerMicron]
+  $inst setLocation {*}[lmap value $location {expr {round($value * $units)}}]
   $inst setPlacementStatus PLACED
   return [sta::db_to_sta_inst $inst]
 }

@@ -37,6 +37,7 @@ puts "cts: [dict size $sram_clock_pins] SRAMs taken off the clock nets"
 set buffered [buffer_bare_ports]
 puts "cts: $buffered ports buffered"
 detailed_placement
+hold_port_buffers
 
 # trees
 estimate_parasitics -placement
@@ -289,6 +290,7 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 set buffered [buffer_bare_ports]
 puts "cts: $buffered ports buffered after restitching"
 detailed_placement
+hold_port_buffers
 estimate_parasitics -placement
 
 save_stage 5_1_cts

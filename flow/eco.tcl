@@ -167,11 +167,18 @@ set found [repair_rounds $found]
 
 # Cell size recovery
 # Cells on paths with slack to spare are sized down, in their own Vt, and
-# the nets around them routed again.
-if {![llength $found]} {
+# the nets around them routed again. The new routes can cost the worst
+# path a few ps more than the repair foresaw; setup is then repaired back
+# to the margin of the Vt recovery.
+if {![llength $found] && [worst_slack -max -scene $corners(setup)] >= $eco(size_margin)} {
   set found [change_round resized {
     repair_timing -recover_power 100 -setup_margin $eco(size_margin) -skip_vt_swap
   }]
+  if {![llength $found] && [worst_slack -max -scene $corners(setup)] < $eco(recover_margin)} {
+    set found [change_round restored {
+      repair_timing -setup -setup_margin $eco(recover_margin)
+    }]
+  }
   set found [repair_rounds $found]
 }
 
