@@ -432,6 +432,53 @@ at SS, because its minimum delay of 0 counts from the mean clock arrival
 while the capture flop's clock is derated late, and one delay cell gives
 that where it took three ``BUFx2``.
 
+Layout repair and recovery
+--------------------------
+
+Every port that switches has a buffer of its own beside its pin, kept from
+later repairs and held where it was legalized, so that the output slew
+limit holds at the pin. An output whose net also feeds logic, as at the
+last flop of a scan chain, gets its buffer at the port too, driving the
+port alone, and the buffer's input is one more load on the flop's net.
+Buffered after the driver for the whole net, the flop's logic loads would
+hang behind the buffer at the north edge; in release 1.0 that cost 650 ps
+on 433 endpoints right after the tree, and setup repair resized 33,000
+cells to win it back.
+
+Global placement times the design but keeps its repairs virtual, and design
+repair buffers the nets once the placement has converged. Two nets are
+built by the flow itself, because repair gives them far more cells than
+they need:
+
+- Each SRAM's 64 write-mask pins are tied high. Repair would give every pin
+  a tie cell of its own (1,523 cells). The pins stand 144 nm apart in one
+  column, so one tie cell beside each group of eight pins keeps every tie
+  wire a few microns long, and those nets are kept from repair.
+- ``scan_en`` has about 33,900 loads, and repair made it a chain of small
+  buffers 26 levels deep (1,346 cells). The loads are cut by place into
+  groups of at most 64, each fed by a ``BUFx4`` (about 65 fF of scan enable
+  pins and 15 fF of wire), and the buffers again by eight, four and four up
+  to one root buffer amid the top level: 620 cells. Shift mode gives the
+  tree 10 ns, and functional mode holds ``scan_en`` at 0.
+
+Setup is repaired to +5 ps on global routes. The layout's timer agrees with
+sign-off's within about 1 ps on the same parasitics, but the layout's
+extraction reads 9% more capacitance than sign-off's, which costs the worst
+paths 5 to 13 ps, and global routes read up to 17 ps less again (run r11).
+The routed block therefore has slack to give back. The change stage sizes
+cells down, in their own Vt, while setup keeps 15 ps on the layout's
+extraction (if the new routes leave less than 8 ps, setup is repaired back
+to 8 ps), and then returns LVT cells to RVT while it keeps 8 ps. The two
+flavours share their LEF but for the implant layer, so a Vt swap needs no
+new routing. A trial recovered to 5 ps signed off at +10.8 ps, and 8 ps
+leaves room for the least gap seen between the two extractions (3 ps).
+
+The ``xp33`` cells are allowed in synthesis and repair, because their pins
+offer as many on-track vias as the ``x1`` cells' and repair keeps their
+slew in limit. The other weak and odd drives stay barred, with the reasons
+beside the list in ``flow/settings.tcl``. The kit's RVT delay cells are
+freed for hold repair alone.
+
 Threshold voltage
 -----------------
 
@@ -439,8 +486,9 @@ No SLVT cell may appear. ``tech/make_platform.py`` builds the technology
 set-up from the installed kit at build time and removes every SLVT Liberty,
 LEF, GDS and cell-list entry, and nothing else. At least 30% of the logic
 instances must be RVT: flops, hold buffers and non-critical logic default to
-RVT, and LVT goes where slack needs it. Tap, fill and decap cells are
-counted apart.
+RVT, and LVT goes where slack needs it. After routing, LVT cells whose paths
+have slack to spare go back to RVT (see Layout repair and recovery). Tap,
+fill and decap cells are counted apart.
 
 RTL freeze
 ----------
