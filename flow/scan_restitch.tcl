@@ -99,7 +99,8 @@ proc walk_tree {net} {
 }
 
 # The chain ends as stitched: the net that feeds the first SI from
-# scan_in, and the load on the last flop's output that leads to scan_out
+# scan_in, the load on the last flop's output that leads to scan_out, and
+# the buffer inputs on the way from there to scan_out
 proc chain_ends {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -131,6 +132,7 @@ proc chain_ends {chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set tail $port
+  set branch {}
   while {1} {
     set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
@@ -141,9 +143,10 @@ proc chain_ends {chain} {
         ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
     set input [input_iterm [$driver getInst]]
     set tail $input
+    lappend branch $input
     set net [$input getNet]
   }
-  return [list $head $tail]
+  return [list $head $tail $branch]
 }
 
 # chains in tree order
@@ -243,11 +246,12 @@ proc functional_drivers {skip} {
   return $found
 }
 
+# Every buffer input on the port's own branch belongs to the scan path: the
+# tail moves, and the buffers behind it follow with it.
 set chain_ends [dict create]
 dict for {chain pair} $ends {
-  set tail [lindex $pair 1]
-  if {![catch {$tail getInst} inst]} {
-    dict set chain_ends "[$inst getName]/[[$tail getMTerm] getName]" 1
+  foreach pin [lindex $pair 2] {
+    dict set chain_ends "[[$pin getInst] getName]/[[$pin getMTerm] getName]" 1
   }
 }
 set function_before [functional_drivers $chain_ends]
