@@ -64,8 +64,8 @@ $(LAYOUT)/3_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha $(LAYOUT)/2_scan.odb
 PLACE_CMD = $(call layout_stage,place,flow/place.tcl)
 
 $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_STAMPS)/pdn.sha FORCE
-	@$(call content_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl flow/netlist_procs.tcl flow/common.tcl $(LAYOUT_SDC_FILES),\
-	  $(call layout_settings,flow floorplan scan pdn place) $(PLACE_CMD))
+	@$(call content_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl flow/netlist_procs.tcl flow/common.tcl flow/backend_common.tcl \
+	  flow/backend_settings.tcl $(LAYOUT_SDC_FILES),$(call layout_settings,flow floorplan scan pdn place) $(PLACE_CMD))
 
 $(LAYOUT)/4_place.odb: $(LAYOUT_STAMPS)/place.sha $(LAYOUT)/3_pdn.odb
 	@$(PLACE_CMD)

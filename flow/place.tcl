@@ -1,10 +1,14 @@
 # Placement: global placement, scan stitching, repair and legalisation, then
 # the placed timing at the slow corner, congestion and static drop estimates
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend_common.tcl]
 
 open_stage 3_pdn
 read_timing
+
+# Slack beyond the target goes back as area and power in every later
+# repair; the setting is kept in the database.
+set_opt_config -spend_slack 1
 
 # placement seeds
 # Left to itself the placer pushed the west column's logic into the first
@@ -262,6 +266,12 @@ incr tree_cells
 
 puts "placement: $removed buffers taken off scan_en; scan enable tree of $tree_cells buffers in $level levels and a root"
 
+# port buffers
+# Under the output slew limit, design repair would buffer the outputs with
+# cells that later repairs may take out again. Every port gets its own
+# buffer, kept from repair, before the repair runs.
+puts "placement: [buffer_bare_ports] ports buffered"
+
 # repair
 # scan_en is held at 0 in functional mode, and repair leaves a net under case
 # analysis unbuffered. The case is lifted for repair so that scan_en gets its
@@ -275,6 +285,7 @@ save_stage 4_3_repaired
 
 # legalisation
 detailed_placement
+hold_port_buffers
 optimize_mirroring
 check_placement -verbose
 save_stage 4_place
