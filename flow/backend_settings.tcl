@@ -13,7 +13,10 @@ set cts(port_buffers) {input BUFx2_ASAP7_75t_R output BUFx4_ASAP7_75t_R}
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(wire_layer) M5
-set cts(cluster_size) 32
+# Leaf clusters of up to 48 sinks: with 32, the tree had 2,969 buffers and
+# drew 9.4 mW; 48 took the clock buffers from 9.06 to 8.50 mW with the
+# register clock slew at TT under 37 ps against the 60 ps limit (trial e16).
+set cts(cluster_size) 48
 set cts(cluster_diameter) 40
 set cts(ndr) half
 set cts(sram_advance) 50
