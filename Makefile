@@ -4,6 +4,8 @@
 BUILD ?= build
 PLATFORM ?= $(BUILD)/platform/asap7_noslvt
 THREADS ?= 4
+# The release that the hand-off views and their manifest belong to
+RELEASE = Jhelum-FSB 1.1
 DESIGN ?= design.json
 SYNTH_DIR ?= $(BUILD)/synth
 STAMPS ?= $(BUILD)/stamps

@@ -212,7 +212,7 @@ $(VIEWS)/$(TOP).vt_instances.txt.gz $(VIEWS)/$(TOP).vt_summary.txt &: $(LAYOUT_S
 # The manifest comes last and names the database and commit behind the views.
 $(VIEWS)/MANIFEST.txt: $(VIEWS_FILES) scripts/views_manifest.py FORCE
 	@$(PYTHON) scripts/views_manifest.py --views $(VIEWS) --stage $(LAYOUT)/$(VIEWS_STAGE).odb \
-	  --stamp $(LAYOUT_STAMPS)/eco.sha --out $@ $(VIEWS_FILES) \
+	  --stamp $(LAYOUT_STAMPS)/eco.sha --release '$(RELEASE)' --out $@ $(VIEWS_FILES) \
 	  $(foreach case,$(VIEWS_CASES),--note 'sdc/$(TOP).$(case).sdc=port delays hold the clock arrival of corner $(call views_corner,$(case)) and serve that corner alone') \
 	  --note '$(TOP).*.spef=ASAP7 has one set of extraction rules, so every corner holds the same parasitics' \
 	  --note '$(TOP).*.lib=mode func, written from the hand-off SDC without set_driving_cell'

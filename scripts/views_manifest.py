@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--stage", required=True, type=pathlib.Path, help="the database the views were written from")
     parser.add_argument("--stamp", required=True, type=pathlib.Path, help="that stage's layout stamp")
     parser.add_argument("--note", action="append", default=[], metavar="FILE=TEXT")
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -43,6 +44,7 @@ def main():
     notes = dict(note.split("=", 1) for note in args.note)
 
     lines = ["# Written by scripts/views_manifest.py (make views); do not edit.",
+             f"release: {args.release}",
              f"commit: {commit()}",
              f"stage: {args.stage.stem} ({args.stage}, {args.stage.stat().st_size} bytes, sha256 {sha256(args.stage)})",
              f"layout stamp: {args.stamp} {args.stamp.read_text().split()[0]}",
