@@ -267,19 +267,23 @@ proc hold_port_buffers {} {
 # that net after its driver would hang the logic behind the port's buffer
 # at the die edge (in release 1.0 up to 230 um away and back, -650 ps after
 # the tree). The buffer at the port drives the port alone, and its input
-# joins the net like any other load, which repair buffers if it must.
+# joins the net like any other load, which repair buffers if it must. The
+# port keeps its own net, whose name the netlist gives the port; the driver
+# and the logic move to a new one.
 proc buffer_shared_output {bterm cell name location} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block ${name}_out]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner [odb::dbNet_create $block ${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $net
+      $iterm connect $inner
     } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $port_net
+      $iterm connect $net
     }
   }
   set units [$block getDbUnitsPerMicron]
