@@ -2,20 +2,33 @@ Integration notes
 =================
 
 Jhelum-FSB is delivered as one flat hard block, ``jhelum_fsb``, of
-268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 117,535 placed
-logic instances (85.03% of them RVT and the rest LVT) and 24
+268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 123,409 placed
+logic instances (92.44% of them RVT and the rest LVT) and 24
 ``fakeregfile_128x64`` SRAM macros, and it runs ``clk`` at 952 ps and
 ``pclk`` at 10 ns. It sits behind the parser at the west and streams to the
 storage writer at the east. Port behaviour, registers and the stream format
 are in *Jhelum-FSB interface*, and the floorplan and clocking are in
-*Jhelum-FSB specification*.
+*Jhelum-FSB specification*. This page covers release 1.1, which is commit
+(to be named).
 
-Release 1.0 is commit ``d380a6b`` (see *Jhelum-FSB release 1.0*). It was
-built and judged in run r10, ``make release`` from a clean clone, in which
-sign-off passed under the release bars (29 checks) and every check of the
-project's own passed. The hand-off views were written from that run's final
-database, the engineering change stage ``8_eco``, and the measured figures on
-this page all come from run r10.
+The views of release 1.1 come from run r14, ``make release`` from a clean
+clone. The flow repeats exactly at a fixed thread count, so run r14's layout
+equals that of run r13 (``make signoff`` of commit ``e929fd5``), and the
+measured figures on this page are run r13's. They were read from its final
+database, the engineering change stage ``8_eco``, from its layout reports,
+and from the views that ``make views`` wrote from that database. Release 1.0
+(run r10) is described in *Jhelum-FSB release 1.0*.
+
+The sign-off run of run r13 was ended early, after its structure check had
+failed. The netlist that the sign-off command writes from the layout's DEF
+joined 233 outputs whose nets also feed logic to inner nets of the same
+name, which gave 233 combinational loops and 233 nets with drivers that can
+fight. The figures that only the sign-off command gives (static drop, power,
+the clock check, the recovery check, slack on its own parasitics, DRC stock
+markers and its equivalence checks) are therefore not known for this layout,
+and each is marked as such below. The project's equivalence and scan shift
+checks, which the sign-off target runs after the sign-off command, were run
+on the final layout of run r13 on their own, and both passed.
 
 Outline and pins
 ----------------
@@ -23,7 +36,7 @@ Outline and pins
 The die spans (0, 0) to (268.272, 167.670) um and the core (3.564, 2.160) to
 (264.708, 165.510) um. Signal pins lie on the west, north and east edges,
 and the south edge has none. The positions below are pin centres from the
-final DEF of run r10, in um along the edge from the south-west corner.
+final DEF of run r13, in um along the edge from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +48,11 @@ final DEF of run r10, in um along the edge from the south-west corner.
    * - West
      - M4
      - 320 ``desc_*`` inputs and ``desc_ready``
-     - y 27.1 to 114.4
+     - y 71.1 to 130.8
    * - East
      - M4
      - 258 ``sk_*`` outputs and ``sk_tready``
-     - y 60.6 to 129.8, clear of the keep-out
+     - y 49.8 to 112.4, clear of the keep-out
    * - North, centre
      - M5
      - ``rst_n``, ``clk``, ``pclk``, ``presetn``, 1.2 um apart in that order
@@ -55,17 +68,29 @@ final DEF of run r10, in um along the edge from the south-west corner.
        ``scan_out[14]``, each pair 1.2 um apart, west to east in chain order
      - x 11.7 to 256.6 (see Scan chains)
 
-Every switching port has a buffer beside its pin, so the chip sees one gate
-at each pin. In the netlist of run r10 this is a
-``BUFx2_ASAP7_75t_R`` on the inputs and a ``BUFx4_ASAP7_75t_R`` on the
-outputs, with a few exceptions. Timing repair put a ``BUFx4_ASAP7_75t_R`` on
-``apb_pwdata[2]`` to ``apb_pwdata[7]`` and a ``BUFx3_ASAP7_75t_R`` on
-``apb_pwdata[8]``, ``rst_n`` has a ``BUFx2_ASAP7_75t_L``, ``scan_out[15]``
-is driven by a ``BUFx2_ASAP7_75t_R``, and ``clk`` and ``pclk`` go straight
-to the ``BUFx16f_ASAP7_75t_L`` at the root of their trees. In the Liberty of
-run r10 a data input presents 0.7 to 1.5 fF over the three corners, except
-``apb_pwdata`` bits 3, 4, 5, 27 and 29 at 1.8 to 3.1 fF. ``rst_n`` presents
-3.3 to 3.4 fF, ``clk`` 15.1 to 15.6 fF and ``pclk`` 10.5 to 11.0 fF.
+Every switching port has a buffer of its own, placed beside its pin before
+placement repair and held where it was legalized, so the chip sees one gate
+at each pin. In the final DEF of run r13 every input pin drives a single
+``BUFx2_ASAP7_75t_R``, and every output pin is driven by a
+``BUFx4_ASAP7_75t_R`` that drives the port alone. This holds too for a
+``scan_out`` port whose chain ends on a flop that also feeds logic. Its
+buffer stands at the port, and the buffer's input is one more load on the
+flop's net. There are three exceptions:
+
+* ``clk`` and ``pclk`` go straight to the ``BUFx16f_ASAP7_75t_L`` at the
+  root of their trees.
+* ``scan_en`` meets a ``BUFx3_ASAP7_75t_R`` that routing repair put near the
+  pin, in front of the root of its buffer tree (see Scan chains).
+* On six inputs (``desc_key0[58]``, ``desc_key0[98]``, ``desc_key0[111]``,
+  ``desc_key1[0]``, ``desc_key1[20]`` and ``desc_key1[112]``) hold repair at
+  the clock tree put a delay cell between the pin and the buffer. The change
+  stage then gave each of them a new ``BUFx2_ASAP7_75t_R`` at the pin, which
+  was legalized 7 to 9 um from the west edge.
+
+In the Liberty of run r13 a data input presents 0.7 to 1.4 fF over the three
+corners, except those six inputs at 1.6 to 2.3 fF. ``rst_n`` and ``presetn``
+present 0.8 to 0.9 fF, ``scan_en`` 5.8 to 5.9 fF, ``clk`` 5.6 to 6.1 fF and
+``pclk`` 7.8 to 8.2 fF.
 
 Supply
 ------
@@ -97,20 +122,21 @@ layers, which carry the supply pins:
      - 25, centres at x = 4.564 + 10.8k um
 
 ``VDD`` and ``VSS`` straps alternate 5.4 um apart on both layers. In the LEF
-of run r10 both nets are pins (``USE POWER`` and ``USE GROUND``) whose port
+of run r13 both nets are pins (``USE POWER`` and ``USE GROUND``) whose port
 shapes are all the M8 and M9 straps, 39 shapes for ``VDD`` and 41 for
 ``VSS``, and M8 and M9 have no obstruction, so the chip's grid can land on
 any strap. The DEF gives the M9 straps alone as the pins. No signal of the
-block uses M8 or M9, and a chip route that crosses the block on those
-layers must keep to the spaces between the straps.
+block uses M8 or M9 (the final DEF of run r13 has no signal wire on them),
+and a chip route that crosses the block on those layers must keep to the
+spaces between the straps.
 
 The chip must connect both nets to every M9 strap, because the drop
 analysis assumes the supply at all of them. The block was sized for 3% per
-rail. The sign-off command's static analysis of run r10, with ideal supplies
-at the 24 ``VDD`` and 25 ``VSS`` straps on M9, gave 1.11% (7.8 mV) on
-``VDD`` and 0.84% (5.9 mV) on ``VSS`` at 294.7 mW, the power of the workload
-test at TT. Of that power, 259.0 mW is in the SRAMs, and it is only what
-their typical Liberty view and a stated 5 mW for each SRAM give (see Known
+rail. The sign-off command's static drop, with ideal supplies at the 24
+``VDD`` and 25 ``VSS`` straps on M9, and its power of the workload test at TT
+have not been measured on the layout of run r13, because its sign-off run
+was ended before them. The SRAMs' share of that power is only what their
+typical Liberty view and a stated 5 mW for each SRAM give (see Known
 limits).
 
 South-east keep-out
@@ -121,7 +147,7 @@ free for the chip's process monitor. It holds no cell of the block (the rows
 stop at its west edge and a placement blockage covers it) and no routing on
 M1 to M4. The block's M5 to M9 straps and its M5 to M7 signal routes may
 pass over it. The LEF carries the keep-out as an obstruction on M1, M2, M3
-and M4, and the keep-out check of run r10 found nothing inside it in the
+and M4, and the keep-out check of run r13 found nothing inside it in the
 final DEF.
 
 Clocks
@@ -130,9 +156,11 @@ Clocks
 ``clk`` drives ``core_clk`` (952 ps) and ``pclk`` drives ``apb_clk``
 (10 ns). The two come from unrelated sources, and the paths between them go
 through the configuration crossing, which is bounded at one core period
-inside the block. Each clock has one tree from its pin at the north centre.
-The constraints assume a ``BUFx4_ASAP7_75t_R`` driving each clock pin, and
-30 ps of setup and 8 ps of hold uncertainty.
+inside the block. Each clock has one tree from its pin at the north centre,
+with leaf clusters of up to 48 sinks. In run r13 the two trees have 2,862
+buffers, all LVT, for 33,377 sinks. The constraints assume a
+``BUFx4_ASAP7_75t_R`` driving each clock pin, and 30 ps of setup and 8 ps of
+hold uncertainty.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip's tree should treat each clock pin as a sink with that much
@@ -148,83 +176,68 @@ arrival. The hand-off SDC of each corner holds both.
      - Corner
      - Latency to assume (ps)
      - Early to late at the reference register (ps)
-     - Sign-off mean arrival (ps)
-     - Sign-off port skew (ps)
      - Clock tree path in the Liberty, min to max (ps)
    * - ``core_clk``
      - SS
-     - 331
-     - 305.4 to 357.5
-     - 331.2
-     - 14.6
-     - 233.2 to 324.9
+     - 328
+     - 301.1 to 354.9
+     - 248.8 to 336.4
    * - ``core_clk``
      - TT
-     - 240
-     - 221.0 to 258.7
-     - 240.1
-     - 12.3
-     - 174.1 to 244.5
+     - 244
+     - 223.9 to 263.5
+     - 188.2 to 253.0
    * - ``core_clk``
      - FF
-     - 189
-     - 176.3 to 202.5
-     - 190.4
-     - 11.1
-     - 140.9 to 199.9
+     - 197
+     - 182.1 to 211.7
+     - 153.9 to 208.2
    * - ``apb_clk``
      - SS
-     - 114
-     - 104.2 to 123.0
-     - 118.4
-     - 1.4
-     - 80.9 to 88.7
+     - 105
+     - 95.9 to 113.1
+     - 77.0 to 84.4
    * - ``apb_clk``
      - TT
-     - 83
-     - 75.9 to 89.2
-     - 85.9
-     - 1.3
-     - 62.6 to 68.9
+     - 76
+     - 69.5 to 81.5
+     - 58.6 to 64.2
    * - ``apb_clk``
      - FF
-     - 65
-     - 60.3 to 70.5
-     - 67.9
-     - 1.3
-     - 52.2 to 57.5
+     - 60
+     - 55.4 to 64.6
+     - 48.1 to 52.8
 
-All figures are from run r10 on the extracted parasitics of the final
+All figures are from run r13 on the extracted parasitics of the final
 layout. The early and late arrivals carry the 5% derates of the
 constraints. The sign-off command's clock check takes the mean arrival over
-the registers that the ports reach (614 on ``core_clk`` and 212 on
-``apb_clk``), and its port skew is the largest distance of one of them from
-that mean, against a limit of 47.6 ps for ``core_clk`` in the functional
-mode and 500 ps otherwise. Its mean agrees with the reference register
-within about 1 ps on ``core_clk`` and lies 2.5 to 4.8 ps later on
-``apb_clk``. The sign-off command also reports a clock slew of 32.3 ps at TT
-(60 ps allowed) and a clock skew of 39.6 ps for the block, a single figure
-that is not given by clock or corner.
+the registers that the ports reach, and its port skew is the largest
+distance of one of them from that mean, against a limit of 47.6 ps for
+``core_clk`` in the functional mode and 500 ps otherwise. That check, with
+the clock slew (60 ps allowed at TT) and the block's clock skew that it also
+reports, has not been read for this layout, because the sign-off run of
+run r13 was ended before it.
 
 The Liberty's clock tree path is counted from the pin itself, for a rising
 edge with no transition and without the assumed driver, so its figures are
 lower, and it covers all sinks, so its range is wider. The earliest sinks
 are the SRAM clock pins, which are clocked ahead of their launch registers
-by design. In the final layout of run r10 that advance was 46.7 ps on
-average at SS (34.3 to 55.3 ps) and 23.6 ps at FF (12.9 to 31.7 ps).
+by design. In the final layout of run r13 that advance was 47.5 ps on
+average at SS (35.2 to 61.0 ps) and 24.1 ps at FF (13.6 to 31.1 ps).
 
-The clock tree stage of run r10 measured, on placement parasitics, the
-``core_clk`` registers at 317.1 to 345.1 ps at SS (mean 329.2 ps behind
-clock gates and 332.9 ps on the ungated branches) and 179.1 to 206.0 ps at
-FF (means 189.2 and 194.4 ps). These agree with the routed figures above to
-within a few picoseconds.
+The clock tree stage of run r13 measured, on placement parasitics, the
+``core_clk`` registers at 322.7 to 346.6 ps at SS (mean 331.1 ps behind
+clock gates and 331.9 ps on the ungated branches) and 190.4 to 209.7 ps at
+FF (means 198.5 and 203.2 ps). These means lie within about 6 ps of the
+latencies to assume in the table above.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain (``u_core_reset_sync`` and
-``u_apb_reset_sync``, both beside the pins at the north centre). These four
+``u_apb_reset_sync``). Both lie at the north centre. In run r13 the APB pair
+sits beside the pins and the core pair about 54 um below them. These four
 flops are the only ones with an asynchronous clear. The rest of the control
 state is reset synchronously from the synchronizer outputs, and the payload
 registers have no reset.
@@ -265,9 +278,9 @@ accesses go on during a core reset. *Jhelum-FSB interface*, section Resets,
 gives what each reset clears.
 
 In the constraints, each reset pin has 952 ps from the pin to its two
-synchronizer flops, and no hold check. In run r10 the layout tool's timer
-gave 857.6 ps to spare on ``rst_n`` and 938.1 ps on ``presetn`` at SS, and
-the sign-off command's recovery check gave 859.9 ps on ``rst_n``.
+synchronizer flops, and no hold check. In run r13 the layout tool's timer
+gave 813.0 ps to spare on ``rst_n`` and 947.7 ps on ``presetn`` at SS. The
+sign-off command's recovery check has not been read for this layout.
 
 Port timing
 -----------
@@ -325,7 +338,7 @@ clocks. ``scan_en``, ``rst_n`` and ``presetn`` are driven by
 ``BUFx2_ASAP7_75t_R``. ``scan_en`` has no delay, because each mode holds it
 constant, and the resets are covered in Resets.
 
-The worst port slacks of run r10 in the functional mode, timed by the
+The worst port slacks of run r13 in the functional mode, timed by the
 layout tool's timer with the hand-off SDC of each corner on the final
 layout, are:
 
@@ -340,98 +353,104 @@ layout, are:
      - Hold TT (ps)
      - Hold FF (ps)
    * - ``desc_*`` inputs (320)
-     - 178.9
-     - 288.6
-     - 356.5
-     - 51.8
-     - 30.3
-     - 17.7
+     - 193.5
+     - 307.7
+     - 369.7
+     - 56.0
+     - 30.1
+     - 15.4
    * - ``desc_ready``
-     - 68.0
-     - 210.9
-     - 292.4
-     - 91.7
-     - 60.2
-     - 43.8
+     - 48.2
+     - 194.6
+     - 280.4
+     - 147.6
+     - 93.8
+     - 62.3
    * - ``sk_tready``
-     - 33.2
-     - 164.4
-     - 232.2
-     - 61.8
-     - 36.5
-     - 23.5
+     - 9.3
+     - 152.8
+     - 225.8
+     - 96.7
+     - 54.5
+     - 31.5
    * - ``sk_*`` outputs (258)
-     - 50.8
-     - 171.7
-     - 241.9
-     - 59.4
-     - 35.2
-     - 22.3
+     - 6.7
+     - 139.3
+     - 216.6
+     - 87.4
+     - 55.6
+     - 38.2
    * - ``apb_*`` inputs (47)
-     - 4,156.5
-     - 4,602.1
-     - 4,854.4
-     - 72.8
-     - 48.1
-     - 34.1
+     - 4,182.1
+     - 4,623.2
+     - 4,865.9
+     - 78.2
+     - 49.5
+     - 32.0
    * - ``apb_*`` outputs (34)
-     - 5,082.6
-     - 5,215.6
-     - 5,291.1
-     - 178.8
-     - 117.3
-     - 81.9
+     - 5,072.1
+     - 5,212.1
+     - 5,290.7
+     - 186.9
+     - 123.5
+     - 85.2
    * - ``scan_in[0..14]``
-     - 201.8
-     - 303.6
-     - 366.1
-     - 49.1
-     - 29.5
-     - 17.1
+     - 219.9
+     - 321.1
+     - 379.8
+     - 33.7
+     - 19.2
+     - 9.4
    * - ``scan_out[0..14]``
-     - 126.2
-     - 259.1
-     - 327.6
-     - 66.8
-     - 38.4
-     - 22.5
+     - 15.8
+     - 188.4
+     - 285.2
+     - 81.5
+     - 48.6
+     - 30.3
    * - ``scan_in[15]``
-     - 5,813.4
-     - 5,866.5
-     - 5,895.2
-     - 68.5
-     - 38.6
-     - 21.8
+     - 5,799.9
+     - 5,856.9
+     - 5,890.4
+     - 73.8
+     - 44.6
+     - 26.6
    * - ``scan_out[15]``
-     - 5,720.0
-     - 5,804.2
-     - 5,850.9
-     - 166.8
-     - 108.0
-     - 75.6
+     - 5,732.5
+     - 5,813.8
+     - 5,860.3
+     - 168.6
+     - 107.1
+     - 71.5
 
-The tightest figures are setup on ``sk_tready`` at SS (33.2 ps) and hold on
-the scan and descriptor inputs at FF (17.1 ps at ``scan_in[13]`` and
-17.7 ps at ``desc_block_id[26]``). The parser's outputs must therefore not
-change before the block's mean clock arrival, the zero of the budgets. In
-shift mode the hold figures are the same, and the worst setup slack at SS is
-5,630.6 ps on ``scan_in[0..14]`` and 5,555.0 ps on ``scan_out[0..14]``.
+The tightest figures are setup at SS on ``sk_tvalid`` (6.7 ps) and
+``sk_tready`` (9.3 ps), and hold at FF on the scan and descriptor inputs
+(9.4 ps at ``scan_in[4]`` and 15.4 ps at ``desc_key0[80]``). The parser's
+outputs must therefore not change before the block's mean clock arrival, the
+zero of the budgets. In shift mode the hold figures are the same, and the
+worst setup slack at SS is 5,648.7 ps on ``scan_in[0..14]`` and 5,444.6 ps
+on ``scan_out[0..14]``.
 
-Inside the block, the sign-off command gave +38.3 ps of setup at SS and
-+34.6, +21.8 and +5.4 ps of hold at SS, TT and FF. The layout tool's timer,
-which gave the port figures above, is more pessimistic on setup at SS. It
-gave +25.7 ps at the same endpoint, with +36.1 ps and +7.8 ps of hold at SS
-and FF. We have not traced the difference between the two timers, and the
-release rests on the sign-off figures.
+At the outputs the project's constraints earn common-path credit that the
+hand-off SDC cannot (see Known limits). At ``sk_tvalid`` they give 26.2 ps
+of setup at SS, 19.5 ps more than the table.
+
+Inside the block, the layout tool's timer gave +8.0 ps of setup at SS on the
+final layout, where the Vt recovery leaves many paths at that margin, and
++37.7 ps and +8.8 ps of hold at SS and FF (the change stage's summary). The
+layout's extraction is pessimistic against sign-off's (see Known limits).
+The sign-off command's slack on its own parasitics has not been read for
+this layout.
 
 The port figures come from the port-slack comparison of ``make views``. For
 each mode and corner it times each port twice, once with the project's
-constraints and once with the hand-off SDC. In run r10, 697 ports are timed
+constraints and once with the hand-off SDC. In run r13, 697 ports are timed
 for setup and 695 for hold in each of the six cases, and without common-path
-credit the two agree at each port within 0.001 ps. With the credit, the
-project's constraints gain up to 31.3 ps at SS, 23.0 ps at TT and 10.9 ps at
-FF, all at output ports and the most at a ``scan_out`` port (see Known
-limits). The table above is the hand-off SDC's, without that gain.
+credit the two agree at each port within 0.002 ps. With the credit, the
+project's constraints gain up to 26.5 ps at SS, 18.8 ps at TT and 15.7 ps at
+FF, all at output ports, the most at ``scan_out[6]`` at SS, ``scan_out[4]``
+at TT and the ``sk_tdata`` ports at FF. The table above is the hand-off
+SDC's, without that gain.
 
 Scan chains
 -----------
@@ -441,12 +460,12 @@ whose ``QN`` drives the next ``SI``, so the data inverts at each stage. No
 chain mixes clocks, and the reset synchronizers are left out. The chains
 were stitched by location after placement and restitched in clock tree order
 once the tree was built, and the final layout uses the tree order. The
-tree-order chain list of run r10 (``build/layout/scan_chains_tree.txt``)
+tree-order chain list of run r13 (``build/layout/scan_chains_tree.txt``)
 names each flop in shift order and must be the one given to the test
 program, not the placement-order list beside it. It lies with the layout,
 not among the hand-off views, and the manifest does not cover it. The
-polarity below was read from the run r10 netlist by the scan shift check,
-which counts the stages and the inverters on the scan path.
+polarity below was read from the final netlist of run r13 by the scan shift
+check, which counts the stages and the inverters on the scan path.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +478,10 @@ which counts the stages and the inverters on the scan path.
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``clk``
-     - 2,196
+     - 2,197
      - 11.676
      - 12.876
-     - same
+     - inverted
    * - 1
      - ``clk``
      - 2,197
@@ -489,16 +508,16 @@ which counts the stages and the inverters on the scan path.
      - inverted
    * - 5
      - ``clk``
-     - 2,197
+     - 2,196
      - 98.700
      - 99.900
-     - inverted
+     - same
    * - 6
      - ``clk``
-     - 2,196
+     - 2,197
      - 116.124
      - 117.324
-     - same
+     - inverted
    * - 7
      - ``clk``
      - 2,197
@@ -507,10 +526,10 @@ which counts the stages and the inverters on the scan path.
      - inverted
    * - 8
      - ``clk``
-     - 2,197
+     - 2,196
      - 150.924
      - 152.124
-     - inverted
+     - same
    * - 9
      - ``clk``
      - 2,197
@@ -519,16 +538,16 @@ which counts the stages and the inverters on the scan path.
      - inverted
    * - 10
      - ``clk``
-     - 2,196
+     - 2,197
      - 185.772
      - 186.972
-     - same
+     - inverted
    * - 11
      - ``clk``
-     - 2,197
+     - 2,196
      - 203.196
      - 204.396
-     - inverted
+     - same
    * - 12
      - ``clk``
      - 2,196
@@ -537,36 +556,45 @@ which counts the stages and the inverters on the scan path.
      - same
    * - 13
      - ``clk``
-     - 2,196
+     - 2,197
      - 237.996
      - 239.196
-     - same
+     - inverted
    * - 14
      - ``clk``
-     - 2,197
+     - 2,196
      - 255.420
      - 256.620
-     - inverted
+     - same
    * - 15
      - ``pclk``
      - 425
+     - 114.348
      - 114.252
-     - 146.124
      - inverted
 
 To shift, hold ``scan_en`` high and both resets high, and run both clocks
 at 10 ns. They stay two separate clocks, and the constraints of the shift
 mode treat them as such. The longest chain needs 2,197 shifts, about
-22 us at 10 ns. In run r10 the scan shift check simulated shifting through
-all 16 chains of the final netlist with no mismatch. Capture in scan mode
-has no constraints and has not been simulated (*Netlist checks*, section
-Scan shift).
+22 us at 10 ns. The scan shift check, run on the final layout of run r13,
+simulated shifting through all 16 chains with no mismatch. Capture in scan
+mode has no constraints and has not been simulated (*Netlist checks*,
+section Scan shift).
+
+``scan_en`` reaches the flops through a buffer tree that placement builds.
+Its loads are cut by place into groups of at most 64, each with a buffer of
+its own, and those buffers are fed through three more levels from one root
+buffer amid the block, 620 buffers in all (``scan_enable_*``). Later repair
+sizes them and adds buffers where slew or load calls for it. In run r13 the
+tree holds 995 buffers (``BUFx2`` to ``BUFx16f``), 4 to 11 deep from the pin
+to its 33,861 loads, and the first of them is the ``BUFx3_ASAP7_75t_R``
+near the pin.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/views/``. Those of run r10 are:
+``build/views/``. Those of run r13 are:
 
 .. list-table::
    :header-rows: 1
@@ -601,10 +629,20 @@ Hand-off views
      - The port-slack comparison and the read-back of each corner
    * - Manifest
      - ``MANIFEST.txt``
-     - Size and SHA-256 of each file, the commit and the database
+     - Size and SHA-256 of each file, the release, the commit and the
+       database
 
-The Vt summary of run r10 counts 99,937 RVT and 17,598 LVT logic instances
-and no SLVT, with the same masters in the DEF and the GDS.
+The Vt summary of run r13 counts 114,077 RVT and 9,332 LVT logic instances
+and no SLVT, with the same masters in the DEF and the GDS. After routing,
+the change stage sent 12,664 LVT cells back to RVT where setup kept 8 ps by
+the project's constraints. That recovery leaves the clock tree buffers, the
+port buffers and the clock gates in their own Vt. The netlist also uses the
+kit's ``xp33`` cells (50,685 of them in run r13), which release 1.0 did
+not.
+
+Each SRAM's 64 write-mask pins are tied high in groups of eight, with one
+``TIEHIx1_ASAP7_75t_R`` beside each group (192 tie cells in all), and those
+nets are kept from repair.
 
 How the views were made
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,11 +658,11 @@ reference. We replace each such delay with a number for that corner. A
 maximum input delay becomes the budget plus the late arrival and a minimum
 one the budget plus the early arrival, while an output delay becomes the
 budget less the early arrival (maximum) or less the late arrival (minimum).
-For example, at SS in run r10 the reference register sees ``core_clk`` at
-305.36 ps early and 357.52 ps late, so ``desc_valid`` gets
-``set_input_delay -max 737.5211`` (380 + 357.52) and ``-min 305.3625``, and
-``desc_ready`` gets ``set_output_delay -max 74.6375`` (380 - 305.36) and
-``-min -357.5211``. Each file therefore serves one corner. Each file is then
+For example, at SS in run r13 the reference register sees ``core_clk`` at
+301.09 ps early and 354.90 ps late, so ``desc_valid`` gets
+``set_input_delay -max 734.8960`` (380 + 354.90) and ``-min 301.0888``, and
+``desc_ready`` gets ``set_output_delay -max 78.9112`` (380 - 301.09) and
+``-min -354.8960``. Each file therefore serves one corner. Each file is then
 timed again on the final layout and compared port by port with the project's
 constraints, which gives the figures in Port timing.
 
@@ -635,19 +673,19 @@ layout tool's abstract, and ``scripts/abstract_lef.py`` then makes each M8
 and M9 strap a supply pin shape, takes the blanket obstruction off M8 and
 M9, and adds the keep-out from the DEF. The LEF and each Liberty are then
 read back with the kit's technology LEF, compared pin for pin (698 signal
-pins in both in run r10), and timed through a wrapper netlist. The manifest
-comes last and names commit ``d380a6b`` and the checksum of the final
+pins in both in run r13), and timed through a wrapper netlist. The manifest
+comes last and names the release, its commit and the checksum of the final
 database.
 
 Every output is held to a transition of 80 ps at its pin, at every corner
 and in both modes (*Jhelum-FSB specification*, section Output slew). The
-hand-off SDC carries it as ``set_max_transition`` on each output port, and
-each Liberty as ``max_transition`` on each output pin, in place of the
-320 ps that the model writer takes from the cell behind the pin, so the
-chip's timer checks it at the chip's own load. The views of run r10 predate
-the limit. On a layout rebuilt with it, which is not yet a release run, the
-largest output slew was 48.0 ps at SS (``apb_prdata[28]``), 31.1 ps at TT
-and 24.5 ps at FF.
+hand-off SDC carries it as ``set_max_transition`` on each of the 309 output
+ports, and each Liberty as ``max_transition`` on each output pin, in place of
+the 320 ps that the model writer takes from the cell behind the pin, so the
+chip's timer checks it at the chip's own load. In run r13 the largest output
+slew was 48.0 ps at SS (``sk_tdata[99]``), 30.5 ps at TT and 21.8 ps at FF,
+and the read-back found the 80 ps limit on all 309 outputs of each
+Liberty.
 
 Known limits
 ------------
@@ -661,16 +699,17 @@ Known limits
   left out.
 * The GDS holds no SRAM layout. The chip must place the SRAM layout in
   the 24 placeholder cells.
-* The sign-off command runs the kit's DRC deck on 92 of the die's 459
-  windows (in run r10 as in the runs before it), so the rest of the die has
-  been checked against the router's own rules alone, which found no marker
-  in run r10. Markers in the 17 rules that stock blocks break too are not
-  judged (126,990 of them in run r10).
+* The sign-off command runs the kit's DRC deck on a sample of the die's
+  windows (92 of 459 in the sign-off runs up to release 1.0), so the rest
+  of the die has been checked against the router's own rules alone, which
+  found no marker in run r13. Markers in the 17 rules that stock blocks
+  break too are not judged. Their number for this layout is not known,
+  because the sign-off run of run r13 was ended before its DRC.
 * Antennas have not been checked. The sign-off run lists its antenna check
   as not applicable, because the kit's technology LEF has no antenna rules.
   The layout's own antenna check runs after global and after detailed
   routing, but with no rules in the LEF it has nothing to measure and
-  reports nothing (its reports of run r10 are empty), so it covers nothing
+  reports nothing (its reports of run r13 are empty), so it covers nothing
   in place of the sign-off check. The chip's top level must check antennas
   on the nets that cross the block edge with its own deck, if it has one.
   Note that the block's LEF gives no antenna areas on its pins, since the
@@ -680,17 +719,18 @@ Known limits
   crossings between ``clk`` and ``pclk`` rest on the sign-off command's
   crossing check and on the testbench. Scan mode is not compared, and
   ``scan_out`` is left to the shift simulation.
-* In run r10 the sign-off command proved the final netlist equal to the
-  synthesized one at all 33,377 registers, but against the RTL it proved
-  33,255 registers' next states. The other 122 (the ``terms_bucket`` and
-  ``terms_fingerprint`` registers of ``u_front.u_hash``) rest on 64 random
-  runs of 20,000 cycles, which showed no difference. The project's own
-  equivalence run proved the final layout equal to the RTL.
+* The sign-off command's checks of the final netlist against the
+  synthesized one and against the RTL have not been read for this layout.
+  In the runs that reached them, its RTL check could not prove the next
+  states of the ``terms_bucket`` and ``terms_fingerprint`` registers of
+  ``u_front.u_hash`` and left them to random runs. The project's own
+  equivalence run proved the final layout of run r13 equal to the RTL, with
+  ``scan_en`` held at 0 and the ``scan_out`` ports taken off.
 * The three SPEF files are the same file, because ASAP7 has one set of
   extraction rules. The corners differ in their cell libraries only.
 * The project's constraints earn common-path credit at output ports through
-  the reference register of the mean-arrival procedure, up to 31.3 ps at SS
-  in run r10 (at ``scan_out[13]``) in the layout tool's timer. The hand-off
+  the reference register of the mean-arrival procedure, up to 26.5 ps at SS
+  in run r13 (at ``scan_out[6]``) in the layout tool's timer. The hand-off
   SDC has no reference register and so no such credit, and the chip sees
   the smaller slack.
 * The Liberty is written for the functional mode only, and it leaves out
@@ -706,6 +746,11 @@ Known limits
   keep-out included. A chip flow that places the process monitor in the
   keep-out must open that corner of the abstract itself.
 * ``scan_en`` is constant in both modes (0 in ``func``, 1 in ``shift``), so
-  no setup or hold is checked from its pin. Its buffer tree was repaired for
-  slew and load, and the tester must settle it well before the first shift
-  edge.
+  no setup or hold is checked from its pin. Its buffer tree (see Scan
+  chains) is repaired for slew and load only, and the tester must settle it
+  well before the first shift edge.
+* The layout's extraction reads 9% more capacitance than sign-off's on the
+  same wires, so the layout's setup figures are 3 to 13 ps pessimistic on
+  the worst paths (run r11). The layout's timer agrees with sign-off's within
+  about 1 ps on the same parasitics. Every layout figure on this page comes
+  from the layout's own extraction.
