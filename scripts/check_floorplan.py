@@ -228,10 +228,19 @@ def main():
     # utilization
     target = float(setting("floorplan", "utilization"))
     cells, blocks = cell_area(start, macros, physical)
-    misses.check(abs((cells + blocks) / core_area - target) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * (cells + blocks) / core_area:.2f} % "
-                 f"({cells:.0f} um2 cells after scan + {blocks:.0f} um2 macros; target {100 * target:.0f} % "
-                 f"+- {100 * UTILIZATION_TOLERANCE:.1f} points)")
+    start_utilization = (cells + blocks) / core_area
+    if len(pinned) == 4:
+        # The outline was sized at RTL freeze for the target on the netlist of
+        # then. A later netlist of the same RTL may only shrink into it.
+        misses.check(start_utilization <= target + UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * start_utilization:.2f} % "
+                     f"({cells:.0f} um2 cells after scan + {blocks:.0f} um2 macros) in the outline fixed at "
+                     f"RTL freeze for {100 * target:.0f} % (at most {100 * (target + UTILIZATION_TOLERANCE):.1f} %)")
+    else:
+        misses.check(abs(start_utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * start_utilization:.2f} % "
+                     f"({cells:.0f} um2 cells after scan + {blocks:.0f} um2 macros; target {100 * target:.0f} % "
+                     f"+- {100 * UTILIZATION_TOLERANCE:.1f} points)")
     cells, blocks = cell_area(design, macros, physical)
     placed = (cells + blocks) / core_area
     misses.check(placed <= target + PLACED_GROWTH,
