@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Jhelum-FSB is delivered as one flat hard block, ``jhelum_fsb``, of
-268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 123,409 placed
-logic instances (92.44% of them RVT and the rest LVT) and 24
+268.272 x 167.670 um in ASAP7 without SLVT cells. It holds 123,357 placed
+logic instances (92.25% of them RVT and the rest LVT) and 24
 ``fakeregfile_128x64`` SRAM macros, and it runs ``clk`` at 952 ps and
 ``pclk`` at 10 ns. It sits behind the parser at the west and streams to the
 storage writer at the east. Port behaviour, registers and the stream format
@@ -11,24 +11,29 @@ are in *Jhelum-FSB interface*, and the floorplan and clocking are in
 *Jhelum-FSB specification*. This page covers release 1.1, which is commit
 (to be named).
 
-The views of release 1.1 come from run r14, ``make release`` from a clean
-clone. The flow repeats exactly at a fixed thread count, so run r14's layout
-equals that of run r13 (``make signoff`` of commit ``e929fd5``), and the
-measured figures on this page are run r13's. They were read from its final
-database, the engineering change stage ``8_eco``, from its layout reports,
-and from the views that ``make views`` wrote from that database. Release 1.0
-(run r10) is described in *Jhelum-FSB release 1.0*.
+The views of release 1.1 come from run r16, ``make release`` from a clean
+clone. Its commit differs from that of run r15 (``make signoff`` of commit
+``be1572f``) only in documents and the sign-off record, and the flow repeats
+exactly at a fixed thread count, so run r16's layout repeats that of run
+r15. The measured figures on this page are run r15's. They were read from
+its final database, the engineering change stage ``8_eco``, from its layout
+reports, from the views that ``make views`` wrote from that database and
+from its sign-off run. Release 1.0 (run r10) is described in *Jhelum-FSB
+release 1.0*.
 
-The sign-off run of run r13 was ended early, after its structure check had
-failed. The netlist that the sign-off command writes from the layout's DEF
-joined 233 outputs whose nets also feed logic to inner nets of the same
-name, which gave 233 combinational loops and 233 nets with drivers that can
-fight. The figures that only the sign-off command gives (static drop, power,
-the clock check, the recovery check, slack on its own parasitics, DRC stock
-markers and its equivalence checks) are therefore not known for this layout,
-and each is marked as such below. The project's equivalence and scan shift
-checks, which the sign-off target runs after the sign-off command, were run
-on the final layout of run r13 on their own, and both passed.
+The sign-off command passed on run r15, with 28 checks passed and 6 not
+applicable. The project's own checks that follow it (the Vt report, the
+keep-out check, the equivalence run, the four-state reset runs, the scan
+shift check and the routing stage check) passed, except the floorplan
+check, which missed one item, so ``make signoff`` ended with an error. The
+starting utilization is 59.22% against its target of 62% (within 0.5
+points), because the outline was fixed on release 1.0's netlist and the
+netlist of release 1.1 has less cell area after the scan swap (18,519 um2
+against 19,708 um2). Every other item of the floorplan check passed, the
+outline, keep-out, pins, macros and scan chains among them. Run r13, the
+first whole run of release 1.1, had stopped at the sign-off command's
+structure check, on the netlist form of outputs that also feed logic (see
+Outline and pins).
 
 Outline and pins
 ----------------
@@ -36,7 +41,7 @@ Outline and pins
 The die spans (0, 0) to (268.272, 167.670) um and the core (3.564, 2.160) to
 (264.708, 165.510) um. Signal pins lie on the west, north and east edges,
 and the south edge has none. The positions below are pin centres from the
-final DEF of run r13, in um along the edge from the south-west corner.
+final DEF of run r15, in um along the edge from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +75,17 @@ final DEF of run r13, in um along the edge from the south-west corner.
 
 Every switching port has a buffer of its own, placed beside its pin before
 placement repair and held where it was legalized, so the chip sees one gate
-at each pin. In the final DEF of run r13 every input pin drives a single
+at each pin. In the final DEF of run r15 every input pin drives a single
 ``BUFx2_ASAP7_75t_R``, and every output pin is driven by a
-``BUFx4_ASAP7_75t_R`` that drives the port alone. This holds too for a
-``scan_out`` port whose chain ends on a flop that also feeds logic. Its
-buffer stands at the port, and the buffer's input is one more load on the
-flop's net. There are three exceptions:
+``BUFx4_ASAP7_75t_R`` that drives the port alone. This holds too where the
+cell behind an output also feeds logic inside the block, as it does at 241
+outputs in run r15 (225 ``sk_tdata`` bits, ``sk_tlast``, seven
+``apb_prdata`` bits and eight ``scan_out`` ports). The buffer stands at the
+port, and its input is one more load on the driver's net. In the netlist
+the port's net joins only the port and its buffer, and the driver and its
+logic loads are on a net of their own. The 16 ``scan_out`` nets keep the
+names they had inside the block, so the netlist joins them to their ports
+with ``assign`` statements. There are three exceptions on the input side:
 
 * ``clk`` and ``pclk`` go straight to the ``BUFx16f_ASAP7_75t_L`` at the
   root of their trees.
@@ -87,9 +97,9 @@ flop's net. There are three exceptions:
   stage then gave each of them a new ``BUFx2_ASAP7_75t_R`` at the pin, which
   was legalized 7 to 9 um from the west edge.
 
-In the Liberty of run r13 a data input presents 0.7 to 1.4 fF over the three
-corners, except those six inputs at 1.6 to 2.3 fF. ``rst_n`` and ``presetn``
-present 0.8 to 0.9 fF, ``scan_en`` 5.8 to 5.9 fF, ``clk`` 5.6 to 6.1 fF and
+In the Liberty of run r15 a data input presents 0.7 to 1.3 fF over the three
+corners, except those six inputs at 1.5 to 2.4 fF. ``rst_n`` and ``presetn``
+present 0.8 to 0.9 fF, ``scan_en`` 5.9 to 6.0 fF, ``clk`` 5.5 to 6.0 fF and
 ``pclk`` 7.8 to 8.2 fF.
 
 Supply
@@ -122,21 +132,21 @@ layers, which carry the supply pins:
      - 25, centres at x = 4.564 + 10.8k um
 
 ``VDD`` and ``VSS`` straps alternate 5.4 um apart on both layers. In the LEF
-of run r13 both nets are pins (``USE POWER`` and ``USE GROUND``) whose port
+of run r15 both nets are pins (``USE POWER`` and ``USE GROUND``) whose port
 shapes are all the M8 and M9 straps, 39 shapes for ``VDD`` and 41 for
 ``VSS``, and M8 and M9 have no obstruction, so the chip's grid can land on
 any strap. The DEF gives the M9 straps alone as the pins. No signal of the
-block uses M8 or M9 (the final DEF of run r13 has no signal wire on them),
+block uses M8 or M9 (the final DEF of run r15 has no signal wire on them),
 and a chip route that crosses the block on those layers must keep to the
 spaces between the straps.
 
 The chip must connect both nets to every M9 strap, because the drop
 analysis assumes the supply at all of them. The block was sized for 3% per
-rail. The sign-off command's static drop, with ideal supplies at the 24
-``VDD`` and 25 ``VSS`` straps on M9, and its power of the workload test at TT
-have not been measured on the layout of run r13, because its sign-off run
-was ended before them. The SRAMs' share of that power is only what their
-typical Liberty view and a stated 5 mW for each SRAM give (see Known
+rail. The sign-off command's static analysis of run r15, with ideal supplies
+at the 24 ``VDD`` and 25 ``VSS`` straps on M9, gave 1.11% (7.8 mV) on
+``VDD`` and 0.84% (5.9 mV) on ``VSS`` at 292.7 mW, the power of the workload
+test at TT. Of that power, 259.0 mW is in the SRAMs, and it is only what
+their typical Liberty view and a stated 5 mW for each SRAM give (see Known
 limits).
 
 South-east keep-out
@@ -147,7 +157,7 @@ free for the chip's process monitor. It holds no cell of the block (the rows
 stop at its west edge and a placement blockage covers it) and no routing on
 M1 to M4. The block's M5 to M9 straps and its M5 to M7 signal routes may
 pass over it. The LEF carries the keep-out as an obstruction on M1, M2, M3
-and M4, and the keep-out check of run r13 found nothing inside it in the
+and M4, and the keep-out check of run r15 found nothing inside it in the
 final DEF.
 
 Clocks
@@ -157,7 +167,7 @@ Clocks
 (10 ns). The two come from unrelated sources, and the paths between them go
 through the configuration crossing, which is bounded at one core period
 inside the block. Each clock has one tree from its pin at the north centre,
-with leaf clusters of up to 48 sinks. In run r13 the two trees have 2,862
+with leaf clusters of up to 48 sinks. In run r15 the two trees have 2,862
 buffers, all LVT, for 33,377 sinks. The constraints assume a
 ``BUFx4_ASAP7_75t_R`` driving each clock pin, and 30 ps of setup and 8 ps of
 hold uncertainty.
@@ -176,56 +186,72 @@ arrival. The hand-off SDC of each corner holds both.
      - Corner
      - Latency to assume (ps)
      - Early to late at the reference register (ps)
+     - Sign-off mean arrival (ps)
+     - Sign-off port skew (ps)
      - Clock tree path in the Liberty, min to max (ps)
    * - ``core_clk``
      - SS
      - 328
-     - 301.1 to 354.9
-     - 248.8 to 336.4
+     - 302.0 to 353.6
+     - 327.2
+     - 11.8
+     - 248.5 to 337.9
    * - ``core_clk``
      - TT
      - 244
-     - 223.9 to 263.5
-     - 188.2 to 253.0
+     - 225.0 to 262.2
+     - 243.4
+     - 12.2
+     - 188.0 to 253.7
    * - ``core_clk``
      - FF
      - 197
-     - 182.1 to 211.7
-     - 153.9 to 208.2
+     - 181.5 to 212.2
+     - 197.0
+     - 12.1
+     - 153.6 to 207.4
    * - ``apb_clk``
      - SS
-     - 105
-     - 95.9 to 113.1
-     - 77.0 to 84.4
+     - 104
+     - 95.7 to 112.8
+     - 107.7
+     - 0.7
+     - 76.9 to 84.3
    * - ``apb_clk``
      - TT
-     - 76
-     - 69.5 to 81.5
-     - 58.6 to 64.2
+     - 75
+     - 69.3 to 81.3
+     - 77.8
+     - 0.8
+     - 58.6 to 64.1
    * - ``apb_clk``
      - FF
      - 60
-     - 55.4 to 64.6
-     - 48.1 to 52.8
+     - 55.4 to 64.4
+     - 61.7
+     - 0.9
+     - 48.1 to 52.7
 
-All figures are from run r13 on the extracted parasitics of the final
+All figures are from run r15 on the extracted parasitics of the final
 layout. The early and late arrivals carry the 5% derates of the
 constraints. The sign-off command's clock check takes the mean arrival over
-the registers that the ports reach, and its port skew is the largest
-distance of one of them from that mean, against a limit of 47.6 ps for
-``core_clk`` in the functional mode and 500 ps otherwise. That check, with
-the clock slew (60 ps allowed at TT) and the block's clock skew that it also
-reports, has not been read for this layout, because the sign-off run of
-run r13 was ended before it.
+the registers that the ports reach (614 on ``core_clk`` and 212 on
+``apb_clk``), and its port skew is the largest distance of one of them from
+that mean, against a limit of 47.6 ps for ``core_clk`` in the functional
+mode and 500 ps otherwise. Its mean lies within 1 ps of the midpoint at the
+reference register on ``core_clk`` and 1.8 to 3.5 ps later on ``apb_clk``. The
+sign-off command also reports a clock slew of 27.6 ps at TT (60 ps allowed)
+and a clock skew of 32.5 ps for the block, a single figure that is not given
+by clock or corner.
 
 The Liberty's clock tree path is counted from the pin itself, for a rising
 edge with no transition and without the assumed driver, so its figures are
 lower, and it covers all sinks, so its range is wider. The earliest sinks
 are the SRAM clock pins, which are clocked ahead of their launch registers
-by design. In the final layout of run r13 that advance was 47.5 ps on
-average at SS (35.2 to 61.0 ps) and 24.1 ps at FF (13.6 to 31.1 ps).
+by design. In the final layout of run r15 that advance was 47.6 ps on
+average at SS (35.0 to 60.7 ps) and 24.1 ps at FF (13.6 to 31.7 ps).
 
-The clock tree stage of run r13 measured, on placement parasitics, the
+The clock tree stage of run r15 measured, on placement parasitics, the
 ``core_clk`` registers at 322.7 to 346.6 ps at SS (mean 331.1 ps behind
 clock gates and 331.9 ps on the ungated branches) and 190.4 to 209.7 ps at
 FF (means 198.5 and 203.2 ps). These means lie within about 6 ps of the
@@ -236,7 +262,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain (``u_core_reset_sync`` and
-``u_apb_reset_sync``). Both lie at the north centre. In run r13 the APB pair
+``u_apb_reset_sync``). Both lie at the north centre. In run r15 the APB pair
 sits beside the pins and the core pair about 54 um below them. These four
 flops are the only ones with an asynchronous clear. The rest of the control
 state is reset synchronously from the synchronizer outputs, and the payload
@@ -278,9 +304,9 @@ accesses go on during a core reset. *Jhelum-FSB interface*, section Resets,
 gives what each reset clears.
 
 In the constraints, each reset pin has 952 ps from the pin to its two
-synchronizer flops, and no hold check. In run r13 the layout tool's timer
-gave 813.0 ps to spare on ``rst_n`` and 947.7 ps on ``presetn`` at SS. The
-sign-off command's recovery check has not been read for this layout.
+synchronizer flops, and no hold check. In run r15 the layout tool's timer
+gave 804.6 ps to spare on ``rst_n`` and 947.5 ps on ``presetn`` at SS, and
+the sign-off command's recovery check gave 809.4 ps on ``rst_n``.
 
 Port timing
 -----------
@@ -338,7 +364,7 @@ clocks. ``scan_en``, ``rst_n`` and ``presetn`` are driven by
 ``BUFx2_ASAP7_75t_R``. ``scan_en`` has no delay, because each mode holds it
 constant, and the resets are covered in Resets.
 
-The worst port slacks of run r13 in the functional mode, timed by the
+The worst port slacks of run r15 in the functional mode, timed by the
 layout tool's timer with the hand-off SDC of each corner on the final
 layout, are:
 
@@ -353,103 +379,111 @@ layout, are:
      - Hold TT (ps)
      - Hold FF (ps)
    * - ``desc_*`` inputs (320)
-     - 193.5
-     - 307.7
-     - 369.7
-     - 56.0
-     - 30.1
-     - 15.4
+     - 192.4
+     - 307.8
+     - 368.6
+     - 57.6
+     - 30.8
+     - 14.9
    * - ``desc_ready``
-     - 48.2
-     - 194.6
-     - 280.4
-     - 147.6
-     - 93.8
-     - 62.3
+     - 109.7
+     - 236.4
+     - 308.1
+     - 143.8
+     - 91.5
+     - 59.4
    * - ``sk_tready``
-     - 9.3
-     - 152.8
-     - 225.8
-     - 96.7
-     - 54.5
-     - 31.5
-   * - ``sk_*`` outputs (258)
-     - 6.7
-     - 139.3
-     - 216.6
-     - 87.4
-     - 55.6
-     - 38.2
-   * - ``apb_*`` inputs (47)
-     - 4,182.1
-     - 4,623.2
-     - 4,865.9
-     - 78.2
-     - 49.5
-     - 32.0
-   * - ``apb_*`` outputs (34)
-     - 5,072.1
-     - 5,212.1
-     - 5,290.7
-     - 186.9
-     - 123.5
-     - 85.2
-   * - ``scan_in[0..14]``
-     - 219.9
-     - 321.1
-     - 379.8
+     - 11.8
+     - 148.1
+     - 222.1
+     - 101.4
+     - 58.7
      - 33.7
-     - 19.2
-     - 9.4
+   * - ``sk_*`` outputs (258)
+     - -7.2
+     - 134.1
+     - 215.3
+     - 93.1
+     - 60.2
+     - 37.6
+   * - ``apb_*`` inputs (47)
+     - 4,171.5
+     - 4,615.5
+     - 4,859.8
+     - 82.6
+     - 53.0
+     - 35.3
+   * - ``apb_*`` outputs (34)
+     - 5,065.2
+     - 5,208.0
+     - 5,288.0
+     - 189.7
+     - 125.6
+     - 86.2
+   * - ``scan_in[0..14]``
+     - 200.9
+     - 309.4
+     - 371.5
+     - 37.7
+     - 22.2
+     - 10.4
    * - ``scan_out[0..14]``
-     - 15.8
-     - 188.4
-     - 285.2
-     - 81.5
-     - 48.6
-     - 30.3
+     - 37.2
+     - 202.9
+     - 295.9
+     - 83.2
+     - 50.2
+     - 30.1
    * - ``scan_in[15]``
-     - 5,799.9
-     - 5,856.9
-     - 5,890.4
-     - 73.8
-     - 44.6
-     - 26.6
+     - 5,805.3
+     - 5,860.4
+     - 5,892.7
+     - 69.9
+     - 41.6
+     - 24.7
    * - ``scan_out[15]``
-     - 5,732.5
-     - 5,813.8
-     - 5,860.3
-     - 168.6
+     - 5,733.0
+     - 5,813.9
+     - 5,860.2
+     - 168.4
      - 107.1
-     - 71.5
+     - 71.7
 
-The tightest figures are setup at SS on ``sk_tvalid`` (6.7 ps) and
-``sk_tready`` (9.3 ps), and hold at FF on the scan and descriptor inputs
-(9.4 ps at ``scan_in[4]`` and 15.4 ps at ``desc_key0[80]``). The parser's
-outputs must therefore not change before the block's mean clock arrival, the
-zero of the budgets. In shift mode the hold figures are the same, and the
-worst setup slack at SS is 5,648.7 ps on ``scan_in[0..14]`` and 5,444.6 ps
-on ``scan_out[0..14]``.
+One port misses its budget. By the hand-off SDC, ``sk_tvalid`` has
+-7.2 ps of setup at SS, so at the slow corner it becomes valid 7.2 ps later
+than its 475 ps output delay allows, and the storage writer's path from the
+pin must fit in 467.8 ps at SS. Every other ``sk_*`` output keeps at least
+72.8 ps at SS (``sk_tdata[150]``), and ``sk_tvalid`` meets its budget at TT
+and FF. The project's constraints credit the common clock path of the
+launch register and the reference register, which the hand-off SDC cannot
+(see Known limits). With that credit they give ``sk_tvalid`` +12.3 ps at
+SS, 19.4 ps more than the table, so the block's own timing and sign-off
+count it as met.
 
-At the outputs the project's constraints earn common-path credit that the
-hand-off SDC cannot (see Known limits). At ``sk_tvalid`` they give 26.2 ps
-of setup at SS, 19.5 ps more than the table.
+The next tightest figures are setup at SS on ``sk_tready`` (11.8 ps), and
+hold at FF on the scan and descriptor inputs (10.4 ps at ``scan_in[4]`` and
+14.9 ps at ``desc_valid``). The parser's outputs must therefore not change
+before the block's mean clock arrival, the zero of the budgets. In shift
+mode the hold figures are the same, and the worst setup slack at SS is
+5,629.7 ps on ``scan_in[0..14]`` and 5,466.0 ps on ``scan_out[0..14]``.
 
 Inside the block, the layout tool's timer gave +8.0 ps of setup at SS on the
 final layout, where the Vt recovery leaves many paths at that margin, and
-+37.7 ps and +8.8 ps of hold at SS and FF (the change stage's summary). The
-layout's extraction is pessimistic against sign-off's (see Known limits).
-The sign-off command's slack on its own parasitics has not been read for
-this layout.
++39.8 ps and +10.0 ps of hold at SS and FF (the change stage's summary).
+The sign-off command, on its own extraction, which is lighter (see Known
+limits), gave +16.1 ps of setup at SS and +35.0, +20.6 and +10.7 ps of hold
+at SS, TT and FF. Its worst setup path starts at ``sk_tready`` and its worst
+hold path at ``scan_in[4]``, so inside the block no path is tighter than
+those from the ports.
 
 The port figures come from the port-slack comparison of ``make views``. For
 each mode and corner it times each port twice, once with the project's
-constraints and once with the hand-off SDC. In run r13, 697 ports are timed
+constraints and once with the hand-off SDC. In run r15, 697 ports are timed
 for setup and 695 for hold in each of the six cases, and without common-path
-credit the two agree at each port within 0.002 ps. With the credit, the
-project's constraints gain up to 26.5 ps at SS, 18.8 ps at TT and 15.7 ps at
-FF, all at output ports, the most at ``scan_out[6]`` at SS, ``scan_out[4]``
-at TT and the ``sk_tdata`` ports at FF. The table above is the hand-off
+credit the two agree at each port within 0.001 ps. With the credit, the
+project's constraints gain up to 25.7 ps at SS, 19.3 ps at TT and 16.2 ps at
+FF, all at output ports, the most at ``scan_out[4]`` at SS, ``scan_out[14]``
+at TT and ``scan_out[3]`` at FF. The table above is the hand-off
 SDC's, without that gain.
 
 Scan chains
@@ -460,11 +494,11 @@ whose ``QN`` drives the next ``SI``, so the data inverts at each stage. No
 chain mixes clocks, and the reset synchronizers are left out. The chains
 were stitched by location after placement and restitched in clock tree order
 once the tree was built, and the final layout uses the tree order. The
-tree-order chain list of run r13 (``build/layout/scan_chains_tree.txt``)
+tree-order chain list of run r15 (``build/layout/scan_chains_tree.txt``)
 names each flop in shift order and must be the one given to the test
 program, not the placement-order list beside it. It lies with the layout,
 not among the hand-off views, and the manifest does not cover it. The
-polarity below was read from the final netlist of run r13 by the scan shift
+polarity below was read from the final netlist of run r15 by the scan shift
 check, which counts the stages and the inverters on the scan path.
 
 .. list-table::
@@ -576,7 +610,7 @@ check, which counts the stages and the inverters on the scan path.
 To shift, hold ``scan_en`` high and both resets high, and run both clocks
 at 10 ns. They stay two separate clocks, and the constraints of the shift
 mode treat them as such. The longest chain needs 2,197 shifts, about
-22 us at 10 ns. The scan shift check, run on the final layout of run r13,
+22 us at 10 ns. The scan shift check, run on the final layout of run r15,
 simulated shifting through all 16 chains with no mismatch. Capture in scan
 mode has no constraints and has not been simulated (*Netlist checks*,
 section Scan shift).
@@ -585,7 +619,7 @@ section Scan shift).
 Its loads are cut by place into groups of at most 64, each with a buffer of
 its own, and those buffers are fed through three more levels from one root
 buffer amid the block, 620 buffers in all (``scan_enable_*``). Later repair
-sizes them and adds buffers where slew or load calls for it. In run r13 the
+sizes them and adds buffers where slew or load calls for it. In run r15 the
 tree holds 995 buffers (``BUFx2`` to ``BUFx16f``), 4 to 11 deep from the pin
 to its 33,861 loads, and the first of them is the ``BUFx3_ASAP7_75t_R``
 near the pin.
@@ -594,7 +628,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/views/``. Those of run r13 are:
+``build/views/``. Those of run r15 are:
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +666,12 @@ Hand-off views
      - Size and SHA-256 of each file, the release, the commit and the
        database
 
-The Vt summary of run r13 counts 114,077 RVT and 9,332 LVT logic instances
+The Vt summary of run r15 counts 113,798 RVT and 9,559 LVT logic instances
 and no SLVT, with the same masters in the DEF and the GDS. After routing,
-the change stage sent 12,664 LVT cells back to RVT where setup kept 8 ps by
+the change stage sent 12,371 LVT cells back to RVT where setup kept 8 ps by
 the project's constraints. That recovery leaves the clock tree buffers, the
 port buffers and the clock gates in their own Vt. The netlist also uses the
-kit's ``xp33`` cells (50,685 of them in run r13), which release 1.0 did
+kit's ``xp33`` cells (50,719 of them in run r15), which release 1.0 did
 not.
 
 Each SRAM's 64 write-mask pins are tied high in groups of eight, with one
@@ -658,11 +692,11 @@ reference. We replace each such delay with a number for that corner. A
 maximum input delay becomes the budget plus the late arrival and a minimum
 one the budget plus the early arrival, while an output delay becomes the
 budget less the early arrival (maximum) or less the late arrival (minimum).
-For example, at SS in run r13 the reference register sees ``core_clk`` at
-301.09 ps early and 354.90 ps late, so ``desc_valid`` gets
-``set_input_delay -max 734.8960`` (380 + 354.90) and ``-min 301.0888``, and
-``desc_ready`` gets ``set_output_delay -max 78.9112`` (380 - 301.09) and
-``-min -354.8960``. Each file therefore serves one corner. Each file is then
+For example, at SS in run r15 the reference register sees ``core_clk`` at
+301.98 ps early and 353.59 ps late, so ``desc_valid`` gets
+``set_input_delay -max 733.5940`` (380 + 353.59) and ``-min 301.9848``, and
+``desc_ready`` gets ``set_output_delay -max 78.0152`` (380 - 301.98) and
+``-min -353.5940``. Each file therefore serves one corner. Each file is then
 timed again on the final layout and compared port by port with the project's
 constraints, which gives the figures in Port timing.
 
@@ -673,7 +707,7 @@ layout tool's abstract, and ``scripts/abstract_lef.py`` then makes each M8
 and M9 strap a supply pin shape, takes the blanket obstruction off M8 and
 M9, and adds the keep-out from the DEF. The LEF and each Liberty are then
 read back with the kit's technology LEF, compared pin for pin (698 signal
-pins in both in run r13), and timed through a wrapper netlist. The manifest
+pins in both in run r15), and timed through a wrapper netlist. The manifest
 comes last and names the release, its commit and the checksum of the final
 database.
 
@@ -682,8 +716,8 @@ and in both modes (*Jhelum-FSB specification*, section Output slew). The
 hand-off SDC carries it as ``set_max_transition`` on each of the 309 output
 ports, and each Liberty as ``max_transition`` on each output pin, in place of
 the 320 ps that the model writer takes from the cell behind the pin, so the
-chip's timer checks it at the chip's own load. In run r13 the largest output
-slew was 48.0 ps at SS (``sk_tdata[99]``), 30.5 ps at TT and 21.8 ps at FF,
+chip's timer checks it at the chip's own load. In run r15 the largest output
+slew was 47.5 ps at SS (``sk_tdata[99]``), 30.2 ps at TT and 21.6 ps at FF,
 and the read-back found the 80 ps limit on all 309 outputs of each
 Liberty.
 
@@ -699,17 +733,16 @@ Known limits
   left out.
 * The GDS holds no SRAM layout. The chip must place the SRAM layout in
   the 24 placeholder cells.
-* The sign-off command runs the kit's DRC deck on a sample of the die's
-  windows (92 of 459 in the sign-off runs up to release 1.0), so the rest
-  of the die has been checked against the router's own rules alone, which
-  found no marker in run r13. Markers in the 17 rules that stock blocks
-  break too are not judged. Their number for this layout is not known,
-  because the sign-off run of run r13 was ended before its DRC.
+* The sign-off command runs the kit's DRC deck on 92 of the die's 459
+  windows (in run r15 as in the runs before it), so the rest of the die has
+  been checked against the router's own rules alone, which found no marker
+  in run r15. Markers in the 15 rules that stock blocks break too are not
+  judged (128,935 of them in run r15).
 * Antennas have not been checked. The sign-off run lists its antenna check
   as not applicable, because the kit's technology LEF has no antenna rules.
   The layout's own antenna check runs after global and after detailed
   routing, but with no rules in the LEF it has nothing to measure and
-  reports nothing (its reports of run r13 are empty), so it covers nothing
+  reports nothing (its reports of run r15 are empty), so it covers nothing
   in place of the sign-off check. The chip's top level must check antennas
   on the nets that cross the block edge with its own deck, if it has one.
   Note that the block's LEF gives no antenna areas on its pins, since the
@@ -719,20 +752,21 @@ Known limits
   crossings between ``clk`` and ``pclk`` rest on the sign-off command's
   crossing check and on the testbench. Scan mode is not compared, and
   ``scan_out`` is left to the shift simulation.
-* The sign-off command's checks of the final netlist against the
-  synthesized one and against the RTL have not been read for this layout.
-  In the runs that reached them, its RTL check could not prove the next
-  states of the ``terms_bucket`` and ``terms_fingerprint`` registers of
-  ``u_front.u_hash`` and left them to random runs. The project's own
-  equivalence run proved the final layout of run r13 equal to the RTL, with
+* In run r15 the sign-off command proved the final netlist equal to the
+  synthesized one at all 33,377 registers, but against the RTL it proved
+  33,255 registers' next states. The other 122 (the ``terms_bucket`` and
+  ``terms_fingerprint`` registers of ``u_front.u_hash``) rest on 64 random
+  runs of 20,000 cycles, which showed no difference. The project's own
+  equivalence run proved the final layout of run r15 equal to the RTL, with
   ``scan_en`` held at 0 and the ``scan_out`` ports taken off.
 * The three SPEF files are the same file, because ASAP7 has one set of
   extraction rules. The corners differ in their cell libraries only.
 * The project's constraints earn common-path credit at output ports through
-  the reference register of the mean-arrival procedure, up to 26.5 ps at SS
-  in run r13 (at ``scan_out[6]``) in the layout tool's timer. The hand-off
+  the reference register of the mean-arrival procedure, up to 25.7 ps at SS
+  in run r15 (at ``scan_out[4]``) in the layout tool's timer. The hand-off
   SDC has no reference register and so no such credit, and the chip sees
-  the smaller slack.
+  the smaller slack. At ``sk_tvalid`` that slack is -7.2 ps at SS (see Port
+  timing).
 * The Liberty is written for the functional mode only, and it leaves out
   exceptions with ``-through`` or ``-to``, which may make it too tight. In
   the constraints those are the bounds on the clock crossing. Shift timing
