@@ -9,31 +9,28 @@ logic instances (92.25% of them RVT and the rest LVT) and 24
 storage writer at the east. Port behaviour, registers and the stream format
 are in *Jhelum-FSB interface*, and the floorplan and clocking are in
 *Jhelum-FSB specification*. This page covers release 1.1, which is commit
-(to be named).
+``b227927``.
 
 The views of release 1.1 come from run r16, ``make release`` from a clean
-clone. Its commit differs from that of run r15 (``make signoff`` of commit
-``be1572f``) only in documents and the sign-off record, and the flow repeats
-exactly at a fixed thread count, so run r16's layout repeats that of run
-r15. The measured figures on this page are run r15's. They were read from
-its final database, the engineering change stage ``8_eco``, from its layout
-reports, from the views that ``make views`` wrote from that database and
-from its sign-off run. Release 1.0 (run r10) is described in *Jhelum-FSB
-release 1.0*.
+clone of that commit. Its commit differs from that of run r15 (``make
+signoff`` of commit ``be1572f``) only in documents, the floorplan check and
+the sign-off record, and the flow repeats exactly at a fixed thread count:
+run r16's final DEF is byte for byte run r15's. The measured figures on
+this page are run r15's. They were read from its final database, the
+engineering change stage ``8_eco``, from its layout reports, from the views
+that ``make views`` wrote from that database and from its sign-off run.
+Release 1.0 (run r10) is described in *Jhelum-FSB releases*.
 
 The sign-off command passed on run r15, with 28 checks passed and 6 not
-applicable. The project's own checks that follow it (the Vt report, the
-keep-out check, the equivalence run, the four-state reset runs, the scan
-shift check and the routing stage check) passed, except the floorplan
-check, which missed one item, so ``make signoff`` ended with an error. The
-starting utilization is 59.22% against its target of 62% (within 0.5
-points), because the outline was fixed on release 1.0's netlist and the
-netlist of release 1.1 has less cell area after the scan swap (18,519 um2
-against 19,708 um2). Every other item of the floorplan check passed, the
-outline, keep-out, pins, macros and scan chains among them. Run r13, the
-first whole run of release 1.1, had stopped at the sign-off command's
-structure check, on the netlist form of outputs that also feed logic (see
-Outline and pins).
+applicable, and under the release bars in run r16 it ended ``SIGNOFF PASS`` with 29 checks passed and every own check passed. The project's own checks that follow it passed in
+run r15 except the floorplan check, which read the starting utilization of
+59.22% as a miss against 62%. The outline was fixed at RTL freeze on
+release 1.0's netlist, and release 1.1's netlist of the same RTL has less
+cell area after the scan swap (18,519 um2 against 19,708 um2), so it starts
+below 62% in that outline. The check now holds a pinned outline's starting
+utilization to at most the target. Run r13, the first whole run of release
+1.1, had stopped at the sign-off command's structure check, on the netlist
+form of outputs that also feed logic (see Outline and pins).
 
 Outline and pins
 ----------------

@@ -1,5 +1,116 @@
-Jhelum-FSB release 1.0
-======================
+Jhelum-FSB releases
+===================
+
+Each release of ``jhelum_fsb`` is one commit, built and judged by ``make
+release`` from a fresh clone of it: the flow from synthesis to the merged
+GDS, the sign-off command under the release bars, every check of the
+project's own, the hand-off views with their manifest and the picture of
+the routed block. An earlier release is built the same way from its own
+commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``b227927``, built and judged in run r16. It has the
+same function, the same frozen RTL and the same outline as release 1.0, with
+the cells and the leakage that the flow added beyond need taken out. The
+sign-off command ended ``SIGNOFF PASS`` (29 checks passed, the record check of run r15 among them) under the release bars, both modes at
+SS, TT and FF.
+
+What changed, and why (runs r11 to r15):
+
+- The buffer of an output port whose net also feeds logic (a scan chain's
+  last flop) now drives the port alone. In release 1.0 the flop's logic
+  hung behind a buffer at the north edge, which put 433 endpoints 650 ps
+  short after the tree and had setup repair resize 33,102 cells.
+- Every port gets its buffer before placement repair, held where it is
+  legalized, and every output is held to an 80 ps transition (see
+  *Jhelum-FSB specification*, section Output slew).
+- Global placement keeps its repairs virtual. The SRAM write-mask pins
+  share one tie cell between eight (192 ties in place of 1,549), and
+  ``scan_en`` is a buffer tree built by place (620 buffers in place of
+  1,346).
+- The ``xp33`` cells are allowed in synthesis and repair.
+- After routing, cells are sized down while setup keeps 15 ps on the
+  layout's extraction, and LVT cells go back to RVT while it keeps 8 ps.
+  The layout's extraction reads 3 to 13 ps less slack than sign-off's on the
+  worst paths (run r11), so sign-off keeps more than that.
+- Clock tree leaves take up to 48 sinks, which lowered the clock power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run r10)
+     - Release 1.1 (run r16)
+     - Target of 1.1
+   * - Setup slack at SS, ``func``
+     - +38.3 ps
+     - +16.1 ps
+     - at least +10 ps
+   * - Hold slack at FF (TT, SS)
+     - +5.4 ps (+21.8, +34.6)
+     - +10.7 ps (+20.6, +35.0)
+     - at least +5 ps at FF
+   * - Placed logic cells
+     - 117,535
+     - 123,357
+     - at most 110,000 (missed)
+   * - Standard-cell area
+     - 21,226.1 um2
+     - 20,166.2 um2
+     - at most 20,165 um2 (missed by 1.2)
+   * - Logic power on the workload
+     - 35.74 mW
+     - 33.73 mW
+     - at most 33.9 mW
+   * - Leakage, macros included
+     - 3.139 mW
+     - 3.127 mW
+     - under 3.139 mW
+   * - Total power, static drop
+     - 294.7 mW, 1.11%
+     - 292.7 mW, 1.11%
+     - drop at most 3%
+   * - LVT cells
+     - 17,598 (15.0%)
+     - 9,559 (7.7%)
+     - RVT at least 30%, no SLVT
+   * - Die
+     - 268.272 x 167.670 um
+     - the same
+     - the outline of RTL freeze
+
+Figures that rest on the SRAM's typical-only view (paths through a macro,
+power and drop) are estimates. The figures are those of run r15, whose
+final DEF run r16 repeats byte for byte and whose record run r16 met.
+
+The hand-off views are the same set as in release 1.0 (see Delivered
+below). Their SDC and Liberty now carry the 80 ps limit on every output,
+and the manifest names the release (``release: Jhelum-FSB 1.1``).
+*Integration notes* follows the views of 1.1.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The block has 123,357 placed cells against the 110,000 of the target.
+  The ``xp33`` cells that the area and power targets needed make synthesis
+  give more, weaker cells, and repair buffers them (run r15).
+- The cell area is 20,166.2 um2, 1.2 um2 over the target of 20,165 um2
+  (5.00% under release 1.0 where 5% was asked).
+- Under the hand-off SDC, which has no common-path credit, the ``sk_tvalid``
+  output has -7.2 ps of setup at SS; the project's constraints and sign-off
+  give +12.3 ps. A chip that times the block from its Liberty view must give
+  the stream 7.2 ps more after the pin.
+- The layout's extraction reads about 9% more capacitance than sign-off's,
+  so the layout's own setup figures are 3 to 13 ps pessimistic on the worst
+  paths (run r11), and the recovery after routing works to a margin that
+  allows for it.
+- The limits of release 1.0 below still hold, except the cell count, which
+  the first item replaces.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``jhelum_fsb`` is commit ``d380a6b``. It was built and judged
 in run r10, ``make release`` from a fresh clone of that commit: the flow from
@@ -7,8 +118,8 @@ synthesis to the merged GDS, the sign-off command under the release bars,
 every check of the project's own, the hand-off views with their manifest and
 the picture of the routed block.
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 The sign-off command ended ``SIGNOFF PASS`` with the release bars applied
 and nothing pending. Both modes (``func`` and ``shift``) were timed at SS,
@@ -31,7 +142,7 @@ TT and FF on the extracted parasitics of the final layout.
      - 268.272 x 167.670 um
 
 Delivered
----------
+~~~~~~~~~
 
 ``make views`` writes the hand-off views under ``build/views/``, and
 ``MANIFEST.txt`` there lists each file with its size, checksum, the commit
@@ -61,8 +172,8 @@ what the chip must provide.
      - ``jhelum_fsb.vt_instances.txt.gz`` (every instance with its master
        and class) and ``jhelum_fsb.vt_summary.txt``
 
-Known limits
-------------
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - The SRAM has a typical Liberty view only. Every path through a macro, the
   power and the static drop are estimates.

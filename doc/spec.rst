@@ -369,7 +369,10 @@ Floorplan
 The core is a 1.6:1 rectangle at 62% starting utilization, counting cells
 and macros over the core. With about 15,000 um2 of cells after scan and
 6,740 um2 of macros, that is a core near 237 x 148 um. The outline was fixed
-at RTL freeze from the synthesized area (see RTL freeze).
+at RTL freeze from the synthesized area (see RTL freeze). It stays fixed
+when a later netlist of the same RTL is smaller: release 1.1's netlist, with
+the ``xp33`` cells, starts at 59.2% in it, and the floorplan check then
+holds the starting utilization to at most 62%.
 
 .. list-table::
    :header-rows: 1

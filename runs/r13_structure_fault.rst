@@ -31,9 +31,9 @@ Fix
 ---
 
 The port now keeps its own net, and the driver and the logic loads move to
-a new one (commit ``be1572f``). The sign-off structure check on the placed
-design of a trial with the fix passed (6 of 6 items). Run r15 repeats the
-whole run with it.
+a new one (commit ``be1572f``). Run r14, the sign-off command's structure
+check alone (``--only structure``) on the placed design of that commit,
+passed 6 of 6 items. Run r15 repeats the whole run with the fix.
 
 Not checked
 -----------

@@ -118,3 +118,63 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 21,226
      - ``r10_release.rst``
+   * - r11
+     - ``d380a6b``
+     - analysis of run r10
+     - +38.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 21,226
+     - ``r11_baseline.rst``
+   * - r12
+     - trial branches, not kept
+     - route and change stage (trials e1 to e16)
+     - see record
+     - \-
+     - \-
+     - \-
+     - 0 (e6: 35)
+     - 20,176 to 21,310
+     - ``r12_recovery_trials.rst``
+   * - r13
+     - ``e929fd5``
+     - sign-off (stopped, FAIL)
+     - +8.0 (layout)
+     - 0
+     - +8.8 (layout)
+     - 0
+     - 0
+     - \-
+     - ``r13_structure_fault.rst``
+   * - r14
+     - ``be1572f``
+     - structure check of the placed design (PASS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r13_structure_fault.rst``
+   * - r15
+     - ``be1572f``
+     - sign-off (PASS), record
+     - +16.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 20,166
+     - ``r15_signoff_record.rst``
+   * - r16
+     - ``b227927``
+     - release 1.1 (PASS)
+     - +16.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 20,166
+     - ``r16_release.rst``

@@ -6,76 +6,97 @@ sketch of three rows of 512 buckets held in 24 SRAM banks, tracks the eight
 heaviest flows, and at every block-close marker streams the closed copy of the
 sketch (389 beats of 256 bits) to the storage writer while the next block is
 counted in the other copy. It is built in ASAP7 without SLVT cells at
-1.05 GHz, as one flat level of 117,535 placed cells and 24 macros.
+1.05 GHz, as one flat level of 123,357 placed cells and 24 macros.
 
-![Routed block of release 1.0: signal and clock wires over the whole core,
-pins on the west, north and east edges, and the empty keep-out at the
-south-east corner](runs/r10_routed.png)
+![Routed block of release 1.1: the 24 SRAM macros in three rows of eight,
+the standard cells in grey around them, clock wires on M6 and M7, and the
+empty keep-out at the south-east corner](runs/r16_routed.png)
 
-*Routed block of run r10, the release run: signal and clock wires on M2 to
-M7 (the supply grid and the cells are left out), the descriptor pins on the
-west edge, the stream pins on the east edge, and the 30 x 30 um keep-out at
-the south-east corner. Drawn by `make route-picture` with
+*Routed block of run r16, the release run of 1.1: the standard cells (grey),
+the 24 SRAMs (blue), the clock wires on M6 and M7, and the 30 x 30 um
+keep-out at the south-east corner. Fill, taps, signal wires and the supply
+grid are left out. Drawn by `make route-picture` with
 `scripts/route_picture.tcl`.*
 
-**Release 1.0** is commit `d380a6b`. Run r10 (`make release` from a fresh
-clone of that commit) ended `SIGNOFF PASS` under the release bars: 28 checks
-passed, both modes at SS, TT and FF, the outline goal included, and every own
-check passed (Vt report, floorplan and scan rules, keep-out, equivalence,
-four-state reset, scan shift, stage check). The hand-off views and their
-manifest were built in the same run. The release note is *Jhelum-FSB
-release 1.0* in `doc/`. The RTL has been frozen since commit `bc4f678`, with
-the outline of the specification (die 268.272 x 167.670 um, core
+**Release 1.1** is commit `b227927`. Run r16 (`make release THREADS=8
+LAYOUT_THREADS=8` from a fresh clone of that commit) ended `SIGNOFF PASS` (29 checks passed, the record check among them) under
+the release bars, both modes at SS, TT and FF, and every own check passed
+(Vt report, floorplan and scan rules, keep-out, equivalence, four-state
+reset, scan shift, stage check). The hand-off views and their manifest were
+built in the same run. Release 1.1 has the function, the frozen RTL and the
+outline of release 1.0, with the cells and leakage that the flow had added
+beyond need taken out; the release note *Jhelum-FSB releases* in `doc/`
+says what changed and why. The RTL has been frozen since commit `bc4f678`,
+with the outline of the specification (die 268.272 x 167.670 um, core
 261.144 x 163.350 um).
+
+**Release 1.0** is commit `d380a6b` (run r10). It is built the same way
+from a fresh clone of that commit: `git checkout d380a6b`, then `make
+release`.
 
 ## Targets and results
 
-All figures are from run r10 at commit `d380a6b` unless the row says
-otherwise.
+All figures are from run r16 at commit `b227927` unless the row says
+otherwise. Figures that rest on the SRAM's typical-only Liberty view (every
+path into or out of a macro, power and IR drop) are estimates.
 
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 | Release 1.0 (r10) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +38.3 ps (sign-off, `func`; `shift` +321.4 ps) | r10 |
-| Hold at SS, TT and FF | >= 0 | +5.4 ps (FF), +21.8 ps (TT), +34.6 ps (SS), both modes | r10 |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | r10, bench run `workload` |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | r10, bench run `collide` |
-| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | r10, bench runs `collide` and `workload` |
-| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2 (268.272 x 167.670 um) | r10 |
-| SLVT instances | 0 | 0 (DEF and GDS, instance by instance) | r10, `make vt-report` |
-| RVT share of logic instances | >= 30% | 85.03% of 117,535 | r10, `make vt-report` |
-| Starting utilization | 62% | 62.0% (core 261.1 x 163.4 um) | r02 |
-| Outline aspect | 1.6:1 | 1.600 | r02 |
-| Router DRC markers | 0 | 0 | r10 |
-| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows sampled) | r10 |
-| Static IR drop per rail | <= 3% | 1.11% at 294.7 mW on the workload (estimate) | r10 |
-| Hold cells | as few as the interface needs | 893 (9,308 in run r07) | r09 |
-| Synthesized cells | planned 85,000 | 103,638 | r10 |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
+| Setup margin of release 1.1 | >= +10 ps at SS | +16.1 ps | - |
+| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
+| Placed logic cells (taps and fill apart) | <= 110,000 | 123,357 (missed, see below) | 117,535 |
+| Standard-cell area | <= 20,165 um2 | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
+| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 33.73 mW (estimate) | 35.74 mW |
+| Leakage, SRAMs included | < 3.139 mW | 3.127 mW (estimate) | 3.139 mW |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 (bench run `workload`) | 2,000 |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 (bench run `collide`) | 1,870 |
+| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | the same |
+| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
+| Starting utilization | 62%, fixed at RTL freeze | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
+| SLVT instances | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
+| RVT share of logic instances | >= 30% | 92.25% of 123,357 | 85.03% of 117,535 |
+| Output transition at SS | <= 80 ps (from release 1.1) | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
+| Router DRC markers | 0 | 0 | 0 |
+| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows sampled) | 0 |
+| Static IR drop per rail | <= 3% | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
+| Synthesized cells | planned 85,000 | 107,513 | 103,638 |
 
-Figures that rest on the SRAM's typical-only Liberty view (every path into or
-out of a macro, power and IR drop) are estimates. The records in `runs/` name
-their commits, and `runs/runs.rst` has one line a run.
+The records in `runs/` name their commits, and `runs/runs.rst` has one line
+a run. Run r11 traces where release 1.0's cells, slack and power went, run
+r12 holds the recovery trials, and run r15 wrote `runs/signoff.csv`, which
+run r16 met.
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command in both modes at all three
-corners, under the release bars, with nothing pending; the hold repair at its
-cause (run r09: scan chains in clock tree order, delay cells, no padding); the
-stand-alone hand-off views, checked port by port against the project's own
-constraints and read back as an integrator would.
+corners, under the release bars; the 433 endpoints that failed after the
+clock tree in release 1.0 (run r11: scan_out buffers that held logic); the
+cell and leakage recovery after routing; setup, hold and logic power
+targets of 1.1; the 80 ps output slew limit, carried into the hand-off SDC
+and Liberty.
 
-Open, and written down in the records and the integration notes:
+Open, with their figures and reasons in `signoff/pending` and the records:
 
-- The block has 117,535 placed cells, over the 110,000 planned for one
-  sign-off run. Most of the excess is setup repair's buffers. The whole run
-  still fits the machine.
+- 123,357 placed cells against at most 110,000. Synthesis with the
+  `xp33` cells, which the area and power targets needed, gives 107,513
+  cells, and their weaker drive costs more repair buffers. Without them the
+  trials ended at 115,268 to 117,145 (run r12).
+- 20,166.2 um2 of cell area, 1.2 um2 over the 5% cut that was asked
+  (20,165 um2). The trials spread by about 20 um2 from one placement to the
+  next.
+- Under the hand-off SDC, which has no common-path credit, the `sk_tvalid`
+  output has -7.2 ps of setup at SS, where the project's constraints and
+  sign-off give +12.3 ps. The integration notes say how much more the chip
+  must leave the stream.
+- The layout's extraction reads about 9% more capacitance than sign-off's,
+  so the layout's own setup figures are 3 to 13 ps pessimistic on the worst
+  paths (run r11). No setting of the flow closes that gap, and the recovery
+  after routing keeps a margin for it.
 - The SRAM has a typical view only, so its paths, power and drop are
-  estimates. The DRC deck samples 92 of 459 windows. The equivalence runs have
-  their control rule off with two clocks, so glitches and crossings rest on
-  the crossing check and the bench.
-- The project's own constraints take their port budgets from the sign-off
-  command's mean-arrival helper, whose reference pin gives output ports
-  common-path credit (up to 31 ps at SS on the `scan_out` ports in run r10).
-  The hand-off SDC has none.
+  estimates. The DRC deck samples 92 of 459 windows. The equivalence runs
+  have their control rule off with two clocks, so glitches and crossings
+  rest on the crossing check and the bench.
 - Two planned parameters differ, with reasons in the records: 8 banks a row
   rather than 4 (run r01), and the drain paced every other cycle (*Design
   review*, row D3).
@@ -100,8 +121,11 @@ LEF, Liberty, SPEF, netlist, SDC by mode and corner, the Vt listing and a
 manifest under `build/views/`), `make signoff` (the whole sign-off run on
 the final layout, then the project's own checks), `make release` (the same
 under the release bars, then the views and the picture), `make worst-paths`
-(the ten worst paths of the last sign-off run) and `make model` (the Murphi
-models, outside CI).
+(the ten worst paths of the last sign-off run), `make cell-origins` (placed
+cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
+by default) and `make model` (the Murphi models, outside CI). The layout
+repeats exactly at a fixed thread count; the release runs used
+`THREADS=8 LAYOUT_THREADS=8`.
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
@@ -112,8 +136,8 @@ set-up without SLVT is generated at build time by `tech/make_platform.py`.
 ## Documents
 
 The documents are in `doc/`: *Jhelum-FSB specification* (pipeline, sizes,
-floorplan and clocking), *Jhelum-FSB interface* (ports, registers, stream
-format and resets), *Design review*, *Verification*, *Model checking*,
-*Netlist checks*, *Integration notes* and *Jhelum-FSB release 1.0*. The runs
-are in `runs/`, with a table of every run and a record of each one that
-decided something.
+floorplan, clocking, layout repair and recovery), *Jhelum-FSB interface*
+(ports, registers, stream format and resets), *Design review*,
+*Verification*, *Model checking*, *Netlist checks*, *Integration notes* and
+*Jhelum-FSB releases*. The runs are in `runs/`, with a table of every run and
+a record of each one that decided something.
