@@ -35,8 +35,8 @@ The project's own checks all passed:
 The views were written and checked: the port slacks of the hand-off SDC
 matched the project's constraints timed without common-path credit
 (``PORT SLACKS PASS``, 6 modes and corners, 0 differences), the LEF and the
-three Liberty views were read back,
-and the manifest lists 21 files and names the release::
+three Liberty views were read back, and the manifest lists 21 files and
+names the release::
 
     release: Jhelum-FSB 1.1
     commit: b227927712a1fbf49a3ccc351fcbd9ed5ca33cf1
