@@ -19,14 +19,15 @@ grid are left out. Drawn by `make route-picture` with
 `scripts/route_picture.tcl`.*
 
 **Release 1.1** is commit `b227927`. Run r16 (`make release THREADS=8
-LAYOUT_THREADS=8` from a fresh clone of that commit) ended `SIGNOFF PASS` (29 checks passed, the record check among them) under
-the release bars, both modes at SS, TT and FF, and every own check passed
-(Vt report, floorplan and scan rules, keep-out, equivalence, four-state
-reset, scan shift, stage check). The hand-off views and their manifest were
-built in the same run. Release 1.1 has the function, the frozen RTL and the
-outline of release 1.0, with the cells and leakage that the flow had added
-beyond need taken out; the release note *Jhelum-FSB releases* in `doc/`
-says what changed and why. The RTL has been frozen since commit `bc4f678`,
+LAYOUT_THREADS=8` from a fresh clone of that commit) ended `SIGNOFF PASS`
+under the release bars, with 29 checks passed (the record check among them),
+both modes at SS, TT and FF, and every own check passed (Vt report,
+floorplan and scan rules, keep-out, equivalence, four-state reset, scan
+shift, stage check). The hand-off views and their manifest were built in
+the same run. Release 1.1 has the function, the frozen RTL and the outline
+of release 1.0, with the cells and leakage that the flow had added beyond
+need taken out. The release note *Jhelum-FSB releases* in `doc/` says what
+changed and why. The RTL has been frozen since commit `bc4f678`,
 with the outline of the specification (die 268.272 x 167.670 um, core
 261.144 x 163.350 um).
 
