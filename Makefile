@@ -15,6 +15,7 @@ include tools/eqcheck.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco1.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:
