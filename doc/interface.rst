@@ -374,12 +374,19 @@ been released inside the block (see Resets).
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 initialization done, bit 1 stream in progress
+     - Bit 0 initialization done, bit 1 stream in progress, bit 2
+       ``HOLD_CYCLES`` present (see Releases)
    * - ``0x008``
      - ``BLOCKS_CLOSED``
      - RO
      - 0
      - Blocks fully streamed since the core reset, wrapping
+   * - ``0x00C``
+     - ``HOLD_CYCLES``
+     - RO
+     - 0
+     - Core cycles in which the block held back an offered beat since the
+       core reset, wrapping (release 1.2 on)
    * - ``0x010``
      - ``SEED_ROW0``
      - RW
@@ -416,10 +423,53 @@ been released inside the block (see Resets).
      - 0
      - Admission threshold bits 39:32 in bits 7:0
 
-Unused bits of the RW registers read as zero. ``STATUS`` and
-``BLOCKS_CLOSED`` are copied from the core once per transfer across the
-clock boundary, so they lag the core by up to 200 ns. While the core is in
-reset they keep their last value.
+Unused bits of the RW registers read as zero. ``STATUS``,
+``BLOCKS_CLOSED`` and ``HOLD_CYCLES`` are the status registers. They are
+copied from the core once per transfer across the clock boundary, so they
+lag the core by up to 200 ns. While the core is in reset they keep their
+last value, and the core's new values (``BLOCKS_CLOSED`` and
+``HOLD_CYCLES`` back at 0, plus what has happened since) appear with the
+first transfer after the core reset has been released. After an APB
+reset alone the three read 0 until the first transfer, about seven ``pclk``
+edges after ``presetn`` rises, and then the core's values again. An access
+in that window completes normally and returns 0.
+
+Hold count
+~~~~~~~~~~
+
+``HOLD_CYCLES`` counts the cycles of ``clk`` in which ``desc_valid`` is high
+and ``desc_ready`` is low. Counting starts in the first cycle after a core
+reset in which ``desc_ready`` is high, so the initialization pass and the
+cycles before ``desc_ready`` first rises never count, even with a beat
+offered throughout. The parser sees such cycles when two descriptors of a
+beat collide in one bank, when a marker waits for the previous stream and
+the beat buffer fills behind it, and when the storage writer holds
+``sk_tready`` low long enough to back the block up. The count wraps modulo
+2^32 (after about 4 s of continuous holding at 1.05 GHz), as
+``BLOCKS_CLOSED`` does, so software takes the difference of two reads.
+Only a core reset clears it. An APB reset alone leaves the count running
+in the core and shows it again after the first transfer.
+
+For example, with ``desc_valid`` held high from the release of ``rst_n``,
+``desc_ready`` rises once the 128-cycle initialization pass has ended and
+the count stays 0 through that pass. If a beat is then refused in 3 cycles
+and accepted in the fourth, ``HOLD_CYCLES`` reads 3 once the next transfer
+has copied it (at most 200 ns later).
+
+Releases
+~~~~~~~~
+
+Release 1.1 has no ``HOLD_CYCLES``. A read of ``0x00C`` there completes
+with ``apb_pslverr`` high and read data 0, and ``STATUS`` bit 2 reads 0.
+From release 1.2 on, a read of ``0x00C`` completes without
+``apb_pslverr``, and a write to it is refused like a write to any other
+read-only register. Because a bridge may drop ``apb_pslverr`` or turn it
+into a bus error, software tells the releases apart by read data: it reads
+``STATUS`` until bit 0 (initialization done) is 1, and then bit 2 is 1 on
+release 1.2 and 0 on release 1.1. Bit 2 is set by the same transfer that
+brings bit 0, so after an APB reset alone it also reads 0 until the first
+transfer. Every other register, the stream format and the port timing are
+the same in both releases.
 
 Resets
 ------

@@ -530,3 +530,165 @@ Sizing parameter
 macros, so the macro count and the sketch capacity stay the same. The
 choice follows the first synthesis, whose cell count by unit is recorded in
 the run records.
+
+ECO 1: hold counter (release 1.2)
+---------------------------------
+
+Release 1.2 adds one status register, ``HOLD_CYCLES`` at ``0x00C``, so that
+the storage software can see when the block held the parser back (the
+register and its rules are in the interface, section Registers). It is made
+as an engineering change on release 1.1's signed-off database. Release
+1.1's RTL, constraints and scripts stay as they are, so ``make`` still
+rebuilds that database. The RTL, model and test changes are the patches in
+``eco/``, which ``make`` applies to a copy under ``build/eco1/src``, and the
+change itself is a chain of layout stages on the rebuilt database.
+
+Logic
+~~~~~
+
+A new module, ``fsb_hold_counter`` (instance ``u_hold_counter``), sits at
+the top level beside the front. Its ``armed`` flop sets in the first cycle
+in which the front's ready register is high after the core reset, and stays
+set. Its ``held`` flop registers ``armed & desc_valid & ~ready`` once a
+cycle, and the 32-bit ``count`` increments in the cycle after each hold.
+The front's ready register drives ``desc_ready`` through the AND with the
+core reset, so outside reset the two are the same. Registering the hold
+first keeps the 32-bit increment off the ``desc_valid`` input path, whose
+budget is 380 ps of the 952 ps cycle. The count then lags by one cycle,
+which the 200 ns refresh lag hides.
+
+The refresh loop's status hold register (``u_cdc.status_hold``, core side)
+and its APB copy (``u_cdc.status_apb``) grow from 34 to 66 bits, and the
+count rides in bits 65:34. A new APB flop, ``u_cdc.refreshed``, is cleared
+by the APB reset and set by each transfer, and gives ``STATUS`` bit 2. The
+APB decode maps ``0x00C`` as read-only, so the read multiplexer behind
+``prdata`` and the error flag ``pslverr`` change. Nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Count
+     - Change
+   * - ``u_hold_counter.armed``, ``held``
+     - ``clk``
+     - 2
+     - new
+   * - ``u_hold_counter.count``
+     - ``clk``, gated
+     - 32
+     - new
+   * - ``u_cdc.status_hold[65:34]``
+     - ``clk``
+     - 32
+     - new, load enable as bits 33:0
+   * - ``u_cdc.status_apb[65:34]``, ``u_cdc.refreshed``
+     - ``pclk``
+     - 33
+     - new
+   * - ``u_apb.prdata[31:0]``, ``u_apb.pslverr``
+     - ``pclk``
+     - 33
+     - next state changed
+
+Synthesis of the patched copy with the frozen script gives 107,730 cells,
+217 more than release 1.1's netlist, and 100 new registers (the 99 flops and
+the clock gate). Synthesis is not incremental, so the rest of the new
+netlist differs from release 1.1's in gate and net names and often in
+structure, although it is the same logic. The change therefore carries only
+the cones of the 133 registers above into the database. Every other
+register keeps the database's logic, and sign-off's equivalence check
+proves the whole database against the new netlist.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No start cell moves. The new cells go into free sites, after the fill cells
+in their way are taken out: ``armed`` and ``held`` near the ``desc_valid``
+input buffer in the west column, the count, its clock gate and the new
+status hold bits near the refresh loop's core side, and the new APB copies
+near the APB registers at the north centre. The placer is left to choose
+among free sites near each cell's connections, with every start cell
+locked. The keep-out stays empty.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each new flop joins the nearest leaf net of its own clock's tree, never a
+trunk. The count is the only new gated group: its 32 flops hang on a new
+``fsb_clock_gate`` (the ``ICG`` cell, enable ``held``, test enable
+``scan_en``), whose clock input joins the nearest core leaf, and the gate is
+sized so that its output meets the clock slew limit. ``armed`` and ``held``
+are clocked freely, and the new status bits follow the bits beside them
+(load enable on the free clock, as in release 1.1).
+
+The new flops become scan flops as in the base flow. The 66 new core flops
+join the core chain that is nearest to them and the 33 new APB flops join
+chain 15, the APB chain, so no chain mixes clocks. The longest core chain
+then grows from 2,197 flops to at most 2,263, and chain 15 from 425 to 458.
+The shift time grows with the longest chain, by 3%.
+
+Estimate
+~~~~~~~~
+
+The estimate below comes from the two netlists before any layout stage of
+the change was run. The new cones hold 491 gates and the 99 flops and the
+clock gate. The old cones of ``prdata`` and ``pslverr`` hold 169 gates that
+feed nothing else, so they die and are swept. Hold and repair buffers on
+the new paths, mostly scan hops and the new status bits, are estimated at
+60. The fill cells that make way for the new cells are counted as removed,
+and the fill put back in the gaps that remain as added. At an average of
+six sites per new cell and three sites per fill cell, that is about 1,200
+fill cells out and 600 back in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (twice the estimate)
+   * - Cells added
+     - 1,250 (591 logic, 60 repair, 600 fill)
+     - at most 2,500
+   * - Cells removed
+     - 1,370 (169 logic, 1,200 fill)
+     - at most 2,740
+   * - Cells resized
+     - 10 (on the ``sk_tvalid`` path, see Port timing below)
+     - at most 20
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 1,000 (the new cells' 650 nets, 150 nets whose pins change, and
+       200 neighbours that the router moves)
+     - at most 2,000
+
+This is an all-layer change. Release 1.1 has no spare cells, so the new
+cells take sites in the base layers and their diffusion, poly and first
+metal change. A later metal-only change would need spare cells in the
+database before it is frozen: a spread of spare gates, flops and clock gates
+placed after global placement with their inputs tied and set
+``dont_touch``, and a routing margin around them, so that the change is
+made by rewiring them on the metal and via layers alone.
+
+Port timing
+~~~~~~~~~~~
+
+In release 1.1 the ``sk_tvalid`` output met its budget only with the
+common-path credit that the project's constraints give through the mean
+arrival's reference register. The hand-off SDC has no such credit, and under
+it the port had -7.2 ps of setup at SS. The change mends that at its cause:
+a stage of the change times every port at SS, TT and FF in the hand-off
+form, without credit, and speeds up the failing port paths in place (a
+faster threshold voltage first, then a larger cell where the row has room),
+so that every port meets its budget under the hand-off SDC at each corner.
+
+Sign-off
+~~~~~~~~
+
+The change has its own sign-off configuration with release 1.1's locked
+limits, a ``[frozen]`` table whose start is the rebuilt release 1.1
+database, and the goals above. It keeps release 1.1's margins: setup at SS
+in the functional mode at least +10 ps and hold at FF at least +5 ps.
