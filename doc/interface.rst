@@ -445,10 +445,17 @@ offered throughout. The parser sees such cycles when two descriptors of a
 beat collide in one bank, when a marker waits for the previous stream and
 the beat buffer fills behind it, and when the storage writer holds
 ``sk_tready`` low long enough to back the block up. The count wraps modulo
-2^32 (after about 4 s of continuous holding at 1.05 GHz), as
-``BLOCKS_CLOSED`` does, so software takes the difference of two reads.
-Only a core reset clears it. An APB reset alone leaves the count running
-in the core and shows it again after the first transfer.
+2^32 (after 4.09 s of continuous holding at 1.05 GHz), as
+``BLOCKS_CLOSED`` does, so software takes the difference of two reads,
+modulo 2^32. Only a core reset clears it. An APB reset alone leaves the
+count running in the core and shows it again after the first transfer.
+
+A difference is valid only between two reads that are less than 4.09 s
+apart and have no reset between them. A core reset restarts the count, so
+software that resets the core takes a new first read afterwards. After an
+APB reset the status registers read 0 until the first transfer, so software
+reads ``STATUS`` first and uses ``HOLD_CYCLES`` only once bit 2 has read 1
+(bit 2 stays 1 until the next APB reset).
 
 For example, with ``desc_valid`` held high from the release of ``rst_n``,
 ``desc_ready`` rises once the 128-cycle initialization pass has ended and
@@ -468,8 +475,10 @@ into a bus error, software tells the releases apart by read data: it reads
 ``STATUS`` until bit 0 (initialization done) is 1, and then bit 2 is 1 on
 release 1.2 and 0 on release 1.1. Bit 2 is set by the same transfer that
 brings bit 0, so after an APB reset alone it also reads 0 until the first
-transfer. Every other register, the stream format and the port timing are
-the same in both releases.
+transfer. Every other register, the stream format and the port budgets
+are the same in both releases. Release 1.1's hand-off SDC gave the
+``sk_tvalid`` output -7.2 ps of setup at SS (see the integration notes), and
+release 1.2 meets every port budget under its hand-off SDC at each corner.
 
 Resets
 ------

@@ -617,13 +617,16 @@ Clock and scan
 
 Each new flop joins the nearest leaf net of its own clock's tree, never a
 trunk. The count is the only new gated group: its 32 flops hang on a new
-``fsb_clock_gate`` (the ``ICG`` cell, enable ``held``, test enable
-``scan_en``), whose clock input joins the nearest core leaf, and the gate is
+``fsb_clock_gate``, whose clock input joins the nearest core leaf. As every
+``fsb_clock_gate`` does, it holds the ``ICG`` cell open while the core is in
+reset (enable ``held | rst``, test enable ``scan_en``), so the count's
+synchronous reset takes effect at the first edge in reset. The gate is
 sized so that its output meets the clock slew limit. ``armed`` and ``held``
 are clocked freely, and the new status bits follow the bits beside them
 (load enable on the free clock, as in release 1.1).
 
-The new flops become scan flops as in the base flow. The 66 new core flops
+The new flops become scan flops as in the base flow, and their scan enables
+hang on the two new ``scan_en`` buffers (see Estimate). The 66 new core flops
 join the core chain that is nearest to them and the 33 new APB flops join
 chain 15, the APB chain, so no chain mixes clocks. The longest core chain
 then grows from 2,197 flops to at most 2,263, and chain 15 from 425 to 458.
@@ -633,14 +636,19 @@ Estimate
 ~~~~~~~~
 
 The estimate below comes from the two netlists before any layout stage of
-the change was run. The new cones hold 491 gates and the 99 flops and the
-clock gate. The old cones of ``prdata`` and ``pslverr`` hold 169 gates that
-feed nothing else, so they die and are swept. Hold and repair buffers on
-the new paths, mostly scan hops and the new status bits, are estimated at
-60. The fill cells that make way for the new cells are counted as removed,
-and the fill put back in the gaps that remain as added. At an average of
-six sites per new cell and three sites per fill cell, that is about 1,200
-fill cells out and 600 back in.
+the change was run. The new cones hold 491 gates, and with the 99 flops and
+the clock gate that makes 591 cells on 5,097 sites (a scan flop takes 25).
+The old cones of ``prdata`` and ``pslverr`` hold 169 gates on 1,089 sites
+that feed nothing else, so they die and are swept. Hold and repair buffers
+on the new paths, mostly scan hops and the new status bits, are estimated at
+60, and two ``scan_en`` buffers are added, because the new flops would
+overload the groups of the existing ``scan_en`` tree (530 groups of up to 64
+loads, with about 20 free loads in all).
+
+Fill counts too, because sign-off counts every cell. Release 1.1's fill
+averages 1.93 sites a cell, so the new cells displace about 2,850 fill cells
+(5,400 sites with the repair buffers), and the gaps left by the dead gates
+and at the edges of the new cells take about 860 new ones.
 
 .. list-table::
    :header-rows: 1
@@ -649,11 +657,11 @@ fill cells out and 600 back in.
      - Estimate
      - Goal (twice the estimate)
    * - Cells added
-     - 1,250 (591 logic, 60 repair, 600 fill)
-     - at most 2,500
+     - 1,510 (591 logic, 62 repair and ``scan_en``, 860 fill)
+     - at most 3,020
    * - Cells removed
-     - 1,370 (169 logic, 1,200 fill)
-     - at most 2,740
+     - 3,020 (169 logic, 2,850 fill)
+     - at most 6,040
    * - Cells resized
      - 10 (on the ``sk_tvalid`` path, see Port timing below)
      - at most 20
@@ -661,9 +669,14 @@ fill cells out and 600 back in.
      - 0
      - 0
    * - Nets rerouted
-     - 1,000 (the new cells' 650 nets, 150 nets whose pins change, and
-       200 neighbours that the router moves)
-     - at most 2,000
+     - 1,500 (650 nets of new cells, about 550 nets whose pins change, and
+       300 neighbours that the router moves)
+     - at most 3,000
+
+The 550 nets whose pins change are the register outputs that the new read
+multiplexer reads (about 210), the inputs of the dead gates, the scan hops
+that the new flops join or cut (about 100), the clock leaves and the
+``scan_en`` groups that take the new sinks.
 
 This is an all-layer change. Release 1.1 has no spare cells, so the new
 cells take sites in the base layers and their diffusion, poly and first

@@ -27,11 +27,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2500
+max = 3020
 
 [[goal]]
 figure = "cells_removed"
-max = 2740
+max = 6040
 
 [[goal]]
 figure = "cells_resized"
@@ -39,7 +39,7 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3000
 
 # Release 1.1's margins, kept by the change
 [[goal]]
