@@ -38,3 +38,23 @@ eco1-synth: $(ECO1_SYNTH)/$(TOP).synth.v
 
 $(ECO1_SYNTH)/$(TOP).synth.v: $(ECO1_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_SYNTH) STAMPS=$(ECO1_STAMPS)
+
+# The start: release 1.1's final database as make rebuilds it, which must be
+# byte for byte that of run r16 (the digest in eco/release_1.1.sha256, made
+# with THREADS=8 and LAYOUT_THREADS=8, since the placer's and router's results
+# follow the thread count).
+ECO1_START = $(LAYOUT)/8_eco.def
+ECO1_START_DIGEST = eco/release_1.1.sha256
+
+.PHONY: eco1-start
+
+eco1-start: $(ECO1_STAMPS)/start.sha
+
+$(ECO1_STAMPS)/start.sha: $(LAYOUT)/8_eco.odb $(ECO1_START_DIGEST)
+	@mkdir -p $(dir $@)
+	@expected=`cut -d' ' -f1 $(ECO1_START_DIGEST)`; actual=`$(SHA256) $(ECO1_START) | cut -d' ' -f1`; \
+	if [ "$$expected" != "$$actual" ]; then \
+	  echo "eco1: $(ECO1_START) ($$actual) is not release 1.1's database ($$expected)"; exit 1; \
+	fi; \
+	echo "eco1: start $(ECO1_START) is release 1.1's database, sha256 $$actual"; \
+	echo "$$actual  $(ECO1_START)" > $@
