@@ -16,6 +16,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco1.mk
+include eco/eco1_signoff.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:
@@ -59,8 +60,9 @@ CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
 # design, the equivalence of the last netlist, the four-state reset run and
-# the scan shift through every chain.
-ci: ci-layout ci-function ci-early equiv fourstate scan-shift
+# the scan shift through every chain; then ECO 1 through detailed routing
+# with its stage checks and the function checks of its configuration.
+ci: ci-layout ci-function ci-early equiv fourstate scan-shift eco1-ci
 
 # The goals need the bench's figures and the outline together, so the
 # function run also measures the routed DEF's placement.
@@ -103,9 +105,10 @@ $(PATHS_DIR)/%.tsv: FORCE
 	  openroad -no_splash -threads 2 -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || \
 	  { tail -5 $(PATHS_DIR)/$*.log; rm -f $@; exit 1; }
 
-# The whole sign-off from a clean checkout: the layout to GDS with its change
-# stage, the sign-off command, then our own checks. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# The whole sign-off from a clean checkout: release 1.1's layout to GDS with
+# its change stage, the sign-off command and our own checks on it, then ECO 1
+# on that database with its own configuration and the same own checks. Every
+# step runs even when an earlier one fails, and the target fails if any did.
 signoff: eco $(VIEWS)/$(TOP).gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
@@ -113,13 +116,14 @@ signoff: eco $(VIEWS)/$(TOP).gds
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # Release, from a clean checkout: the sign-off above under the release bars,
-# where an open item fails, then the hand-off views with their manifest and
-# the picture of the routed block.
+# where an open item fails, then the hand-off views of ECO 1 with their
+# manifest and the pictures of the routed block.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory views route-picture || status=1; \
+	$(MAKE) --no-print-directory eco1-views eco1-route-picture || status=1; \
 	exit $$status

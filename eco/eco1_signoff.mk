@@ -1,0 +1,62 @@
+# Sign-off, own checks, views and CI of ECO 1. The own checks and the views
+# are release 1.1's make rules, run again in a sub-make on the change's
+# database: the layout folder, views, design description and synthesis
+# folder point at the change, and its final database and stamp are taken
+# as made (-o), so that the sub-make never runs a stage of release 1.1 there.
+
+ECO1_LAYOUT ?= $(ECO1)/layout
+ECO1_VIEWS = $(ECO1)/views
+ECO1_CHECKS = $(ECO1)/checks
+ECO1_CONFIG = signoff/$(TOP)_eco1.toml
+ECO1_RELEASE = Jhelum-FSB 1.2
+ECO1_CI_FUNCTION ?= lock,design,bench,mutants,coverage
+ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_SYNTH) STAMPS=$(ECO1_STAMPS) \
+  LAYOUT=$(ECO1_LAYOUT) VIEWS=$(ECO1_VIEWS) CHECKS_DIR=$(ECO1_CHECKS) RELEASE='$(ECO1_RELEASE)' \
+  LAYOUT_CHECKPOINTS=8_eco EQUIV_DIR=$(ECO1_CHECKS)/equiv \
+  FOURSTATE_BENCH=$(ECO1_SRC)/tests/fourstate/fourstate_tb.sv SCAN_BENCH=$(ECO1_SRC)/tests/scan/scan_shift_tb.sv \
+  SRAM_MODEL=$(ECO1_SRC)/tests/models/fakeregfile_128x64.sv \
+  RTL_CLOCK_GATE_MODEL=$(ECO1_SRC)/tests/models/ICGx1_ASAP7_75t_R.sv \
+  -o $(ECO1_LAYOUT)/8_eco.odb -o $(ECO1_LAYOUT)/stamps/eco.sha
+
+.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture
+
+# The views' rules hash the final stage's stamp under the name eco.sha.
+$(ECO1_LAYOUT)/stamps/eco.sha: $(ECO1_LAYOUT)/stamps/finish.sha FORCE
+	@$(call content_stamp,$@,$<,eco1 final)
+
+eco1-gds: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
+	@$(ECO1_SUBMAKE) $(ECO1_VIEWS)/$(TOP).gds
+
+eco1-views: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
+	@$(ECO1_SUBMAKE) views
+	@$(PYTHON) scripts/check_port_budgets.py $(ECO1_VIEWS)/work --out $(ECO1_VIEWS)/reports/port_budgets.txt
+
+# The change's own checks, as release 1.1's: Vt, floorplan and scan rules,
+# keep-out, equivalence with the patched RTL, the four-state run, the scan
+# shift through every chain at its new length, the stage check, and every
+# port within its budget under the hand-off SDC. Every check runs, and the
+# target fails if any did.
+eco1-checks: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
+	@status=0; \
+	for check in vt-report check-keepout equiv fourstate scan-shift; do \
+	  $(ECO1_SUBMAKE) $$check || status=1; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO1_LAYOUT)/8_eco.def --start-def $(LAYOUT)/2_scan.def \
+	  --platform $(PLATFORM) --chains $(ECO1_LAYOUT)/scan_chains_tree.txt || status=1; \
+	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
+	exit $$status
+
+# The change's sign-off run and its own checks
+eco1-signoff: eco1-gds
+	@status=0; \
+	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# CI: the change through detailed routing with its stage checks, and the
+# function checks of its configuration
+eco1-ci: $(ECO1_LAYOUT)/6_route.odb
+	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt
+	$(call keepout_check,$(ECO1_LAYOUT)/6_route.def)
+	$(SIGNOFF) run $(ECO1_CONFIG) --only $(ECO1_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco1-function
