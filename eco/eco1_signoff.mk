@@ -60,3 +60,17 @@ eco1-ci: $(ECO1_LAYOUT)/6_route.odb
 	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt
 	$(call keepout_check,$(ECO1_LAYOUT)/6_route.def)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only $(ECO1_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco1-function
+
+# Picture of the change's routed database with its new cells marked, and the
+# list of those cells. The rule waits on the .odb checkpoint, whose stage
+# writes the DEF beside it. The script needs the klayout module, which the
+# Python named by PYTHON_EXE has where that is set.
+ECO1_PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+
+eco1-route-picture: $(ECO1_LAYOUT)/route.png
+
+$(ECO1_LAYOUT)/route.png: $(ECO1_LAYOUT)/8_eco.odb scripts/eco1_picture.py
+	@mkdir -p $(ECO1_LAYOUT)/reports
+	$(ECO1_PICTURE_PYTHON) scripts/eco1_picture.py --start $(LAYOUT)/8_eco.def --final $(ECO1_LAYOUT)/8_eco.def \
+	  $(foreach lef,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]),--lef $(PLATFORM)/lef/$(lef)) \
+	  --out $@ --list $(ECO1_LAYOUT)/reports/new_cells.txt
