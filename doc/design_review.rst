@@ -163,3 +163,117 @@ been made, the row says so.
        drain takes about 800 cycles, against the limit of 2,000.
      - Bench run ``workload`` (figures ``spread_desc_per_kcycle`` and
        ``drain_cycles``)
+
+ECO 1: hold counter
+-------------------
+
+The change request for release 1.2 was read against the specification
+before it was accepted, and five faults found there were fixed in the
+request itself (rows Q1 to Q5). The plan, the specification's section on
+ECO 1, then went to a reviewer who had no part in it and saw only the
+specification and the interface (rows E1 to E6). The plan was changed where
+it failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - A saturating count sticks at all ones after 2^32 cycles of holding,
+       4.09 s at 1.05 GHz, and only a core reset, which abandons the stream
+       and empties the heavy-hitter sets, would clear it.
+     - serious
+     - The count wraps modulo 2^32, as ``BLOCKS_CLOSED`` does, and software
+       takes differences.
+     - Unit bench of ``fsb_hold_counter`` at widths 4 and 6 (the wrap past
+       2^WIDTH); 2^32 cycles are out of reach of a simulation
+   * - Q2
+     - After an APB reset alone the status registers read 0 until the
+       refresh loop's first transfer, which the interface did not say for
+       ``STATUS`` and ``BLOCKS_CLOSED``, and a new register would repeat.
+     - moderate
+     - The interface states it for all three status registers.
+     - Bench run ``hold`` (reads of 0 after an APB reset alone until the
+       first transfer, then the core's values); APB unit bench
+   * - Q3
+     - Two tests of release 1.1 expect an error at ``0x00C``: the APB-reset
+       case written by the case generator and the APB unit bench.
+     - minor
+     - The test patch changes those two expectations, and the verification
+       document names them with every other changed expectation.
+     - Bench run ``reset_apb``; APB unit bench
+   * - Q4
+     - ``apb_pslverr`` alone tells release 1.2 from 1.1, but a bridge may
+       drop it or turn it into a bus error.
+     - moderate
+     - ``STATUS`` bit 2 reads 1 on release 1.2 once bit 0 reads 1.
+     - Bench run ``hold``; model self-test; APB unit bench
+   * - Q5
+     - "End of initialization" spans three edges before ``desc_ready``
+       rises, so a bench that sees only the ports counts 0 where the RTL
+       counts up to 3.
+     - serious
+     - Counting starts in the first cycle after a core reset in which
+       ``desc_ready`` is high.
+     - Bench run ``hold`` (a descriptor offered throughout the
+       initialization pass after every core reset); unit bench of
+       ``fsb_hold_counter`` (the armed rule)
+   * - E1
+     - The plan named the count's gate as the ``ICG`` cell with enable
+       ``held``. Nothing then holds it open in reset, so the count's
+       synchronous reset never reaches its flops unless a hold came just
+       before the reset.
+     - serious
+     - The RTL uses ``fsb_clock_gate``, which holds the gate open while
+       ``rst`` is high, as every gate of the block does. The plan now says
+       so.
+     - Bench run ``hold`` (a core reset in mid-count reads 0 after it);
+       unit bench of ``fsb_hold_counter`` (reset)
+   * - E2
+     - A difference taken across a reset is wrong: a read of 0 in the window
+       after an APB reset, or a restart after a core reset, gives a
+       difference near 2^32.
+     - moderate
+     - The request fixes the reads of 0, so no wait state is added. The
+       interface states when a difference is valid (under 4.09 s apart, no
+       reset between) and that software reads ``STATUS`` first and uses
+       ``HOLD_CYCLES`` only once bit 2 reads 1.
+     - Bench run ``hold`` (reads after each reset)
+   * - E3
+     - Nothing compared the rebuilt start database with the signed-off one,
+       so every figure of the change could be taken against a layout that
+       was never signed off.
+     - moderate
+     - The change starts only if the rebuilt final DEF has the digest of
+       run r16's, kept in ``eco/``.
+     - Every run of the change (``make eco1-start``); seen to fail on a
+       copy with one name changed
+   * - E4
+     - The ``scan_en`` tree's 530 groups hold up to 64 loads each, with
+       about 20 free in all, so 100 new loads would overload a group.
+     - minor
+     - Two ``scan_en`` buffers for the new loads, counted in the estimate.
+     - Sign-off's electrical check on the change
+   * - E5
+     - The estimate did not balance: new cells on 5,097 sites displace far
+       more fill than it counted, and the read multiplexer alone changes
+       about 210 register output nets.
+     - minor
+     - The estimate was redone from the site balance and the changed nets
+       before the first run of the change, with the goals at twice it.
+     - Sign-off's frozen check and goals on the change
+   * - E6
+     - The interface said the port timing was the same in both releases,
+       while release 1.1's hand-off SDC gave ``sk_tvalid`` -7.2 ps at SS,
+       and nothing held the change to the hand-off budgets.
+     - minor
+     - The interface states 1.1's shortfall. Every port is held to its
+       budget under the hand-off SDC at each corner by a check of the
+       change's views.
+     - ``make eco1-views`` (port budgets); seen to fail on release 1.1's
+       views
