@@ -382,3 +382,273 @@ Not covered
   registers is seen in the gate-level runs of the sign-off and in the
   four-state reset run (*Netlist checks*).
 * R9 and R11 are properties of the netlist and layout, not of behaviour.
+
+ECO 1 tests
+-----------
+
+Release 1.2 adds ``HOLD_CYCLES`` at ``0x00C`` and ``STATUS`` bit 2. The
+model, bench and cases of release 1.1 stay frozen, and the tests of the
+change are the patches ``eco/model.patch`` and ``eco/tests.patch``.
+``make eco1-src`` applies them after the RTL patch to the copy under
+``build/eco1/src``, and everything in this section runs on that copy. The
+change's own sign-off configuration runs the bench from the project root,
+so the bench now looks for its cases beside its own folder
+(``tests/cases`` next to ``tb``) rather than in the working folder.
+
+Hold count at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps no timing, so the bench counts the held cycles itself. At
+each rising edge of ``clk`` it counts a cycle in which ``desc_valid`` is high
+and ``desc_ready`` is low, once ``desc_ready`` has been seen high since the
+last release of ``rst_n``. It keeps the time of every counted cycle for the
+current core reset and for the one before it. A status register may lag
+the core by 200 ns, and we add 20 ns for the setup and access cycles of the
+read itself. The 220 ns before the edge that completes a read is that
+read's window, and each ``HOLD_CYCLES`` read is judged in one of two ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
+     - Rule
+   * - Settled
+     - Nothing was counted in the window, and neither reset was released in
+       it. The read must equal the bench's count exactly. A settled read
+       whose window is not quiet fails the run as an error of the case.
+   * - Window
+     - The read lies between the bench's counts at the start and at the end
+       of the window. While ``rst_n`` is low, and for a window that holds
+       its release, the value from before the core reset (the counts in the
+       220 ns before ``rst_n`` fell) and the new count from 0 are allowed
+       as well. For a window that holds the release of ``presetn``, 0 is
+       allowed.
+
+A settled read can also require that the count has grown since the
+previous settled read after the same core reset. A step that was meant to
+hold the link and did not then fails the run instead of passing unseen. The
+bench also fails any ``STATUS`` read that returns bit 0 set and bit 2
+clear, which is the release check of the interface specification
+(section Releases) on every ``STATUS`` read of every run.
+
+The access records gain these fields. Release 1.1's cases hold 0 in all of
+them, and their ``AT_BEAT`` accesses all have a delay of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field of ``apb.hex``
+     - Meaning
+   * - flags bit 5, poll
+     - The read is repeated until bit 0 reads 1, at most 64 times. Each
+       read before that must be 0 or the alternative value, and the last
+       one must equal the expected value.
+   * - flags bit 6, either
+     - The read may return the expected or the alternative value.
+   * - bits 143:136, hold check
+     - Bit 0 settled, bit 1 window, bit 2 grown. The check replaces the
+       data comparison.
+   * - bits 255:224
+     - Alternative value.
+   * - delay, ``AT_BEAT``
+     - Core cycles to wait after the beat's start, as for the other
+       triggers.
+
+The hold run
+~~~~~~~~~~~~
+
+The twelfth run, ``hold``, holds the link in each of the three ways that
+the interface names and then takes the count through every kind of reset.
+It has 6,800 beats, 5 blocks, 54 accesses and 10 resets, and ran 23,949
+cycles in 0.8 s. A settled read starts 250 cycles after the last beat
+before an idle gap of 450 cycles (550 when ``STATUS`` and
+``BLOCKS_CLOSED`` are read too). The colliding beats all put both lanes on
+two buckets of the same bank in every row (one group of 17 keys), so the
+link takes one descriptor a cycle. Collisions spread over the banks, as in
+``collide``, are absorbed by the bank queues and hardly hold the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Step
+     - Checks
+     - Count read
+   * - Both resets at time zero, first beat offered through the pass
+     - ``HOLD_CYCLES`` 0 in the first APB cycle, with a wait state.
+       ``STATUS`` polled, 0 or ``0x4`` before ``0x5``.
+     - 0
+   * - 300 colliding beats
+     - Settled, grown, ``STATUS`` ``0x5``, ``BLOCKS_CLOSED`` 0
+     - 292
+   * - A marker, a second one 100 beats later that waits for the first
+       stream, then 1,000 beats
+     - Window read in the wait, settled read after it
+     - 990
+   * - ``sk_tready`` low for 1,500 cycles at beat 5 of a stream, a marker
+       100 beats later, then 1,500 beats
+     - Window read, settled read
+     - 3,186
+   * - ``rst_n`` alone three times on an idle link, 250 cycles after the
+       last stream, each followed by 200 colliding beats
+     - First-cycle read of ``BLOCKS_CLOSED`` (4 or 0), ``STATUS``
+       (``0x5`` or ``0x4``) and ``HOLD_CYCLES`` (window) in turn. Settled
+       reads, so the count restarts from 0 without the pass.
+     - 192 each
+   * - ``rst_n`` alone after 150 colliding beats, while beats are held
+     - First-cycle read (window, 219 to 334 allowed from before the
+       reset), settled read after 250 more beats
+     - 321, then 242
+   * - ``presetn`` alone three times among colliding beats
+     - First-cycle read of each status register in turn must be 0. After
+       the first, ``STATUS`` polled, only 0 before ``0x5``. Settled reads
+       with ``STATUS`` and ``BLOCKS_CLOSED``, and the count has kept
+       running through the reset.
+     - 634, 1,026, 1,418
+   * - Both resets on the APB grid at 0.37, 13.47 and 26.57 ns
+     - First-cycle read of each status register in turn must be 0. After
+       the first, ``STATUS`` polled, 0 or ``0x4`` before ``0x5``. Settled
+       reads.
+     - 192 each
+   * - A last block, then the settled reads of every run
+     - ``STATUS``, ``BLOCKS_CLOSED``, ``HOLD_CYCLES`` settled and grown
+     - 390
+
+Every core reset in the run, the one at time zero included, has a beat
+offered through the whole initialization pass, and a settled read follows
+it. A design that counted from the end of the pass instead of from the
+first cycle with ``desc_ready`` high counts the cycles between the two.
+An RTL variant that armed the counter from the initialization-done status
+read 294 at the first settled read, where the bench counted 292, and
+failed the run.
+
+The twelve runs took 6.05 s of simulation together in the change's
+sign-off (``rtl_simulation_s``), against the limit of 40 s.
+
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/fsb_hold_counter_tb.sv`` instantiates ``fsb_hold_counter`` at
+``WIDTH`` 4 and 6 on the same inputs and compares both counts at every
+falling edge with a reference written from the specification's ECO 1
+section (``armed`` set by the first ``ready`` after reset, the hold
+registered, the count one cycle behind). ``scan_en`` is held low. It runs
+in Verilator over seeds 1 to 3 with
+``sh tests/unit/run_fsb_hold_counter.sh`` (the patch cannot carry the
+file's mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Test
+     - Stimulus and check
+   * - Reset clears the count
+     - Reset with a beat offered and ``ready`` low, count 0
+   * - No count before ``ready`` first rises
+     - 192 cycles held after reset, three times the wider range, count 0
+   * - Holds and the wrap
+     - 73 held cycles, so the 4-bit count wraps 4 times and the 6-bit one
+       once, to 9 in both
+   * - ``armed`` stays set
+     - Single holds after 20 idle cycles still count
+   * - Reset in mid-hold
+     - Count 0 and disarmed until ``ready`` is high again
+   * - Random
+     - 20,000 cycles of random ``desc_valid``, ``ready`` and reset against
+       the reference, with at least 20 and 5 wraps (about 600 and 150 seen)
+
+The wrap is tested at these reduced widths only. At 32 bits it needs
+2^32 held cycles, about 4 s of time at 1.05 GHz, which no run reaches.
+
+``tests/unit/fsb_apb_tb.sv`` now connects the new ports of the register
+block and the crossing. Its core side has a hold model that counts while
+the bench asks it to and stays at 0 through release 1.1's tests. The new
+tests read ``HOLD_CYCLES`` once settled and check that writes to it are
+refused, read it 30 times while the core counts (longest lag 83 core
+cycles, against a bound of 212 for 200 ns and the cycle after the
+completing edge), keep the old value through a 300 ns core reset and
+restart at 0 after it, and read each status register first in the first
+cycle after an APB reset alone and after both resets. Those reads return 0,
+and ``STATUS`` is then polled until bit 0 is set, with every read before
+that 0. Bit 0 came back 10 ``pclk`` edges after ``presetn`` rose, with
+polls 3 edges apart. The model's self-test checks that ``0x00C`` is mapped
+and read-only and that its value wraps at 32 bits, and the ``STATUS`` word
+with bit 2.
+
+Expectations changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line numbers are those of release 1.1's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 14 16
+
+   * - File and place
+     - Access
+     - 1.1
+     - 1.2
+     - Reason
+   * - ``tests/gen_cases.py`` line 228, ``settled_reads``
+     - ``STATUS`` once settled, in every run (56 records: 46 in
+       ``reset_both``, 1 in each other run)
+     - ``0x1``
+     - ``0x5``
+     - Bit 2
+   * - ``tests/gen_cases.py`` line 712, ``backpressure``
+     - ``STATUS`` during the 1,500-cycle writer stall
+     - ``0x3``
+     - ``0x7``
+     - Bit 2
+   * - ``tests/gen_cases.py`` line 869, ``reset_apb``
+     - Read of ``0x00C`` after the abandoned write
+     - ``pslverr`` 1, data 0
+     - ``pslverr`` 0, window check
+     - Register mapped
+   * - ``tests/unit/fsb_apb_tb.sv`` line 384, test "reset values"
+     - ``STATUS``
+     - bits 1:0 of the crossing's outputs
+     - bits 2:0, bit 2 from ``status_refreshed``
+     - Bit 2
+   * - ``tests/unit/fsb_apb_tb.sv`` line 419, test "pslverr on unmapped
+       addresses and read-only writes"
+     - Read of ``0x00C``
+     - ``pslverr`` 1, data 0
+     - ``pslverr`` 0, data 0
+     - Register mapped
+   * - ``tests/unit/fsb_apb_tb.sv`` line 436, test "status copied from the
+       core"
+     - ``STATUS``
+     - bits 31:2 zero
+     - bit 2 one, bits 31:3 zero
+     - Bit 2
+   * - ``model/test_fsb_model.py`` line 377, ``test_errors``
+     - Read of ``0x00C``
+     - error
+     - no error, 0
+     - Register mapped
+
+Nothing else of release 1.1's tests changed. The write to ``0x00C`` is
+still refused, and the probes of ``0x011``, ``0x012``, ``0x02C``, ``0x810``
+and ``0xFFC`` are as they were. In ``fsb_apb_tb.sv`` the sample of the
+status hold register grew from 34 to 66 bits, so that its age check covers
+the new bits.
+
+Not covered by the ECO 1 tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The wrap at 32 bits, tested at widths 4 and 6 only.
+* ``scan_en`` high through the count's clock gate, as for every other
+  gated group (*Netlist checks*).
+* The one-cycle lag of the count behind the hold, which lies inside the
+  220 ns window and is checked only in the unit bench.
+* The interface does not bound when the first transfer after a core reset
+  lands, so a read in the first cycle after ``rst_n`` rises may return the
+  old or the new value. The ``HOLD_CYCLES`` reads of the hold run returned
+  the old one.
+* "About seven ``pclk`` edges" after an APB reset is not a bound, so the
+  top-level bench expects 0 only from the access that starts as
+  ``presetn`` rises.
