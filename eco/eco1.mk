@@ -36,8 +36,11 @@ $(ECO1_DESIGN): $(ECO1_STAMPS)/src.sha
 # synthesis of the patched copy with the frozen synthesis script
 eco1-synth: $(ECO1_SYNTH)/$(TOP).synth.v
 
+# The sub-make's own synthesis rule makes this file there.
+ifneq ($(SYNTH_DIR),$(ECO1_SYNTH))
 $(ECO1_SYNTH)/$(TOP).synth.v: $(ECO1_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_SYNTH) STAMPS=$(ECO1_STAMPS)
+endif
 
 # The start: release 1.1's final database as make rebuilds it, which must be
 # byte for byte that of run r16 (the digest in eco/release_1.1.sha256, made
