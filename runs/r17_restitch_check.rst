@@ -19,8 +19,8 @@ build), with ``scripts/restitch_check.tcl`` sourcing the stage's own
 
 ``RESTITCH_CASE`` is ``clean``, ``cut`` or ``inject``. Each run takes about
 8 seconds. The chain order comes out different from the layout's, because
-the scratch session times the clock tree on placement estimates and not
-as the tree stage does, and the check does not depend on the order.
+the scratch session does not time the tree as the tree stage does. The
+check does not depend on the order.
 
 What a broken DEF does
 ----------------------
@@ -59,7 +59,7 @@ first ten differences and stopped the session (exit code 1):
    scan: u_front.u_buffer._2939_/A was driven by u_front.u_buffer.read_pointer\[4\]$_SDFFE_PP0P_/QN 0, now by u_front.u_buffer.read_pointer\[2\]$_SDFFE_PP0P_/QN 0
    scan: u_front.u_buffer._3011_/C2 was driven by u_front.u_buffer.read_pointer\[4\]$_SDFFE_PP0P_/QN 0, now by u_front.u_buffer.read_pointer\[2\]$_SDFFE_PP0P_/QN 0
    ...
-   Error: restitch_check.tcl, 85 scan: restitching changed the driver of 129 pins off the scan path
+   Error: restitch_check.tcl, 82 scan: restitching changed the driver of 129 pins off the scan path
 
 Results
 -------
