@@ -1,6 +1,11 @@
 # Mutants drawn in the logic that ECO 1 changes only: every other module is
 # simulated as written. The change's own configuration draws over the whole
 # block; this one is run with --only mutants.
+#
+# The modules inside fsb_front (beat buffer, combiner, dispatch, hashing and
+# ingress) and inside fsb_row (banks, counter RAMs and crossbar) are kept with
+# their parents and have no entry of their own, because sign-off fails an
+# entry whose module has no instance outside a kept module.
 include = "signoff/jhelum_fsb.limits.toml"
 design = "build/eco1/design.json"
 
@@ -12,35 +17,11 @@ name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.sv"]
 
 [[mutants.keep]]
-module = "fsb_bank"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_beat_buffer"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
 module = "fsb_clock_gate"
 reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
-module = "fsb_combiner"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_counter_ram"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_crc_terms"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
 module = "fsb_delay"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_dispatch"
 reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
@@ -56,19 +37,7 @@ module = "fsb_front"
 reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
-module = "fsb_hash_config"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_hash_stages"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
 module = "fsb_hh_tracker"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_ingress"
 reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
@@ -81,10 +50,6 @@ reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
 module = "fsb_row"
-reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_row_xbar"
 reason = "unchanged by ECO 1; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
