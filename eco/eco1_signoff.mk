@@ -18,7 +18,7 @@ ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(EC
   RTL_CLOCK_GATE_MODEL=$(ECO1_SRC)/tests/models/ICGx1_ASAP7_75t_R.sv \
   -o $(ECO1_LAYOUT)/8_eco.odb -o $(ECO1_LAYOUT)/stamps/eco.sha
 
-.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture
+.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants
 
 # The views' rules hash the final stage's stamp under the name eco.sha.
 $(ECO1_LAYOUT)/stamps/eco.sha: $(ECO1_LAYOUT)/stamps/finish.sha FORCE
@@ -31,16 +31,22 @@ eco1-views: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
 	@$(ECO1_SUBMAKE) views
 	@$(PYTHON) scripts/check_port_budgets.py $(ECO1_VIEWS)/work --out $(ECO1_VIEWS)/reports/port_budgets.txt
 
+# Mutants drawn only in the modules that the change touches, in the default
+# draw of their configuration
+eco1-mutants: $(ECO1_DESIGN)
+	$(SIGNOFF) run signoff/$(TOP)_eco1_mutants.toml --only mutants --out $(SIGNOFF_OUT)/$(TOP)_eco1_mutants
+
 # The change's own checks, as release 1.1's: Vt, floorplan and scan rules,
 # keep-out, equivalence with the patched RTL, the four-state run, the scan
-# shift through every chain at its new length, the stage check, and every
-# port within its budget under the hand-off SDC. Every check runs, and the
-# target fails if any did.
+# shift through every chain at its new length, the stage check, every port
+# within its budget under the hand-off SDC, and the mutants of the touched
+# modules. Every check runs, and the target fails if any did.
 eco1-checks: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
 	@status=0; \
 	for check in vt-report check-keepout equiv fourstate scan-shift; do \
 	  $(ECO1_SUBMAKE) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco1-mutants || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO1_LAYOUT)/8_eco.def --start-def $(LAYOUT)/2_scan.def \
 	  --platform $(PLATFORM) --chains $(ECO1_LAYOUT)/scan_chains_tree.txt || status=1; \
 	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt || status=1; \
