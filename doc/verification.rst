@@ -461,10 +461,10 @@ The hold run
 
 The twelfth run, ``hold``, holds the link in each of the three ways that
 the interface names and then takes the count through every kind of reset.
-It has 6,800 beats, 5 blocks, 54 accesses and 10 resets, and ran 23,949
-cycles in 0.8 s. A settled read starts 250 cycles after the last beat
-before an idle gap of 450 cycles (550 when ``STATUS`` and
-``BLOCKS_CLOSED`` are read too). The colliding beats all put both lanes on
+It has 8,250 beats, 7 blocks, 260 accesses and 13 resets, and ran 304,558
+cycles in 11.1 s, 276,500 of them with ``sk_tready`` low. A settled read
+starts 250 cycles after the last beat before an idle gap of 450 cycles
+(550 when ``STATUS`` and ``BLOCKS_CLOSED`` are read too). The colliding beats all put both lanes on
 two buckets of the same bank in every row (one group of 17 keys), so the
 link takes one descriptor a cycle. Collisions spread over the banks, as in
 ``collide``, are absorbed by the bank queues and hardly hold the link.
@@ -512,9 +512,30 @@ link takes one descriptor a cycle. Collisions spread over the banks, as in
        the first, ``STATUS`` polled, 0 or ``0x4`` before ``0x5``. Settled
        reads.
      - 192 each
+   * - ``presetn`` alone, then after 250 beats ``rst_n`` alone for 400
+       cycles, 13.37 ns after an APB grid edge
+     - Read while ``rst_n`` is low, after a transfer has landed in the
+       core reset. ``STATUS`` ``0x5``, ``BLOCKS_CLOSED`` as before the
+       reset, ``HOLD_CYCLES`` a window read. Settled reads.
+     - 534, then 192
+   * - Both resets, ``presetn`` for 4 ``pclk`` cycles and ``rst_n`` for
+       400 core cycles
+     - ``STATUS``, ``BLOCKS_CLOSED`` and ``HOLD_CYCLES`` all 0 while
+       ``rst_n`` is low, about ten ``pclk`` edges after ``presetn`` rose.
+       Settled reads.
+     - 0, then 192
+   * - ``sk_tready`` low 11 times for 25,000 cycles from beat 5 of a
+       stream, a marker 100 beats later, then 300 beats
+     - Settled read, with bit 18 of the count set
+     - 275,878
    * - A last block, then the settled reads of every run
      - ``STATUS``, ``BLOCKS_CLOSED``, ``HOLD_CYCLES`` settled and grown
-     - 390
+     - 276,083
+   * - Every free address one bit away from a register (93 of them)
+     - A write and a read of each complete with ``apb_pslverr`` high, the
+       read returns 0, and the seven read-write registers then read back
+       their reset values
+     -
 
 Every core reset in the run, the one at time zero included, has a beat
 offered through the whole initialization pass, and a settled read follows
@@ -524,7 +545,20 @@ An RTL variant that armed the counter from the initialization-done status
 read 294 at the first settled read, where the bench counted 292, and
 failed the run.
 
-The twelve runs took 6.05 s of simulation together in the change's
+The status registers keep their last value while the core is in reset, but
+the refresh loop can still make a transfer then, copying the core side's
+hold register. That happens when the request already matches the
+acknowledge that the core reset clears. After the APB reset alone the loop
+runs in rounds of four ``pclk`` edges, with its toggles on edges of the APB
+grid, so a core reset 13.37 ns after a grid edge has a transfer inside it
+at either polarity of the request. With the step moved by 1 to 63 beats,
+which covers both parities, an RTL variant whose hold register loads in
+every cycle still failed the run at its ``STATUS`` read.
+
+Bit 18 is the highest bit of the count that the bench reaches. The
+275,000 cycles of stalls take 10 of the run's 11 s.
+
+The twelve runs took 16.7 s of simulation together in the change's
 sign-off (``rtl_simulation_s``), against the limit of 40 s.
 
 Unit benches
@@ -637,10 +671,150 @@ and ``0xFFC`` are as they were. In ``fsb_apb_tb.sv`` the sample of the
 status hold register grew from 34 to 66 bits, so that its age check covers
 the new bits.
 
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/jhelum_fsb_eco1_mutants.toml`` draws the sign-off's mutants only
+in the modules that ECO 1 touches (``fsb_apb_regs``, ``fsb_config_cdc``,
+``fsb_hold_counter`` and the top). Every other module is simulated as
+written. ``make eco1-mutants`` runs its default draw, and ``make
+eco1-checks`` runs it with the change's other own checks. Its first run
+left 7 survivors, all on lines that release 1.1 already had. We ran the
+default draw and the draws of ``--seed`` 2, 3 and 4 with the tests below.
+Every mutant on a line that the RTL patch adds or changes was caught in
+all four draws.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Draw
+     - Caught
+     - Equivalent
+     - Survived
+     - Survivors
+   * - default
+     - 44
+     - 2
+     - 6
+     - 6, 30, 95, 96, 102, 109
+   * - seed 2
+     - 46
+     - 0
+     - 4
+     - 9, 12, 18, 107
+   * - seed 3
+     - 42
+     - 2
+     - 8
+     - 1, 8, 15, 21, 91, 98, 101, 106
+   * - seed 4
+     - 46
+     - 1
+     - 4
+     - 20, 23, 28, 97
+
+Both bars were met in every draw (86.7 to 93.3% over all modules, 80 to
+95% in control logic). The mutants that we answered with a test are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mutant
+     - What it changes at the ports
+     - Test
+   * - ``request`` reset to 1 (default 21)
+     - After both resets, with ``rst_n`` still low, a transfer is taken
+       at once and the status registers show the values from before the
+       core reset, ``STATUS`` ``0x5``.
+     - Hold run, both resets with ``rst_n`` held 400 cycles: the three
+       status registers must read 0.
+   * - ``status_hold`` loaded in every cycle (seed 4 105, on a changed
+       line)
+     - A transfer inside a core reset copies the core's reset values, so
+       ``STATUS`` reads ``0x4`` and ``BLOCKS_CLOSED`` 0.
+     - Hold run, reads inside a 400-cycle core reset that has a
+       transfer in it.
+   * - Bit 18 of the count stuck at 0 in the increment (seed 4 29, on an
+       added line)
+     - ``HOLD_CYCLES`` loses 2^18 after 2^18 held cycles.
+     - Hold run, 275,878 held cycles before a settled read.
+   * - ``beat_popped`` inverted into the top's return delay (seed 3 24)
+     - The dispatch window closes early. Every beat is still right, but
+       ``workload`` takes one descriptor a cycle instead of two.
+     - The bench now fails a run whose spread or collide figure falls
+       below the interface's throughput (2,000 and 1,000 descriptors per
+       1,000 cycles).
+   * - ``paddr[1]`` stuck at 0 in the decode of ``SEED_ROW2`` (seed 4 13)
+     - A write to ``0x01A`` completes without ``apb_pslverr``.
+     - Hold run, every free address one bit from a register.
+
+Each test was seen to fail on an RTL copy with the change made by hand.
+The rest are survivors, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Survivors
+     - Reason
+   * - APB outputs between accesses: ``psel`` stuck at 1 in ``respond``
+       (default 6), ``respond`` stuck at 1 (default 96, seed 4 20), the
+       reset value of ``prdata`` (default 30), ``pslverr`` cleared when
+       not responding (seed 2 18)
+     - They change ``apb_pready``, ``apb_prdata`` or ``apb_pslverr`` only
+       in cycles that are not an access phase. Every edge that raises
+       ``pready`` also loads ``prdata`` and ``pslverr`` from the access in
+       its setup phase, so each completed access sees the same values. An
+       APB master samples the three only where an access phase ends, and
+       the interface states nothing for other cycles. No master can tell,
+       and we add no requirement for it.
+   * - ``psel & penable`` stuck at 1 in ``complete`` (seed 2 12)
+     - ``complete`` then follows ``pready``, which under the APB protocol
+       is high only in an access phase. The two differ only for a master
+       that drops ``penable`` inside a transfer. The prover takes any
+       inputs, so it cannot settle it.
+   * - When the configuration hold loads: ``loop_state == LOOP_LOAD``
+       stuck at 1 (default 95, seed 3 91), inverted (default 109) or
+       stuck at 0 (seed 2 107), ``acknowledged`` stuck at 1 there (seed 4
+       23), ``loop_state == LOOP_WAIT`` stuck at 1 in ``acknowledged``
+       (seed 3 8), and the load's reset gate stuck or inverted (seed 3 1,
+       98, 106)
+     - The hold loads in more cycles, or fewer. In a zero-delay
+       simulation the core takes ``cfg_data`` three or four core cycles
+       after the request toggles, before the next ``pclk`` edge, so it
+       always gets a whole copy of the registers, at most one ``pclk``
+       edge newer or, for 107, one round older after an APB reset. The
+       interface lets such a write apply from either marker. The harm is a
+       hold that changes while the toggle crosses in silicon. The APB unit
+       bench requires ``cfg_data`` to be a ``pclk`` period old at every
+       strobe, and it fails 95 and 109 (2.9 ns). We did not run it on the
+       others of this group.
+   * - Loop and settle timing: the loop's next state after ``WAIT``
+       (default 102), and the core's 48-cycle settle after a reset (seed
+       2 9, seed 3 21 and 101, seed 4 97)
+     - 102 takes five ``pclk`` edges a round instead of four. In the unit
+       bench its longest write delivery grew from 53.8 to 63.8 ns and its
+       longest ``HOLD_CYCLES`` lag from 83 to 94 core cycles, against
+       200 ns, and ``STATUS`` bit 0 still came back 10 edges after an APB
+       reset. The settle mutants answer 2 to 48 cycles sooner after a
+       core reset. The settle guards a short core reset that meets an
+       acknowledge in flight, and in a zero-delay simulation that race
+       only decides which whole value is taken. The interface bounds
+       neither.
+   * - ``status_apb[62]`` stuck at 0 while no transfer lands (seed 3 15)
+     - Bit 28 of ``HOLD_CYCLES``, which needs 2^28 held cycles (0.26 s).
+   * - ``prst`` stuck at 0 (seed 4 28)
+     - Not explained. An RTL copy with ``prst`` tied low fails
+       ``workload`` at its first stream beat, but the sign-off's run of
+       this mutant passes every run. It stays open.
+
 Not covered by the ECO 1 tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The wrap at 32 bits, tested at widths 4 and 6 only.
+* The wrap at 32 bits, tested at widths 4 and 6 only, and bits 19 to 31
+  of the count at the top level.
 * ``scan_en`` high through the count's clock gate, as for every other
   gated group (*Netlist checks*).
 * The one-cycle lag of the count behind the hold, which lies inside the
