@@ -38,3 +38,5 @@ eco1-synth: $(ECO1_SYNTH)/$(TOP).synth.v
 
 $(ECO1_SYNTH)/$(TOP).synth.v: $(ECO1_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_SYNTH) STAMPS=$(ECO1_STAMPS)
+
+include flow/eco1.mk

@@ -1,0 +1,131 @@
+# ECO 1, routing: the nets that the change touched are routed again on
+# release 1.1's wiring, the rows are filled, and the block is timed on the
+# layout's extraction.
+
+source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] eco1_settings.tcl]
+source [file join [file dirname [info script]] eco1_procs.tcl]
+
+read_corners $corners(layout)
+open_stage $::env(ECO1_ROUTE_FROM)
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set reports $layout_dir/reports
+file delete $reports/eco1_summary.txt
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::layout_dir/$name.spef
+  read_spef $::layout_dir/$name.spef
+}
+
+proc stale_nets {} {
+  set found [touched_nets]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_marked $net] && $net ni $found} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Incremental routing
+# The edits were made in earlier sessions, which the incremental global
+# router did not see; each stale net is taken off one pin and put back on
+# it so that the router counts it as changed. Its old wire is destroyed.
+proc route_stale {label} {
+  global reports eco1_route
+  remove_fillers
+  global_route -start_incremental
+  set stale [stale_nets]
+  set rerouted 0
+  foreach net $stale {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      connect_pin $iterm $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco1: $label reroutes $rerouted nets"
+  set pin_columns [close_sram_pin_columns]
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco1_route_$label.rpt -droute_end_iter $eco1_route(end_iterations) -verbose 1
+  foreach obstruction $pin_columns {
+    odb::dbObstruction_destroy $obstruction
+  }
+  filler_placement $::finish(fillers)
+  global_connect
+  check_placement -verbose
+  return $rerouted
+}
+
+# What is left to mend: setup at SS, hold at SS and FF, limits and router
+# markers, as the release's change stage counts them.
+proc violations {label} {
+  global reports corners
+  set figures [timing_summary $reports/eco1_summary.txt $label]
+  set found {}
+  if {[dict get $figures setup_wns] < 0} {
+    lappend found "setup [format %.1f [dict get $figures setup_wns]] ps"
+  }
+  foreach corner $corners(hold) {
+    if {[dict get $figures hold_wns_$corner] < 0} {
+      lappend found "hold at $corner [format %.1f [dict get $figures hold_wns_$corner]] ps"
+    }
+  }
+  set limits [limit_violations]
+  if {$limits > 0} {
+    lappend found "$limits slew, load or fanout limits"
+  }
+  drt::check_drc -output_file $reports/eco1_drc_$label.rpt
+  lassign [router_markers $reports/eco1_drc_$label.rpt] markers fixed
+  if {$markers > 0} {
+    lappend found "$markers router markers"
+  }
+  set line "$label: limits $limits, router markers $markers on nets and $fixed between fixed shapes;\
+    [expr {[llength $found] ? [join $found {, }] : {nothing to mend}}]"
+  set out [open $reports/eco1_summary.txt a]
+  puts $out $line
+  close $out
+  puts "eco1: $line"
+  return $found
+}
+
+set rerouted [route_stale routed]
+extract 6_route
+set found [violations routed]
+
+# Repair rounds on extraction
+# Anything left after routing is repaired on the extracted wires, again on
+# the changed nets alone, and those nets are routed once more.
+for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr round} {
+  remove_fillers
+  set before [cell_snapshot]
+  set held [hold_start_cells]
+  repair_design_with_scan_enable
+  repair_timing -setup -setup_margin $eco1_repair(setup_margin)
+  repair_hold $eco1_repair(hold_margin) -hold_missed_only
+  release_start_cells $held
+  legalize_new_cells $before $eco1_place(window_max)
+  lassign [compare_cells $before] added resized moved
+  puts "eco1: round $round added $added cells, resized $resized and moved $moved start cells"
+  incr rerouted [route_stale round_$round]
+  extract 6_route
+  set found [violations round_$round]
+}
+
+report_paths $reports/eco1 $corners(setup) $eco1_route(report_paths)
+set out [open $reports/eco1_summary.txt a]
+puts $out "nets routed again: $rerouted"
+if {[llength $found]} {
+  puts $out "left: [join $found {, }]"
+}
+close $out
+save_stage 6_route
+if {[llength $found]} {
+  puts "eco1: left after routing: [join $found {, }]"
+}

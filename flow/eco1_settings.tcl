@@ -1,0 +1,45 @@
+# Layout settings of ECO 1 (release 1.2) on the routed database of release 1.1,
+# one array per stage of the change
+
+# netlist
+set eco1_netlist(prefix) eco1_
+set eco1_netlist(patch) patch.txt
+set eco1_netlist(removed_file) eco1_removed.txt
+set eco1_netlist(added_file) eco1_added.txt
+
+# placement
+# New cells go to free sites within this distance of the centre of their
+# connections, in um, growing by the step until legalization finds room.
+set eco1_place(window) 10.0
+set eco1_place(window_step) 10.0
+set eco1_place(window_max) 60.0
+
+# clock and scan
+# The 32 count flops hang on the new clock gate, about 20 fF of clock pins
+# and their wire. ICGx3 keeps them near the slew of the release's leaves
+# (under 40 ps at SS on placement estimates); a buffer follows the gate
+# only if the slew at the count flops passes the target.
+set eco1_clock(gate_cell) ICGx3_ASAP7_75t_R
+set eco1_clock(buffer) BUFx4_ASAP7_75t_L
+set eco1_clock(slew_target) 45
+set eco1_clock(leaf_sinks) 64
+set eco1_clock(chains_file) scan_chains_tree.txt
+
+# repair
+set eco1_repair(setup_margin) 5
+set eco1_repair(hold_margin) 5
+set eco1_repair(rounds) 2
+
+# routing
+set eco1_route(end_iterations) 64
+set eco1_route(report_paths) 20
+
+# Printed a stage at a time, one setting a line, for make's content stamps:
+# tclsh flow/eco1_settings.tcl STAGE...
+if {[info exists argv0] && [file tail $argv0] eq "eco1_settings.tcl"} {
+  foreach stage $argv {
+    foreach name [lsort [array names eco1_$stage]] {
+      puts "eco1_$stage\($name\) [string map {\n { }} [set eco1_${stage}($name)]]"
+    }
+  }
+}
