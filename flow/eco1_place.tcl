@@ -69,6 +69,24 @@ if {[llength $left]} {
   error "eco1: [llength $left] new cells connect to nothing placed, such as [[lindex $left 0] getName]"
 }
 
+# The new clock gate and its flops start together at their mean place, so
+# that the gated net stays short.
+foreach inst $fresh {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set group [list $inst]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend group [$iterm getInst]
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap cell $group {lindex [$cell getLocation] 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap cell $group {lindex [$cell getLocation] 1}]] / [llength $group]}]
+    foreach cell $group {
+      $cell setLocation $x $y
+    }
+  }
+}
+
 # Legalization
 # A window that finds no room is widened.
 set window $eco1_place(window)

@@ -122,20 +122,43 @@ proc release_start_cells {held} {
   }
 }
 
+# Sizing new cells up in repair makes room by shifting neighbours, start
+# cells among them, a site or two. Those go back to their places first.
+proc restore_start_cells {before} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[is_new $inst] || ![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  if {$restored} {
+    puts "eco1: $restored start cells put back where they stood"
+  }
+  return $restored
+}
+
 # New cells are legalized with every start cell LOCKED, as the release's
-# change rounds do, and the start cells are PLACED again after.
+# change rounds do, and the start cells take their own status again after.
 proc legalize_new_cells {before window} {
   tag_cells_since $before
+  restore_start_cells $before
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {![is_new $inst] && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [list $inst $status]
     }
   }
   set status [catch {detailed_placement -max_displacement [list $window $window]} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach entry $locked {
+    lassign $entry inst placement
+    $inst setPlacementStatus $placement
   }
   if {$status} {
     error "eco1: legalization of the new cells failed: $message"

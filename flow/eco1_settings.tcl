@@ -9,10 +9,10 @@ set eco1_netlist(added_file) eco1_added.txt
 
 # placement
 # New cells go to free sites within this distance of the centre of their
-# connections, in um, growing by the step until legalization finds room.
-set eco1_place(window) 10.0
-set eco1_place(window_step) 10.0
-set eco1_place(window_max) 60.0
+# connections, in whole um, growing by the step until legalization finds room.
+set eco1_place(window) 10
+set eco1_place(window_step) 10
+set eco1_place(window_max) 60
 
 # clock and scan
 # The 32 count flops hang on the new clock gate, about 20 fF of clock pins
@@ -29,6 +29,9 @@ set eco1_clock(chains_file) scan_chains_tree.txt
 set eco1_repair(setup_margin) 5
 set eco1_repair(hold_margin) 5
 set eco1_repair(rounds) 2
+# The repair moves cells along late paths and, on a near miss, changes the
+# clock tree a little; both would move start cells, so both are off.
+set eco1_repair(options) {-skip_cell_moves -skip_last_gasp -skip_placing_again}
 
 # routing
 set eco1_route(end_iterations) 64
