@@ -66,7 +66,7 @@ PLACE1_CMD = $(call eco1_stage,place,flow/eco1_place.tcl)
 
 $(ECO1_STAMPS_LAYOUT)/place.sha: $(ECO1_STAMPS_LAYOUT)/netlist.sha FORCE
 	@$(call content_stamp,$@,$< flow/eco1_place.tcl $(ECO1_TCL),\
-	  $(call layout_settings,flow floorplan) $(call backend_settings,finish) $(call eco1_settings,place) $(PLACE1_CMD))
+	  $(call layout_settings,flow floorplan) $(call backend_settings,finish) $(call eco1_settings,netlist place) $(PLACE1_CMD))
 
 $(ECO1_LAYOUT)/2_place.odb: $(ECO1_STAMPS_LAYOUT)/place.sha $(ECO1_LAYOUT)/1_netlist.odb
 	@$(PLACE1_CMD)

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] eco1_procs.tcl]
 open_stage 1_netlist
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set prefix $eco1_netlist(prefix)
 
 remove_fillers
 set before [cell_snapshot]
@@ -69,6 +70,45 @@ if {[llength $left]} {
   error "eco1: [llength $left] new cells connect to nothing placed, such as [[lindex $left 0] getName]"
 }
 
+# Groups
+# The cells of a new module start together at the mean of the start cells
+# that the module connects to: the hold counter so lands by the ingress,
+# whose handshake it counts, and only its 32 count bits cross to the status
+# crossing.
+foreach group $eco1_place(groups) {
+  set members {}
+  foreach inst $fresh {
+    if {[regexp "^(${prefix})?${group}\[._\]" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set points {}
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+      foreach other [$net getITerms] {
+        if {![is_new [$other getInst]]} {
+          lappend points [[$other getInst] getLocation]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  if {![llength $members] || ![llength $points]} {
+    error "eco1: group $group has no new cells or no start cells around it"
+  }
+  set x [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+  foreach inst $members {
+    $inst setLocation $x $y
+  }
+  puts [format "eco1: group %s, %d cells, starts at %.1f %.1f um" $group [llength $members] [microns $x] [microns $y]]
+}
+
 # The new clock gate and its flops start together at their mean place, so
 # that the gated net stays short.
 foreach inst $fresh {
@@ -88,7 +128,10 @@ foreach inst $fresh {
 }
 
 # Legalization
-# A window that finds no room is widened.
+# New cells keep free sites beside them, so that the rows they land in stay
+# about as full as around them and the nets of release 1.1 that pass by
+# need no detour. A window that finds no room is widened.
+set_placement_padding -instances $fresh -left $eco1_place(padding) -right $eco1_place(padding)
 set window $eco1_place(window)
 while {[catch {legalize_new_cells $before $window} message]} {
   set window [expr {$window + $eco1_place(window_step)}]
@@ -97,6 +140,7 @@ while {[catch {legalize_new_cells $before $window} message]} {
   }
   puts "eco1: legalization widened to $window um"
 }
+set_placement_padding -instances $fresh -left 0 -right 0
 lassign [compare_cells $before] added resized moved
 if {$moved || $resized} {
   error "eco1: $moved start cells moved and $resized resized in placement"

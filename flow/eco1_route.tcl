@@ -20,10 +20,49 @@ proc extract {name} {
   read_spef $::layout_dir/$name.spef
 }
 
+# Nets with a pin on a new cell, nets that lost a pin, and nets whose wire
+# a repair took away
 proc stale_nets {} {
   set found [touched_nets]
+  set listed [dict create]
+  foreach net $found {
+    dict set listed [$net getName] 1
+  }
   foreach net [[ord::get_db_block] getNets] {
-    if {[is_marked $net] && $net ni $found} {
+    if {[dict exists $listed [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[is_marked $net] || ([$net getWire] eq "NULL" && $pins >= 2)} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Nets that a repair round changed: new, without a wire, with other pins,
+# or with a cell that was resized or placed anew
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $nets
+}
+
+proc changed_since {nets cells} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set changed [expr {[$net getWire] eq "NULL" || ![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $cells [$inst getName]] || [lrange [dict get $cells [$inst getName]] 0 3] ne $now} {
+        set changed 1
+      }
+    }
+    if {$changed} {
       lappend found $net
     }
   }
@@ -34,11 +73,10 @@ proc stale_nets {} {
 # The edits were made in earlier sessions, which the incremental global
 # router did not see; each stale net is taken off one pin and put back on
 # it so that the router counts it as changed. Its old wire is destroyed.
-proc route_stale {label} {
+proc route_stale {label stale} {
   global reports eco1_route
   remove_fillers
   global_route -start_incremental
-  set stale [stale_nets]
   set rerouted 0
   foreach net $stale {
     set iterm [lindex [$net getITerms] 0]
@@ -95,9 +133,36 @@ proc violations {label} {
   return $found
 }
 
-set rerouted [route_stale routed]
+set rerouted [route_stale routed [stale_nets]]
 extract 6_route
 set found [violations routed]
+
+# Start nets on failing paths
+# The wires that the router moved aside can cost a path of release 1.1 a few
+# ps. The nets of such paths are opened to new buffers in the repair round,
+# while their cells stay as they are.
+proc open_failing_nets {} {
+  global corners
+  set opened 0
+  set searches [list max $corners(setup)]
+  foreach corner $corners(hold) {
+    lappend searches min $corner
+  }
+  foreach {delay corner} $searches {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net eq ""} continue
+        set net [sta::sta_to_db_net $net]
+        if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && ![string match port_* [$net getName]]} {
+          $net setDoNotTouch 0
+          incr opened
+        }
+      }
+    }
+  }
+  return $opened
+}
 
 # Repair rounds on extraction
 # Anything left after routing is repaired on the extracted wires, again on
@@ -105,7 +170,10 @@ set found [violations routed]
 for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr round} {
   remove_fillers
   set before [cell_snapshot]
+  set connections [net_snapshot]
   set held [hold_start_cells]
+  set opened [open_failing_nets]
+  puts "eco1: round $round opens $opened start nets on failing paths to buffering"
   repair_design_with_scan_enable
   repair_timing -setup -setup_margin $eco1_repair(setup_margin) {*}$eco1_repair(options)
   repair_hold $eco1_repair(hold_margin) -hold_missed_only {*}$eco1_repair(options)
@@ -113,7 +181,15 @@ for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr rou
   legalize_new_cells $before $eco1_place(window_max)
   lassign [compare_cells $before] added resized moved
   puts "eco1: round $round added $added cells, resized $resized and moved $moved start cells"
-  incr rerouted [route_stale round_$round]
+  set out [open $reports/eco1_summary.txt a]
+  puts $out "round_$round: $opened start nets on failing paths opened to buffering; $added cells added, $resized start cells resized, $moved moved"
+  close $out
+  set stale [changed_since $connections $before]
+  if {![llength $stale]} {
+    puts "eco1: round $round changed nothing"
+    break
+  }
+  incr rerouted [route_stale round_$round $stale]
   extract 6_route
   set found [violations round_$round]
 }

@@ -13,6 +13,10 @@ set eco1_netlist(added_file) eco1_added.txt
 set eco1_place(window) 10
 set eco1_place(window_step) 10
 set eco1_place(window_max) 60
+# New modules whose cells start as one group
+set eco1_place(groups) {u_hold_counter}
+# Free sites each side of a new cell
+set eco1_place(padding) 1
 
 # clock and scan
 # The 32 count flops hang on the new clock gate, about 20 fF of clock pins
