@@ -4,7 +4,7 @@
 
 ECO1_LAYOUT ?= $(ECO1)/layout
 ECO1_NETLIST = $(ECO1_SYNTH)/$(TOP).synth.v
-ECO1_STAMPS_LAYOUT = $(ECO1_LAYOUT)/stamps
+ECO1_STAMPS_LAYOUT = $(ECO1_LAYOUT)/eco1_stamps
 ECO1_ANALYSIS = $(ECO1)/netlist
 ECO1_ENV = LAYOUT_DIR='$(ECO1_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)' \
   LAYOUT_NETLIST='$(ECO1_NETLIST)' LAYOUT_SDC='$(LAYOUT_SDC)' CTS_ARGS='$(CTS_ARGS)' \
@@ -20,7 +20,7 @@ eco1-netlist: $(ECO1_LAYOUT)/1_netlist.odb
 eco1-place: $(ECO1_LAYOUT)/2_place.odb
 eco1-clock: $(ECO1_LAYOUT)/3_clock.odb
 eco1-repair: $(ECO1_LAYOUT)/4_repair.odb
-eco1-route: $(ECO1_LAYOUT)/6_route.odb
+eco1-route: $(ECO1_LAYOUT)/6_eco_route.odb
 eco1-finish: $(ECO1_LAYOUT)/8_eco.gds
 
 # $(call eco1_stage,NAME,SCRIPT): one stage in a fresh session
@@ -106,7 +106,7 @@ $(ECO1_STAMPS_LAYOUT)/route.sha: $(ECO1_ROUTE_STAMP) FORCE
 	@$(call content_stamp,$@,$< flow/eco1_route.tcl $(ECO1_TCL) $(LAYOUT_SDC_FILES),\
 	  $(call backend_settings,corners route finish) $(call eco1_settings,place repair route) $(ROUTE1_CMD))
 
-$(ECO1_LAYOUT)/6_route.odb: $(ECO1_STAMPS_LAYOUT)/route.sha $(ECO1_LAYOUT)/$(ECO1_ROUTE_FROM).odb
+$(ECO1_LAYOUT)/6_eco_route.odb: $(ECO1_STAMPS_LAYOUT)/route.sha $(ECO1_LAYOUT)/$(ECO1_ROUTE_FROM).odb
 	@$(ROUTE1_CMD)
 	@cat $(ECO1_LAYOUT)/reports/eco1_summary.txt
 
@@ -121,7 +121,7 @@ $(ECO1_STAMPS_LAYOUT)/finish.sha: $(ECO1_STAMPS_LAYOUT)/route.sha FORCE
 	@$(call content_stamp,$@,$< flow/eco1_finish.tcl flow/merge_gds.py scripts/eco1_figures.py $(ECO1_TCL),\
 	  $(call backend_settings,finish) $(FINISH1_CMD) $(ECO1_FIGURES_CMD) $(call gds_merge,D,G,L))
 
-$(ECO1_LAYOUT)/8_eco.odb: $(ECO1_STAMPS_LAYOUT)/finish.sha $(ECO1_LAYOUT)/6_route.odb
+$(ECO1_LAYOUT)/8_eco.odb: $(ECO1_STAMPS_LAYOUT)/finish.sha $(ECO1_LAYOUT)/6_eco_route.odb
 	@$(FINISH1_CMD)
 	@$(call keepout_check,$(ECO1_LAYOUT)/8_eco.def)
 	@$(ECO1_FIGURES_CMD)

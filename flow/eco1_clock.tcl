@@ -69,13 +69,17 @@ proc leaf_driver_centre {net} {
 }
 
 # Each sink goes to the leaf net whose driver is nearest, among leaves
-# that have room left.
+# that have room left: no more sinks than the tree's own clusters, and only
+# a few new ones on any leaf, so that the leaf's slew and arrival barely
+# move for the registers already on it.
+set joined [dict create]
 proc join_leaf {inst pin leaves} {
   set here [centre $inst]
   set best ""
   set best_distance 1e18
   foreach net $leaves {
-    if {[llength [$net getITerms]] > $::eco1_clock(leaf_sinks)} continue
+    set added [expr {[dict exists $::joined [$net getName]] ? [dict get $::joined [$net getName]] : 0}]
+    if {[llength [$net getITerms]] - 1 >= $::eco1_clock(leaf_sinks) || $added >= $::eco1_clock(new_per_leaf)} continue
     set far [distance $here [leaf_driver_centre $net]]
     if {$far < $best_distance} {
       set best $net
@@ -86,6 +90,7 @@ proc join_leaf {inst pin leaves} {
     error "eco1: no leaf net with room for [$inst getName]"
   }
   connect_pin [$inst findITerm $pin] $best
+  dict incr ::joined [$best getName]
   return [list $best [expr {double($best_distance) / $::units}]]
 }
 

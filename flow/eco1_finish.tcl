@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] eco1_settings.tcl]
 
-open_stage 6_route
+open_stage 6_eco_route
 check_placement -verbose
 
 set fillers 0

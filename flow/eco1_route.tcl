@@ -134,7 +134,7 @@ proc violations {label} {
 }
 
 set rerouted [route_stale routed [stale_nets]]
-extract 6_route
+extract 6_eco_route
 set found [violations routed]
 
 # Start nets on failing paths
@@ -190,18 +190,32 @@ for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr rou
     break
   }
   incr rerouted [route_stale round_$round $stale]
-  extract 6_route
+  extract 6_eco_route
   set found [violations round_$round]
+}
+
+# Clock slew at the new registers and the new clock gate
+set worst 0.0
+set worst_pin ""
+foreach inst [$block getInsts] {
+  if {![is_new $inst] || ![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+  set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
 }
 
 report_paths $reports/eco1 $corners(setup) $eco1_route(report_paths)
 set out [open $reports/eco1_summary.txt a]
+puts $out [format "clock slew at the new registers and clock gate: worst %.1f ps at %s (layout corners, extracted)" $worst $worst_pin]
 puts $out "nets routed again: $rerouted"
 if {[llength $found]} {
   puts $out "left: [join $found {, }]"
 }
 close $out
-save_stage 6_route
+save_stage 6_eco_route
 if {[llength $found]} {
   puts "eco1: left after routing: [join $found {, }]"
 }

@@ -24,9 +24,13 @@ set eco1_place(padding) 1
 # (under 40 ps at SS on placement estimates); a buffer follows the gate
 # only if the slew at the count flops passes the target.
 set eco1_clock(gate_cell) ICGx3_ASAP7_75t_R
-set eco1_clock(buffer) BUFx4_ASAP7_75t_L
+set eco1_clock(buffer) BUFx8_ASAP7_75t_L
 set eco1_clock(slew_target) 45
-set eco1_clock(leaf_sinks) 64
+# A leaf net takes new sinks up to the tree's cluster size, and at most
+# this many new ones. With no limit, the 32 new status_hold flops all joined
+# one leaf, whose register clock slew rose to 51.6 ps at TT.
+set eco1_clock(leaf_sinks) 48
+set eco1_clock(new_per_leaf) 8
 set eco1_clock(chains_file) scan_chains_tree.txt
 
 # repair
