@@ -61,3 +61,5 @@ $(ECO1_STAMPS)/start.sha: $(LAYOUT)/8_eco.odb $(ECO1_START_DIGEST)
 	fi; \
 	echo "eco1: start $(ECO1_START) is release 1.1's database, sha256 $$actual"; \
 	echo "$$actual  $(ECO1_START)" > $@
+
+include flow/eco1.mk
