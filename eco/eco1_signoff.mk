@@ -21,7 +21,7 @@ ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(EC
 .PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants
 
 # The views' rules hash the final stage's stamp under the name eco.sha.
-$(ECO1_LAYOUT)/stamps/eco.sha: $(ECO1_LAYOUT)/stamps/finish.sha FORCE
+$(ECO1_LAYOUT)/stamps/eco.sha: $(ECO1_LAYOUT)/eco1_stamps/finish.sha FORCE
 	@$(call content_stamp,$@,$<,eco1 final)
 
 eco1-gds: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
@@ -62,9 +62,9 @@ eco1-signoff: eco1-gds
 
 # CI: the change through detailed routing with its stage checks, and the
 # function checks of its configuration
-eco1-ci: $(ECO1_LAYOUT)/6_route.odb
+eco1-ci: $(ECO1_LAYOUT)/6_eco_route.odb
 	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt
-	$(call keepout_check,$(ECO1_LAYOUT)/6_route.def)
+	$(call keepout_check,$(ECO1_LAYOUT)/6_eco_route.def)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only $(ECO1_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco1-function
 
 # Picture of the change's routed database with its new cells marked, and the

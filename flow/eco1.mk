@@ -12,7 +12,7 @@ ECO1_ENV = LAYOUT_DIR='$(ECO1_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)
 ECO1_TCL = flow/eco1_settings.tcl $(BACKEND_TCL)
 eco1_settings = $(shell tclsh flow/eco1_settings.tcl $(1))
 
-.PHONY: eco1 eco1-analysis eco1-netlist eco1-place eco1-clock eco1-repair eco1-route eco1-finish eco1-keepout
+.PHONY: eco1 eco1-analysis eco1-netlist eco1-place eco1-clock eco1-repair eco1-route eco1-ports eco1-finish eco1-keepout
 
 eco1: eco1-finish
 eco1-analysis: $(ECO1_ANALYSIS)/patch.txt
@@ -21,6 +21,7 @@ eco1-place: $(ECO1_LAYOUT)/2_place.odb
 eco1-clock: $(ECO1_LAYOUT)/3_clock.odb
 eco1-repair: $(ECO1_LAYOUT)/4_repair.odb
 eco1-route: $(ECO1_LAYOUT)/6_eco_route.odb
+eco1-ports: $(ECO1_LAYOUT)/7_ports.odb
 eco1-finish: $(ECO1_LAYOUT)/8_eco.gds
 
 # $(call eco1_stage,NAME,SCRIPT): one stage in a fresh session
@@ -31,8 +32,8 @@ eco1_stage = mkdir -p $(ECO1_LAYOUT)/logs && echo 'eco1: $(1)' && \
 
 # The start stamp hashes the content of the start DEF and the ECO netlist,
 # so that a rebuilt release 1.1 or a new patch reruns the whole chain.
-$(ECO1_STAMPS_LAYOUT)/start.sha: FORCE | $(ECO1_NETLIST)
-	@$(call content_stamp,$@,$(LAYOUT)/8_eco.def $(ECO1_NETLIST) $(SYNTH_DIR)/$(TOP).synth.v,eco1 start)
+$(ECO1_STAMPS_LAYOUT)/start.sha: $(ECO1_STAMPS)/start.sha FORCE | $(ECO1_NETLIST)
+	@$(call content_stamp,$@,$< $(LAYOUT)/8_eco.def $(ECO1_NETLIST) $(SYNTH_DIR)/$(TOP).synth.v,eco1 start)
 
 # Analysis of the two netlists: the patch and the estimate of the change
 ECO1_ANALYSIS_LIBS = $(filter %.lib %.lib.gz,$(SYNTH_LIBS))
@@ -110,6 +111,23 @@ $(ECO1_LAYOUT)/6_eco_route.odb: $(ECO1_STAMPS_LAYOUT)/route.sha $(ECO1_LAYOUT)/$
 	@$(ROUTE1_CMD)
 	@cat $(ECO1_LAYOUT)/reports/eco1_summary.txt
 
+# port budgets under the hand-off SDC, mended in place on the routed change
+PORTS1_CMD = mkdir -p $(ECO1_LAYOUT)/logs && echo 'eco1: ports' && \
+  { $(ECO1_ENV) ECO1_PORTS_IN='$(ECO1_LAYOUT)/6_eco_route.odb' ECO1_PORTS_ODB='$(ECO1_LAYOUT)/7_ports.odb' \
+    ECO1_PORTS_DEF='$(ECO1_LAYOUT)/7_ports.def' ECO1_PORTS_REPORTS='$(ECO1_LAYOUT)/reports' \
+    $(call layout_run,flow/eco1_ports.tcl,$(ECO1_LAYOUT)/logs/ports.log) || \
+    { tail -30 $(ECO1_LAYOUT)/logs/ports.log; exit 1; } ; } && \
+  echo "ports: `cat $(ECO1_LAYOUT)/logs/ports.log.time`"
+eco1_ports_settings = $(shell tclsh flow/eco1_ports_settings.tcl)
+
+$(ECO1_STAMPS_LAYOUT)/ports.sha: $(ECO1_STAMPS_LAYOUT)/route.sha FORCE
+	@$(call content_stamp,$@,$< flow/eco1_ports.tcl flow/eco1_ports_settings.tcl $(ECO1_TCL) $(LAYOUT_SDC_FILES),\
+	  $(call backend_settings,corners route finish) $(eco1_ports_settings) $(PORTS1_CMD))
+
+$(ECO1_LAYOUT)/7_ports.odb: $(ECO1_STAMPS_LAYOUT)/ports.sha $(ECO1_LAYOUT)/6_eco_route.odb
+	@$(PORTS1_CMD)
+	@cat $(ECO1_LAYOUT)/reports/eco1_ports_summary.txt
+
 # finish: the ECO's database, its figures against the start, and the GDS
 # by the release's merge
 FINISH1_CMD = $(call eco1_stage,finish,flow/eco1_finish.tcl)
@@ -117,11 +135,11 @@ ECO1_FIGURES_CMD = $(PYTHON) scripts/eco1_figures.py --start $(LAYOUT)/8_eco.def
   --start-chains $(LAYOUT)/scan_chains_tree.txt --chains $(ECO1_LAYOUT)/scan_chains_tree.txt \
   --fillers '$(call layout_value,$$finish(fillers))' --out $(ECO1_LAYOUT)/reports/eco1_figures.txt
 
-$(ECO1_STAMPS_LAYOUT)/finish.sha: $(ECO1_STAMPS_LAYOUT)/route.sha FORCE
+$(ECO1_STAMPS_LAYOUT)/finish.sha: $(ECO1_STAMPS_LAYOUT)/ports.sha FORCE
 	@$(call content_stamp,$@,$< flow/eco1_finish.tcl flow/merge_gds.py scripts/eco1_figures.py $(ECO1_TCL),\
 	  $(call backend_settings,finish) $(FINISH1_CMD) $(ECO1_FIGURES_CMD) $(call gds_merge,D,G,L))
 
-$(ECO1_LAYOUT)/8_eco.odb: $(ECO1_STAMPS_LAYOUT)/finish.sha $(ECO1_LAYOUT)/6_eco_route.odb
+$(ECO1_LAYOUT)/8_eco.odb: $(ECO1_STAMPS_LAYOUT)/finish.sha $(ECO1_LAYOUT)/7_ports.odb
 	@$(FINISH1_CMD)
 	@$(call keepout_check,$(ECO1_LAYOUT)/8_eco.def)
 	@$(ECO1_FIGURES_CMD)

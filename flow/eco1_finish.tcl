@@ -1,10 +1,10 @@
-# ECO 1, finish: the routed and filled database becomes the ECO's 8_eco,
+# ECO 1, finish: the routed, filled and port-mended database becomes the ECO's 8_eco,
 # the checkpoint that sign-off and the GDS merge read.
 
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] eco1_settings.tcl]
 
-open_stage 6_eco_route
+open_stage 7_ports
 check_placement -verbose
 
 set fillers 0
