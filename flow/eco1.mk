@@ -95,7 +95,9 @@ $(ECO1_LAYOUT)/4_repair.odb: $(ECO1_STAMPS_LAYOUT)/repair.sha $(ECO1_LAYOUT)/3_c
 
 # A stage between repair and routing (5_*) reads 4_repair and names its own
 # checkpoint here, with its stamp in ECO1_ROUTE_STAMP; routing then starts
-# from it.
+# from it. Routing takes the nets of every cell tagged as new (tag_new and
+# tag_cells_since in flow/eco1_procs.tcl) and every net left without a
+# wire, so such a stage tags the cells it adds.
 ECO1_ROUTE_FROM ?= 4_repair
 ECO1_ROUTE_STAMP ?= $(ECO1_STAMPS_LAYOUT)/repair.sha
 
@@ -111,7 +113,8 @@ $(ECO1_LAYOUT)/6_eco_route.odb: $(ECO1_STAMPS_LAYOUT)/route.sha $(ECO1_LAYOUT)/$
 	@cat $(ECO1_LAYOUT)/reports/eco1_summary.txt
 
 # finish: the ECO's database, its figures against the start, and the GDS
-# by the release's merge
+# by the release's merge. $(ECO1_LAYOUT)/8_eco.def and 8_eco.gds are what
+# an ECO sign-off configuration names as files.def and files.gds.
 FINISH1_CMD = $(call eco1_stage,finish,flow/eco1_finish.tcl)
 ECO1_FIGURES_CMD = $(PYTHON) scripts/eco1_figures.py --start $(LAYOUT)/8_eco.def --final $(ECO1_LAYOUT)/8_eco.def \
   --start-chains $(LAYOUT)/scan_chains_tree.txt --chains $(ECO1_LAYOUT)/scan_chains_tree.txt \

@@ -19,10 +19,10 @@ set eco1_place(groups) {u_hold_counter}
 set eco1_place(padding) 1
 
 # clock and scan
-# The 32 count flops hang on the new clock gate, about 20 fF of clock pins
-# and their wire. ICGx3 keeps them near the slew of the release's leaves
-# (under 40 ps at SS on placement estimates); a buffer follows the gate
-# only if the slew at the count flops passes the target.
+# The 32 count flops hang on the new clock gate. Placed as one group, they
+# read 111 to 123 ps of clock slew at SS behind ICGx3 alone (placement
+# estimates), and 44 ps with a BUFx8 after the gate. The buffer goes in
+# whenever the slew at the count flops passes the target.
 set eco1_clock(gate_cell) ICGx3_ASAP7_75t_R
 set eco1_clock(buffer) BUFx8_ASAP7_75t_L
 set eco1_clock(slew_target) 45
