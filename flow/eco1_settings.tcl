@@ -37,9 +37,9 @@ set eco1_clock(chains_file) scan_chains_tree.txt
 set eco1_repair(setup_margin) 5
 set eco1_repair(hold_margin) 5
 set eco1_repair(rounds) 2
-# The repair moves cells along late paths and, on a near miss, changes the
-# clock tree a little; both would move start cells, so both are off.
-set eco1_repair(options) {-skip_cell_moves -skip_last_gasp -skip_placing_again}
+# The repair's options that keep every start cell in place come from the
+# tool options (ECO1_REPAIR_ARGS).
+set eco1_repair(options) $::env(ECO1_REPAIR_ARGS)
 
 # routing
 set eco1_route(end_iterations) 64
