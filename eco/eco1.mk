@@ -62,4 +62,11 @@ $(ECO1_STAMPS)/start.sha: $(LAYOUT)/8_eco.odb $(ECO1_START_DIGEST)
 	echo "eco1: start $(ECO1_START) is release 1.1's database, sha256 $$actual"; \
 	echo "$$actual  $(ECO1_START)" > $@
 
+# The change's layout stages. The sub-make of the change's own checks and
+# views (eco/eco1_signoff.mk) points release 1.1's layout folder at the
+# change's, where both would name the same checkpoints, so it reads
+# release 1.1's rules alone.
+ECO1_LAYOUT ?= $(ECO1)/layout
+ifneq ($(LAYOUT),$(ECO1_LAYOUT))
 include flow/eco1.mk
+endif

@@ -20,9 +20,13 @@ ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(EC
 
 .PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants
 
-# The views' rules hash the final stage's stamp under the name eco.sha.
+# The views' rules hash the final stage's stamp under the name eco.sha. In
+# the sub-make, where the layout folder is the change's, release 1.1's rules
+# name the same files, so these rules stand only outside it.
+ifneq ($(LAYOUT),$(ECO1_LAYOUT))
 $(ECO1_LAYOUT)/stamps/eco.sha: $(ECO1_LAYOUT)/eco1_stamps/finish.sha FORCE
 	@$(call content_stamp,$@,$<,eco1 final)
+endif
 
 eco1-gds: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
 	@$(ECO1_SUBMAKE) $(ECO1_VIEWS)/$(TOP).gds
@@ -75,8 +79,10 @@ ECO1_PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
 
 eco1-route-picture: $(ECO1_LAYOUT)/route.png
 
+ifneq ($(LAYOUT),$(ECO1_LAYOUT))
 $(ECO1_LAYOUT)/route.png: $(ECO1_LAYOUT)/8_eco.odb scripts/eco1_picture.py
 	@mkdir -p $(ECO1_LAYOUT)/reports
 	$(ECO1_PICTURE_PYTHON) scripts/eco1_picture.py --start $(LAYOUT)/8_eco.def --final $(ECO1_LAYOUT)/8_eco.def \
 	  $(foreach lef,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]),--lef $(PLATFORM)/lef/$(lef)) \
 	  --out $@ --list $(ECO1_LAYOUT)/reports/new_cells.txt
+endif

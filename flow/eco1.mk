@@ -111,7 +111,7 @@ $(ECO1_STAMPS_LAYOUT)/route.sha: $(ECO1_ROUTE_STAMP) FORCE
 
 $(ECO1_LAYOUT)/6_eco_route.odb: $(ECO1_STAMPS_LAYOUT)/route.sha $(ECO1_LAYOUT)/$(ECO1_ROUTE_FROM).odb
 	@$(ROUTE1_CMD)
-	@cat $(ECO1_LAYOUT)/reports/eco1_summary.txt
+	@cat $(ECO1_LAYOUT)/reports/eco1_summary.txt $(ECO1_LAYOUT)/reports/eco1_notes.txt
 
 # port budgets under the hand-off SDC, mended in place on the routed change
 PORTS1_CMD = mkdir -p $(ECO1_LAYOUT)/logs && echo 'eco1: ports' && \

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 set reports $layout_dir/reports
-file delete $reports/eco1_summary.txt
+file delete $reports/eco1_summary.txt $reports/eco1_notes.txt
 
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -127,6 +127,11 @@ proc violations {label} {
   set line "$label: limits $limits, router markers $markers on nets and $fixed between fixed shapes;\
     [expr {[llength $found] ? [join $found {, }] : {nothing to mend}}]"
   set out [open $reports/eco1_summary.txt a]
+  puts $out [format "%s: %-20s %6d" $label "limit violations" $limits]
+  puts $out [format "%s: %-20s %6d" $label "router violations" $markers]
+  puts $out [format "%s: %-20s %6d" $label "between fixed shapes" $fixed]
+  close $out
+  set out [open $reports/eco1_notes.txt a]
   puts $out $line
   close $out
   puts "eco1: $line"
@@ -181,7 +186,7 @@ for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr rou
   legalize_new_cells $before $eco1_place(window_max)
   lassign [compare_cells $before] added resized moved
   puts "eco1: round $round added $added cells, resized $resized and moved $moved start cells"
-  set out [open $reports/eco1_summary.txt a]
+  set out [open $reports/eco1_notes.txt a]
   puts $out "round_$round: $opened start nets on failing paths opened to buffering; $added cells added, $resized start cells resized, $moved moved"
   close $out
   set stale [changed_since $connections $before]
@@ -208,7 +213,7 @@ foreach inst [$block getInsts] {
 }
 
 report_paths $reports/eco1 $corners(setup) $eco1_route(report_paths)
-set out [open $reports/eco1_summary.txt a]
+set out [open $reports/eco1_notes.txt a]
 puts $out [format "clock slew at the new registers and clock gate: worst %.1f ps at %s (layout corners, extracted)" $worst $worst_pin]
 puts $out "nets routed again: $rerouted"
 if {[llength $found]} {

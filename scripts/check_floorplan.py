@@ -424,7 +424,8 @@ def check_chains(path, design, macros, settings, misses):
             for inst, pin in loads.get(current, []):
                 master = components[inst][0]
                 invert = master.startswith("INV")
-                if not (invert or master.startswith("BUF")):
+                # Hold delay cells on a scan hop pass the chain on as buffers do.
+                if not (invert or master.startswith(("BUF", "HB"))):
                     continue
                 for out in outputs_of(inst):
                     following = pin_net.get((inst, out))
