@@ -257,8 +257,10 @@ it failed.
      - The ``scan_en`` tree's 530 groups hold up to 64 loads each, with
        about 20 free in all, so 100 new loads would overload a group.
      - minor
-     - Two ``scan_en`` buffers for the new loads, counted in the estimate.
-     - Sign-off's electrical check on the change
+     - The plan counted two ``scan_en`` buffers for the new loads. As built,
+       the new scan enables joined the nearest buffers of the tree, up to 18
+       more loads on one, and no buffer was needed.
+     - Sign-off's electrical check on the change (passes)
    * - E5
      - The estimate did not balance: new cells on 5,097 sites displace far
        more fill than it counted, and the read multiplexer alone changes

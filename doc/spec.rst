@@ -626,11 +626,11 @@ are clocked freely, and the new status bits follow the bits beside them
 (load enable on the free clock, as in release 1.1).
 
 The new flops become scan flops as in the base flow, and their scan enables
-hang on the two new ``scan_en`` buffers (see Estimate). The 66 new core flops
-join the core chain that is nearest to them and the 33 new APB flops join
-chain 15, the APB chain, so no chain mixes clocks. The longest core chain
-then grows from 2,197 flops to at most 2,263, and chain 15 from 425 to 458.
-The shift time grows with the longest chain, by 3%.
+join the nearest buffers of the existing ``scan_en`` tree. The 66 new core
+flops join the core chains that are nearest to them and the 33 new APB flops
+join chain 15, the APB chain, so no chain mixes clocks. The plan allowed the
+longest core chain to grow from 2,197 flops to at most 2,263, and chain 15
+from 425 to 458, so the shift time grows by at most 3%.
 
 Estimate
 ~~~~~~~~
@@ -686,6 +686,32 @@ placed after global placement with their inputs tied and set
 ``dont_touch``, and a routing margin around them, so that the change is
 made by rewiring them on the metal and via layers alone.
 
+As built
+~~~~~~~~
+
+The change's stages (``flow/eco1_*.tcl``) follow the plan with these
+differences, measured on the change's final database.
+
+- The hold counter is placed as one group beside the ingress, because
+  placed one cell at a time the count flops spread along the north centre
+  and crowded the paths there (setup -42.9 ps on the layout's extraction in
+  one trial).
+- New sinks join the nearest leaves with at most 8 new sinks a leaf. With
+  no such limit the 32 new status hold flops joined one leaf, whose clock
+  slew rose to 51.6 ps at TT.
+- Behind the count's gate (``ICGx3``) the 32 count flops read 111 ps of
+  clock slew at SS, so a ``BUFx8`` follows the gate. The slew at the count
+  flops is then 44 ps.
+- No ``scan_en`` buffer was added. The new scan enables joined the nearest
+  buffers of the existing tree, up to 18 more loads on one buffer, and the
+  sign-off command's electrical check passes them. The plan's two buffers
+  were not needed.
+- Chains 0, 1, 7 and 14 grew to 2,217, 2,211, 2,210 and 2,215 flops, and
+  chain 15 to 458. The longest chain is 0.9% longer than in release 1.1.
+- Sign-off counts logic cells only in its change figures, not fill, so the
+  fill in the estimate does not appear in them. The figures against the
+  estimate are in run record r20.
+
 Port timing
 ~~~~~~~~~~~
 
@@ -697,6 +723,18 @@ a stage of the change times every port at SS, TT and FF in the hand-off
 form, without credit, and speeds up the failing port paths in place (a
 faster threshold voltage first, then a larger cell where the row has room),
 so that every port meets its budget under the hand-off SDC at each corner.
+
+The path runs from the core reset synchronizer through three cells to the
+port buffer. Release 1.1's size and Vt recovery had taken those three cells
+from LVT to RVT and down a size, because the project's constraints, with
+the credit, showed about 12 ps to spare. The launch register is not late
+(its clock arrives 351.0 ps after the edge at SS, against 353.6 ps at the
+reference register); the hand-off SDC simply counts the budget from the
+reference register's early arrival while the launch clock is timed late.
+On the change's database the stage swapped one of the three cells (a
+``BUFx3`` with 26 fF of load) back to LVT, which took ``sk_tvalid`` from
+-6.2 ps to +10.4 ps at SS on the layout's extraction, with no cell moved
+and no net rerouted.
 
 Sign-off
 ~~~~~~~~
