@@ -178,3 +178,43 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,166
      - ``r16_release.rst``
+   * - r17
+     - ``0f79dde``
+     - restitch check on DEF copies (fails on an injected fault)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r17_restitch_check.rst``
+   * - r18
+     - ``6bdcfd0``
+     - front unit bench, seed 3 (bench fault)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r18_front_seed3.rst``
+   * - r19
+     - ``c53892e``
+     - ECO 1, first run (stopped at placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r19_eco1_first_run.rst``
+   * - r20
+     - ``5ccb998``
+     - ECO 1 sign-off (PASS), record
+     - +16.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 20,239
+     - ``r20_eco1_signoff.rst``

@@ -15,3 +15,19 @@ jhelum_fsb,setup_slack_ns,0.01614
 jhelum_fsb,synth_cells,107513
 jhelum_fsb,timed_endpoints,138920
 jhelum_fsb,wire_length_um,1.20161e+06
+jhelum_fsb_eco1,bench_collide_desc_per_kcycle,1870
+jhelum_fsb_eco1,bench_drain_cycles,798
+jhelum_fsb_eco1,bench_spread_desc_per_kcycle,2000
+jhelum_fsb_eco1,cell_area_um2,20238.7
+jhelum_fsb_eco1,core_area_um2,42657.9
+jhelum_fsb_eco1,die_area_um2,44981.2
+jhelum_fsb_eco1,excepted_endpoints,1571
+jhelum_fsb_eco1,exceptions,11
+jhelum_fsb_eco1,hold_slack_ns,0.010463
+jhelum_fsb_eco1,max_delays_ns,0.952
+jhelum_fsb_eco1,period_ns,0.952
+jhelum_fsb_eco1,power_mw,292.794
+jhelum_fsb_eco1,setup_slack_ns,0.016213
+jhelum_fsb_eco1,synth_cells,107706
+jhelum_fsb_eco1,timed_endpoints,139318
+jhelum_fsb_eco1,wire_length_um,1.21426e+06
