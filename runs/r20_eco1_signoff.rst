@@ -60,10 +60,10 @@ The plan's estimate against the change
 
 Sign-off counts logic cells only, not fill, so the estimate's fill does not
 appear in its figures. Of the logic, 591 cells came from the new netlist as
-planned, one buffer follows the count's clock gate, and repair added 138
-(126 in the repair stage and 15 in the two rounds after routing, less the
-few that legalization merged), more than the 60 estimated, mostly hold
-cells on scan hops and on the new status bits. The 181 removed are the 162
+planned, one buffer follows the count's clock gate, and the repair stage
+and the two rounds after routing account for the other 138, more than the
+60 estimated. The repair stage's report counts 126 of them and the rounds'
+notes 15; the three that the counts differ by were not traced. The 181 removed are the 162
 gates of the dead read multiplexer and 19 repair buffers on its nets.
 Rerouted nets exceed the estimate by 29%, because the router moved more
 neighbours than the 300 allowed.
