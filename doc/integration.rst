@@ -32,6 +32,131 @@ utilization to at most the target. Run r13, the first whole run of release
 1.1, had stopped at the sign-off command's structure check, on the netlist
 form of outputs that also feed logic (see Outline and pins).
 
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 adds one read-only status register, ``HOLD_CYCLES`` at ``0x00C``, and
+sets ``STATUS`` bit 2 once the status has been refreshed after the APB
+reset, which tells a release 1.2 block from a release 1.1 block by read data
+(*Jhelum-FSB interface*, sections Registers, Hold count and Releases). The
+ports, pins, outline and pin order are those of release 1.1, and sign-off's
+frozen check holds them unchanged, together with every start cell's place
+and the clock tree apart from its new sinks. Release 1.2 has not been built
+by ``make release`` yet. The figures below are from the change's database
+as ``make eco1`` builds it (final DEF sha256 ``176c2958...d31d49``) and from
+its views, which ``make eco1-views`` writes into ``build/eco1/views``.
+
+The views change as follows. The GDS, netlist, parasitics, timing models and
+Vt listing are written again from the change's database. The abstract has
+the same pins, straps and obstructions. The timing models have the same
+pins and arcs, with new figures. The constraints by mode and corner have
+the same ports and budgets, and their port delays follow the change's clock
+arrivals (at SS the reference register of the views sees ``core_clk`` at
+301.34 ps early and 355.34 ps late).
+
+Every port meets its budget under the hand-off SDC at SS, TT and FF in both
+modes (``build/eco1/views/reports/port_budgets.txt``). In release 1.1,
+``sk_tvalid`` had -7.2 ps of setup at SS under it. The change's port stage
+swapped one buffer on that path back to LVT, which gives it +25.0 ps. The
+worst slack of each port group in mode ``func``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+     - Worst setup at SS
+   * - ``desc_*`` (inputs)
+     - 184.1
+     - 58.3
+     - 301.3
+     - 31.0
+     - 365.5
+     - 16.3
+     - ``desc_valid``
+   * - ``desc_*`` (outputs)
+     - 64.8
+     - 168.5
+     - 204.5
+     - 106.1
+     - 286.6
+     - 70.8
+     - ``desc_ready``
+   * - ``sk_*`` (inputs)
+     - 12.2
+     - 102.1
+     - 147.4
+     - 58.2
+     - 223.3
+     - 35.1
+     - ``sk_tready``
+   * - ``sk_*`` (outputs)
+     - 25.0
+     - 93.4
+     - 150.3
+     - 59.4
+     - 226.1
+     - 38.9
+     - ``sk_tvalid``
+   * - ``apb_*`` (inputs)
+     - 3,947.4
+     - 85.8
+     - 4,458.7
+     - 55.0
+     - 4,743.4
+     - 35.8
+     - ``apb_paddr[0]``
+   * - ``apb_*`` (outputs)
+     - 5,026.7
+     - 188.8
+     - 5,180.9
+     - 124.3
+     - 5,268.5
+     - 85.5
+     - ``apb_pready``
+   * - ``scan_in[*]`` (inputs)
+     - 186.6
+     - 38.1
+     - 299.1
+     - 21.5
+     - 366.0
+     - 11.7
+     - ``scan_in[2]``
+   * - ``scan_out[*]`` (outputs)
+     - 37.9
+     - 83.6
+     - 202.4
+     - 49.4
+     - 297.3
+     - 31.4
+     - ``scan_out[0]``
+   * - ``rst_n`` (inputs)
+     - 803.6
+     - untimed
+     - 856.1
+     - untimed
+     - 883.4
+     - untimed
+     - ``rst_n``
+   * - ``presetn`` (inputs)
+     - 948.0
+     - untimed
+     - 948.9
+     - untimed
+     - 948.6
+     - untimed
+     - ``presetn``
+
+In mode ``shift`` the worst port setup slack is 268.1 ps at SS and the hold
+slacks are those of mode ``func``. The largest output slew at SS is 47.5 ps
+(``sk_tdata[99]``), under the 80 ps limit, which the read-back of each
+corner checks.
+
 Outline and pins
 ----------------
 

@@ -8,6 +8,40 @@ project's own, the hand-off views with their manifest and the picture of
 the routed block. An earlier release is built the same way from its own
 commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 is release 1.1 with ECO 1, which adds the ``HOLD_CYCLES``
+register at ``0x00C`` and ``STATUS`` bit 2 (*Jhelum-FSB interface*, sections
+Registers, Hold count and Releases). It is made as an engineering change on
+release 1.1's signed-off database, so release 1.1's RTL, tests and scripts
+stay as they are and ``make`` still rebuilds its database, byte for byte.
+The RTL, model and test changes are the patches in ``eco/``, which make
+applies to a copy, and the layout change is a chain of stages on the routed
+database (*Jhelum-FSB specification*, section ECO 1). It has not yet been
+built and judged by ``make release`` from a fresh clone, and so it is not
+released.
+
+What changes, and why:
+
+- The storage software can now see how many cycles the block held the
+  parser back. The count is exact at the ports, wraps like
+  ``BLOCKS_CLOSED``, and only a core reset clears it.
+- Software tells the releases apart by ``STATUS`` bit 2, because a bridge
+  may drop ``apb_pslverr``. The expected ``STATUS`` values of release 1.1's
+  tests gain that bit, and the two reads of ``0x00C`` that expected an
+  error now expect none (*Verification*, section ECO 1 tests).
+- Under the hand-off SDC every port meets its budget at each corner. In
+  release 1.1 ``sk_tvalid`` had -7.2 ps of setup at SS there, because the
+  recovery after routing had slowed its path where the project's
+  constraints, with their common-path credit, showed slack. The change
+  swaps one buffer of that path back to LVT.
+
+The change added 730 cells and removed 181 with no start cell moved and one
+resized, against goals at twice the plan's estimate (run r20). The block
+then has 123,906 placed logic cells, and the placed-cell and cell-area
+misses of release 1.1 stand as they were.
+
 Release 1.1
 -----------
 

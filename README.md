@@ -18,50 +18,79 @@ keep-out at the south-east corner. Fill, taps, signal wires and the supply
 grid are left out. Drawn by `make route-picture` with
 `scripts/route_picture.tcl`.*
 
-**Release 1.1** is commit `b227927`. Run r16 (`make release THREADS=8
-LAYOUT_THREADS=8` from a fresh clone of that commit) ended `SIGNOFF PASS`
-under the release bars, with 29 checks passed (the record check among them),
-both modes at SS, TT and FF, and every own check passed (Vt report,
-floorplan and scan rules, keep-out, equivalence, four-state reset, scan
-shift, stage check). The hand-off views and their manifest were built in
-the same run. Release 1.1 has the function, the frozen RTL and the outline
-of release 1.0, with the cells and leakage that the flow had added beyond
-need taken out. The release note *Jhelum-FSB releases* in `doc/` says what
-changed and why. The RTL has been frozen since commit `bc4f678`,
-with the outline of the specification (die 268.272 x 167.670 um, core
-261.144 x 163.350 um).
+**Release 1.1** (commit `b227927`, run r16) is the latest release. Run r16
+(`make release THREADS=8 LAYOUT_THREADS=8` from a fresh clone of that commit)
+ended `SIGNOFF PASS` under the release bars, with 29 checks passed (the
+record check among them), both modes at SS, TT and FF, and every own check
+passed. The release note *Jhelum-FSB releases* in `doc/` says what changed
+and why. The RTL has been frozen since commit `bc4f678`, with the outline of
+the specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um).
 
-**Release 1.0** is commit `d380a6b` (run r10). It is built the same way
-from a fresh clone of that commit: `git checkout d380a6b`, then `make
-release`.
+**ECO 1, for release 1.2**, adds the `HOLD_CYCLES` register (APB `0x00C`,
+the cycles in which the block held the parser back) as an engineering change
+on release 1.1's signed-off database. Release 1.1's RTL and scripts stay as
+they are: make rebuilds its database (byte for byte run r16's final DEF),
+copies the frozen sources under `build/eco1/src`, applies the patches in
+`eco/`, synthesizes the copy with the frozen script, and carries the changed
+cones into the routed database by the stages of `flow/eco1.mk`. The change
+has its own sign-off configuration (`signoff/jhelum_fsb_eco1.toml`) with
+release 1.1's locked limits, a `[frozen]` table and its own goals.
+Run r20 judged the change's database with that configuration and ended
+`SIGNOFF PASS` (29 checks, the frozen check and the goals among them), with
+every own check of release 1.1 passed on the change as well, and every port
+within its budget under the hand-off SDC at SS, TT and FF (release 1.1's
+`sk_tvalid` shortfall is mended). Release 1.2 itself has not been built and
+judged by `make release` from a fresh clone yet, so it is not released.
+
+**Release 1.0** is commit `d380a6b` (run r10), and release 1.1 is commit
+`b227927` (run r16). Each is built the same way from a fresh clone of its
+commit: `git checkout COMMIT`, then `make release`.
 
 ## Targets and results
 
-All figures are from run r16 at commit `b227927` unless the row says
-otherwise. Figures that rest on the SRAM's typical-only Liberty view (every
-path into or out of a macro, power and IR drop) are estimates.
+Release 1.1's figures are from run r16 at commit `b227927` and ECO 1's from
+run r20 unless the row says otherwise. Figures that rest on the SRAM's
+typical-only Liberty view (every path into or out of a macro, power and IR
+drop) are estimates.
 
-| Target | Required | Release 1.1 | Release 1.0 (r10) |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
-| Setup margin of release 1.1 | >= +10 ps at SS | +16.1 ps | - |
-| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
-| Placed logic cells (taps and fill apart) | <= 110,000 | 123,357 (missed, see below) | 117,535 |
-| Standard-cell area | <= 20,165 um2 | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
-| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 33.73 mW (estimate) | 35.74 mW |
-| Leakage, SRAMs included | < 3.139 mW | 3.127 mW (estimate) | 3.139 mW |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 (bench run `workload`) | 2,000 |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 (bench run `collide`) | 1,870 |
-| Drain after a close marker | <= 2,000 cycles | 1,097 (longest), 798 with blocks 2 us apart | the same |
-| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
-| Starting utilization | 62%, fixed at RTL freeze | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
-| SLVT instances | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
-| RVT share of logic instances | >= 30% | 92.25% of 123,357 | 85.03% of 117,535 |
-| Output transition at SS | <= 80 ps (from release 1.1) | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
-| Router DRC markers | 0 | 0 | 0 |
-| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows sampled) | 0 |
-| Static IR drop per rail | <= 3% | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
-| Synthesized cells | planned 85,000 | 107,513 | 103,638 |
+| Target | Required | ECO 1 (r20) | Release 1.1 | Release 1.0 (r10) |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
+| Setup margin of release 1.1 | >= +10 ps at SS | +16.2 ps | +16.1 ps | - |
+| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
+| Placed logic cells (taps and fill apart) | <= 110,000 | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
+| Standard-cell area | <= 20,165 um2 | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
+| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
+| Leakage, SRAMs included | < 3.139 mW | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 (bench run `workload`) | 2,000 |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | 1,870 (bench run `collide`) | 1,870 |
+| Drain after a close marker | <= 2,000 cycles | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
+| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
+| Starting utilization | 62%, fixed at RTL freeze | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
+| SLVT instances | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
+| RVT share of logic instances | >= 30% | 92.23% of 123,906 | 92.25% of 123,357 | 85.03% of 117,535 |
+| Output transition at SS | <= 80 ps (from release 1.1) | 47.5 ps | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
+| Router DRC markers | 0 | 0 | 0 | 0 |
+| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows) | 0 (92 of 459 windows sampled) | 0 |
+| Static IR drop per rail | <= 3% | 1.11% at 292.8 mW (estimate) | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
+| Synthesized cells | planned 85,000 | 107,730 (the patched copy) | 107,513 | 103,638 |
+
+Hand-off port timing: release 1.1's hand-off SDC gave `sk_tvalid` -7.2 ps
+of setup at SS. On ECO 1 every port meets its budget under the hand-off SDC
+at every corner; the worst is `sk_tready` at +12.2 ps at SS, and `sk_tvalid`
+has +25.0 ps.
+
+ECO 1's change figures from the frozen check of run r20, against the goals
+written before its first run (twice the plan's estimate; the estimate
+counted fill, which the check does not):
+
+| Figure | Goal | Run r20 |
+|---|---|---|
+| Cells moved | 0 | 0 |
+| Cells added | <= 3,020 | 730 |
+| Cells removed | <= 6,040 | 181 |
+| Cells resized | <= 20 | 1 |
+| Nets rerouted | <= 3,000 | 1,936 |
 
 The records in `runs/` name their commits, and `runs/runs.rst` has one line
 a run. Run r11 traces where release 1.0's cells, slack and power went, run
@@ -78,6 +107,22 @@ targets of 1.1; the 80 ps output slew limit, carried into the hand-off SDC
 and Liberty.
 
 Open, with their figures and reasons in `signoff/pending` and the records:
+
+- Release 1.2 has not been built by `make release` from a fresh clone. Run
+  r20, the change's sign-off with its record, ran in a working build; CI
+  from a fresh clone (with an empty HOME) passed at commit `22ea22f` in
+  29 minutes, alongside run r20.
+- The change adds 549 placed cells and 72.5 um2 of cell area to release
+  1.1's two misses below; the change request made no further attempt on
+  them.
+- The front's unit bench fails at seed 3 on release 1.1's files. Run r18
+  found a bench fault, not an RTL one; the change's test patch adds the
+  directed case that the bench lacked, and release 1.1's frozen bench keeps
+  failing at that seed.
+- The focused mutants of the change (*Verification*, section ECO 1 tests)
+  leave survivors on release 1.1's lines of the APB block and the refresh
+  loop, each with its reason; one (`prst` stuck at 0 in one draw) is not
+  explained.
 
 - 123,357 placed cells against at most 110,000. Synthesis with the
   `xp33` cells, which the area and power targets needed, gives 107,513
@@ -112,7 +157,10 @@ It builds the layout through detailed routing with its stage checks, then
 runs the sign-off command's function checks (lock, design, bench, placement,
 goals, mutants and coverage) with the routed DEF, the early sign-off of the
 placed design, the equivalence of the last netlist with the RTL, the
-four-state reset run and the scan shift through all 16 chains. Every goal of
+four-state reset run and the scan shift through all 16 chains. It then
+takes ECO 1 from release 1.1's final database through detailed routing with
+its stage checks and runs the function checks of the change's configuration
+(lock, design, bench, mutants and coverage on the patched copy). Every goal of
 the locked limits is judged in that one function run: the throughput and
 drain goals from the bench's figures, and the die-area goal from the
 placement check of the routed DEF (`build/layout/6_route.def`).
@@ -124,7 +172,10 @@ the final layout, then the project's own checks), `make release` (the same
 under the release bars, then the views and the picture), `make worst-paths`
 (the ten worst paths of the last sign-off run), `make cell-origins` (placed
 cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
-by default) and `make model` (the Murphi models, outside CI). The layout
+by default) and `make model` (the Murphi models, outside CI). For ECO 1: `make eco1-src`
+(the patched copy), `make eco1-synth`, `make eco1` (the change's layout
+stages to its GDS), `make eco1-checks` (its own checks and views),
+`make eco1-mutants` and `make eco1-route-picture`. The layout
 repeats exactly at a fixed thread count; the release runs used
 `THREADS=8 LAYOUT_THREADS=8`.
 
