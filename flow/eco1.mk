@@ -9,7 +9,7 @@ ECO1_ANALYSIS = $(ECO1)/netlist
 ECO1_ENV = LAYOUT_DIR='$(ECO1_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)' \
   LAYOUT_NETLIST='$(ECO1_NETLIST)' LAYOUT_SDC='$(LAYOUT_SDC)' CTS_ARGS='$(CTS_ARGS)' ECO1_REPAIR_ARGS='$(ECO1_REPAIR_ARGS)' \
   ECO1_DIR='$(ECO1)' ECO1_START='$(LAYOUT)/8_eco.odb' ECO1_ROUTE_FROM='$(ECO1_ROUTE_FROM)'
-ECO1_TCL = flow/eco1_settings.tcl $(BACKEND_TCL)
+ECO1_TCL = flow/eco1_settings.tcl flow/eco1_procs.tcl $(BACKEND_TCL)
 eco1_settings = $(shell ECO1_REPAIR_ARGS='$(ECO1_REPAIR_ARGS)' tclsh flow/eco1_settings.tcl $(1))
 
 .PHONY: eco1 eco1-analysis eco1-netlist eco1-place eco1-clock eco1-repair eco1-route eco1-ports eco1-finish eco1-keepout

@@ -167,6 +167,17 @@ proc legalize_new_cells {before window} {
 }
 
 # {added resized moved} against a snapshot, start cells only for the last two
+# Repair of the changed nets with every start cell held, then legalization
+# of the new cells alone
+proc repair_changed {held before} {
+  global eco1_repair eco1_place
+  repair_design_with_scan_enable
+  repair_timing -setup -setup_margin $eco1_repair(setup_margin) {*}$eco1_repair(options)
+  repair_hold $eco1_repair(hold_margin) -hold_missed_only {*}$eco1_repair(options)
+  release_start_cells $held
+  legalize_new_cells $before $eco1_place(window_max)
+}
+
 proc compare_cells {before} {
   set added 0
   set resized 0

@@ -26,12 +26,7 @@ set before [cell_snapshot]
 estimate_parasitics -placement
 timing_summary $reports/eco1_repair.txt before
 
-repair_design_with_scan_enable
-repair_timing -setup -setup_margin $eco1_repair(setup_margin) {*}$eco1_repair(options)
-repair_hold $eco1_repair(hold_margin) -hold_missed_only {*}$eco1_repair(options)
-
-release_start_cells $held
-legalize_new_cells $before $eco1_place(window_max)
+repair_changed $held $before
 
 lassign [compare_cells $before] added resized moved
 estimate_parasitics -placement

@@ -179,11 +179,7 @@ for {set round 1} {$round <= $eco1_repair(rounds) && [llength $found]} {incr rou
   set held [hold_start_cells]
   set opened [open_failing_nets]
   puts "eco1: round $round opens $opened start nets on failing paths to buffering"
-  repair_design_with_scan_enable
-  repair_timing -setup -setup_margin $eco1_repair(setup_margin) {*}$eco1_repair(options)
-  repair_hold $eco1_repair(hold_margin) -hold_missed_only {*}$eco1_repair(options)
-  release_start_cells $held
-  legalize_new_cells $before $eco1_place(window_max)
+  repair_changed $held $before
   lassign [compare_cells $before] added resized moved
   puts "eco1: round $round added $added cells, resized $resized and moved $moved start cells"
   set out [open $reports/eco1_notes.txt a]
