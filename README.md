@@ -110,8 +110,8 @@ Open, with their figures and reasons in `signoff/pending` and the records:
 
 - Release 1.2 has not been built by `make release` from a fresh clone. Run
   r20, the change's sign-off with its record, ran in a working build; CI
-  from a fresh clone (with an empty HOME) passed at commit `5ccb998` in
-  29 minutes, alongside run r20.
+  from a fresh clone (with an empty HOME) passed at commit `dba738a` in
+  24 minutes.
 - The change adds 549 placed cells and 72.5 um2 of cell area to release
   1.1's two misses below; the change request made no further attempt on
   them.
