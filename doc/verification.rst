@@ -806,9 +806,23 @@ The rest are survivors, for these reasons.
    * - ``status_apb[62]`` stuck at 0 while no transfer lands (seed 3 15)
      - Bit 28 of ``HOLD_CYCLES``, which needs 2^28 held cycles (0.26 s).
    * - ``prst`` stuck at 0 (seed 4 28)
-     - Not explained. An RTL copy with ``prst`` tied low fails
-       ``workload`` at its first stream beat, but the sign-off's run of
-       this mutant passes every run. It stays open.
+     - Equivalent. In the mutants' netlist this stuck value reaches only
+       the reset of the crossing's acknowledge synchronizer, not every
+       load of ``prst`` (an RTL copy with ``prst`` tied low everywhere
+       fails ``workload`` at its first stream beat, which is why this
+       survivor first looked unexplained). The synchronizer's output is
+       read only in ``LOOP_WAIT``, which a reset reaches two ``pclk``
+       edges after it ends, through ``LOOP_LOAD`` and ``LOOP_SEND``; by
+       then both of its flops hold samples of the acknowledge taken after
+       the reset, with or without their reset. ``make
+       eco1-mutant-proof`` proves it: the patched crossing against a copy
+       with that reset tied low, every signal matched by name except the
+       synchronizer's flops, reset and output, k-induction over four
+       cycles (Yosys ``equiv_induct``). What it proves is that the two,
+       once equal at every matched signal for four cycles, stay equal in
+       every later cycle; both start equal, since the mutation acts only
+       while the APB reset is high. The same run with that reset tied
+       high fails on ``acknowledged``. ``make eco1-checks`` runs it.
 
 Not covered by the ECO 1 tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(EC
   RTL_CLOCK_GATE_MODEL=$(ECO1_SRC)/tests/models/ICGx1_ASAP7_75t_R.sv \
   -o $(ECO1_LAYOUT)/8_eco.odb -o $(ECO1_LAYOUT)/stamps/eco.sha
 
-.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants
+.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants eco1-mutant-proof
 
 # The views' rules hash the final stage's stamp under the name eco.sha. In
 # the sub-make, where the layout folder is the change's, release 1.1's rules
@@ -40,17 +40,40 @@ eco1-views: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
 eco1-mutants: $(ECO1_DESIGN)
 	$(SIGNOFF) run signoff/$(TOP)_eco1_mutants.toml --only mutants --out $(SIGNOFF_OUT)/$(TOP)_eco1_mutants
 
+# Proof that a survivor of the change's mutants, "prst stuck at 0", changes
+# nothing that the crossing's outputs or its other registers show: in the
+# mutants' netlist that stuck value reaches only the reset of the status
+# crossing's acknowledge synchronizer. The rule writes the patched crossing
+# with that reset tied to ECO1_PROOF_RESET and proves it equal to the patched
+# crossing by induction. With ECO1_PROOF_RESET=1'b1 (a synchronizer held in
+# reset) the proof must fail.
+ECO1_PROOF = $(ECO1)/proof
+ECO1_PROOF_RESET ?= 1'b0
+
+eco1-mutant-proof: $(ECO1_DESIGN)
+	@rm -rf $(ECO1_PROOF) && mkdir -p $(ECO1_PROOF)
+	@sed -e 's/^module fsb_config_cdc/module cdc_mutant/' -e "s/\.rst(apb_rst),/.rst($(ECO1_PROOF_RESET)),/" \
+	  $(ECO1_SRC)/rtl/fsb_config_cdc.sv > $(ECO1_PROOF)/cdc_mutant.sv
+	@changed=`diff $(ECO1_SRC)/rtl/fsb_config_cdc.sv $(ECO1_PROOF)/cdc_mutant.sv | grep -c '^>'`; \
+	if [ "$$changed" != 2 ]; then echo "eco1-mutant-proof: $$changed lines changed in the copy, not 2"; exit 1; fi
+	@cp eco/proof/ack_sync_reset.blacklist $(ECO1_PROOF)/blacklist.txt
+	@if (cd $(ECO1_PROOF) && yosys -q -l proof.log -s $(CURDIR)/eco/proof/ack_sync_reset.ys > /dev/null 2>&1); \
+	then grep 'Equivalence successfully proven' $(ECO1_PROOF)/proof.log > /dev/null && \
+	  echo "eco1-mutant-proof: PASS, acknowledge synchronizer reset tied to $(ECO1_PROOF_RESET), crossing equal"; \
+	else tail -4 $(ECO1_PROOF)/proof.log; echo "eco1-mutant-proof: FAIL, see $(ECO1_PROOF)/proof.log"; exit 1; fi
+
 # The change's own checks, as release 1.1's: Vt, floorplan and scan rules,
 # keep-out, equivalence with the patched RTL, the four-state run, the scan
 # shift through every chain at its new length, the stage check, every port
-# within its budget under the hand-off SDC, and the mutants of the touched
-# modules. Every check runs, and the target fails if any did.
+# within its budget under the hand-off SDC, the mutants of the touched
+# modules and the proof of one survivor. Every check runs, and the target fails if any did.
 eco1-checks: $(ECO1_LAYOUT)/8_eco.odb $(ECO1_LAYOUT)/stamps/eco.sha
 	@status=0; \
 	for check in vt-report check-keepout equiv fourstate scan-shift; do \
 	  $(ECO1_SUBMAKE) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco1-mutants || status=1; \
+	$(MAKE) --no-print-directory eco1-mutant-proof || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO1_LAYOUT)/8_eco.def --start-def $(LAYOUT)/2_scan.def \
 	  --platform $(PLATFORM) --chains $(ECO1_LAYOUT)/scan_chains_tree.txt || status=1; \
 	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt || status=1; \

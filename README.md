@@ -121,8 +121,8 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   failing at that seed.
 - The focused mutants of the change (*Verification*, section ECO 1 tests)
   leave survivors on release 1.1's lines of the APB block and the refresh
-  loop, each with its reason; one (`prst` stuck at 0 in one draw) is not
-  explained.
+  loop, each with its reason; one of them (`prst` stuck at 0 in one draw)
+  is proven equivalent (`make eco1-mutant-proof`).
 
 - 123,357 placed cells against at most 110,000. Synthesis with the
   `xp33` cells, which the area and power targets needed, gives 107,513
@@ -181,8 +181,9 @@ repeats exactly at a fixed thread count; the release runs used
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, rumur and
-Python 3, and the ASAP7 platform of OpenROAD-flow-scripts. The technology
+[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, Yosys
+(one proof among the change's checks), rumur and Python 3, and the ASAP7
+platform of OpenROAD-flow-scripts. The technology
 set-up without SLVT is generated at build time by `tech/make_platform.py`.
 
 ## Documents
