@@ -708,6 +708,9 @@ differences, measured on the change's final database.
   were not needed.
 - Chains 0, 1, 7 and 14 grew to 2,217, 2,211, 2,210 and 2,215 flops, and
   chain 15 to 458. The longest chain is 0.9% longer than in release 1.1.
+- The repair stage rebuilt three cones of logic in the count's increment
+  and replaced three of the netlist stage's 591 gates, so 588 of them
+  remain, beside one clock buffer and 141 repair cells.
 - Sign-off counts logic cells only in its change figures, not fill, so the
   fill in the estimate does not appear in them. The figures against the
   estimate are in run record r20.

@@ -59,12 +59,19 @@ The plan's estimate against the change
      - 1,936
 
 Sign-off counts logic cells only, not fill, so the estimate's fill does not
-appear in its figures. Of the logic, 591 cells came from the new netlist as
-planned, one buffer follows the count's clock gate, and the repair stage
-and the two rounds after routing account for the other 138, more than the
-60 estimated. The repair stage's report counts 126 of them and the rounds'
-notes 15; the three that the counts differ by were not traced. The 181 removed are the 162
-gates of the dead read multiplexer and 19 repair buffers on its nets.
+appear in its figures. Of the logic, 588 cells came from the new netlist,
+one buffer follows the count's clock gate, and the repair stage and the two
+rounds after routing account for the other 141, more than the 60
+estimated: 126 in the repair stage's report and 9 and 6 in the rounds'
+notes. The netlist stage placed 591 cells; the repair stage rebuilt three
+cones of logic (RSZ-9903 in its log), and the three netlist gates that it
+replaced (``eco1_u_hold_counter__115_``, ``__123_`` and ``__163_``, an
+OR3x1, a NOR2xp33 and an OR5x1 of the count's increment) are in
+``3_clock.def`` and in neither ``4_repair.def`` nor the final DEF. The 181
+removed are the 162 gates of the dead read multiplexer and 19 repair
+buffers on its nets. (An earlier version of this record counted all 591
+netlist cells and left a difference of three cells untraced; it was traced
+afterwards from the stage DEFs of the same build.)
 Rerouted nets exceed the estimate by 29%, because the router moved more
 neighbours than the 300 allowed.
 
