@@ -85,7 +85,8 @@ been made, the row says so.
      - serious
      - ``fsb_clock_gate`` is held open while its domain is in reset.
      - Gate-level runs of the sign-off command from all ones and random
-       starts; four-state reset simulation (not yet run)
+       starts; four-state reset simulation of the routed netlist (``make
+       fourstate``, passed in runs r07 and r16)
    * - R8
      - Heavy-hitter update of two lanes in sequence needs about 1.2 ns at
        SS against 0.952 ns, and pipelining cannot shorten a state loop.
@@ -101,7 +102,8 @@ been made, the row says so.
      - serious
      - Only control state is reset; payload registers have none.
      - First synthesis cell count by unit (run record); four-state reset
-       simulation (not yet run)
+       simulation of the routed netlist (``make fourstate``, passed in runs
+       r07 and r16)
    * - R10
      - The set of block N comes back active for block N+2 still holding
        N's entries.
@@ -116,8 +118,9 @@ been made, the row says so.
      - serious
      - SRAM clock pins clocked about 50 ps ahead of the bank registers;
        halos sized for about one hold buffer an input.
-     - Routed hold report at FF with hold buffers counted (not yet run; the
-       layout has not reached the clock tree)
+     - Routed hold at FF in sign-off (runs r07 and r16) and the hold cells
+       counted by the end they serve (run r09: 8 on SRAM inputs in run r07,
+       85 in run r09, against the 9,600 feared)
    * - S1
      - Marker M1 passes the hash stage, which switches to S1, then waits for
        a stalled stream. A write of S2 lands while it waits. The flip loads
