@@ -41,10 +41,11 @@ reset, which tells a release 1.2 block from a release 1.1 block by read data
 (*Jhelum-FSB interface*, sections Registers, Hold count and Releases). The
 ports, pins, outline and pin order are those of release 1.1, and sign-off's
 frozen check holds them unchanged, together with every start cell's place
-and the clock tree apart from its new sinks. Release 1.2 has not been built
-by ``make release`` yet. The figures below are from the change's database
-as ``make eco1`` builds it (final DEF sha256 ``176c2958...d31d49``) and from
-its views, which ``make eco1-views`` writes into ``build/eco1/views``.
+and the clock tree apart from its new sinks. Release 1.2 is this change,
+built by ``make release`` in run r21 at commit ``a6c689b``. The figures
+below are from the change's database (final DEF sha256
+``176c2958...d31d49``, the same in runs r20 and r21) and from its views,
+which ``make eco1-views`` writes into ``build/eco1/views``.
 
 The views change as follows. The GDS, netlist, parasitics, timing models and
 Vt listing are written again from the change's database. The abstract has
@@ -152,8 +153,14 @@ worst slack of each port group in mode ``func``, in ps:
      - untimed
      - ``presetn``
 
-In mode ``shift`` the worst port setup slack is 268.1 ps at SS and the hold
-slacks are those of mode ``func``. The largest output slew at SS is 47.5 ps
+In mode ``shift`` the worst port setup slack is 803.6 ps at SS
+(``rst_n``), and the hold slacks are those of mode ``func``. The port
+report (``build/eco1/views/reports/port_budgets.txt``) also has rows for
+the clock ports ``clk`` and ``pclk``, which are no port budgets: a clock
+port's slack is that of the worst register path that its clock reaches,
+timed with the views' own extraction. They read +1.5 ps at SS in ``func``
+(``clk``, where sign-off gives the block +16.2 ps) and +268.1 ps in
+``shift`` (``pclk``). The largest output slew at SS is 47.5 ps
 (``sk_tdata[99]``), under the 80 ps limit, which the read-back of each
 corner checks.
 

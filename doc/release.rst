@@ -8,8 +8,8 @@ project's own, the hand-off views with their manifest and the picture of
 the routed block. An earlier release is built the same way from its own
 commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
 Release 1.2 is release 1.1 with ECO 1, which adds the ``HOLD_CYCLES``
 register at ``0x00C`` and ``STATUS`` bit 2 (*Jhelum-FSB interface*, sections
@@ -18,9 +18,14 @@ release 1.1's signed-off database, so release 1.1's RTL, tests and scripts
 stay as they are and ``make`` still rebuilds its database, byte for byte.
 The RTL, model and test changes are the patches in ``eco/``, which make
 applies to a copy, and the layout change is a chain of stages on the routed
-database (*Jhelum-FSB specification*, section ECO 1). It has not yet been
-built and judged by ``make release`` from a fresh clone, and so it is not
-released.
+database (*Jhelum-FSB specification*, section ECO 1). Release 1.2 is
+commit ``a6c689b``, built and judged in run r21 (``make release`` from a
+fresh clone): release 1.1's configuration and the change's both ended
+``SIGNOFF PASS`` under the release bars, every own check passed on both
+databases, and the hand-off views and their manifest, which names
+Jhelum-FSB 1.2, are written from the change's database. Release 1.1's
+database, rebuilt as the first half of that run, is byte for byte run r16's,
+and the change's final DEF is byte for byte run r20's.
 
 What changes, and why:
 
@@ -38,7 +43,7 @@ What changes, and why:
   swaps one buffer of that path back to LVT.
 
 The change added 730 cells and removed 181 with no start cell moved and one
-resized, against goals at twice the plan's estimate (run r20). The block
+resized, against goals at twice the plan's estimate (runs r20 and r21). The block
 then has 123,906 placed logic cells, and the placed-cell and cell-area
 misses of release 1.1 stand as they were.
 

@@ -218,3 +218,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,239
      - ``r20_eco1_signoff.rst``
+   * - r21
+     - ``a6c689b``
+     - release 1.2 (PASS, both configurations)
+     - +16.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 20,239
+     - ``r21_release.rst``

@@ -6,54 +6,60 @@ sketch of three rows of 512 buckets held in 24 SRAM banks, tracks the eight
 heaviest flows, and at every block-close marker streams the closed copy of the
 sketch (389 beats of 256 bits) to the storage writer while the next block is
 counted in the other copy. It is built in ASAP7 without SLVT cells at
-1.05 GHz, as one flat level of 123,357 placed cells and 24 macros.
+1.05 GHz, as one flat level of 123,906 placed cells and 24 macros.
 
-![Routed block of release 1.1: the 24 SRAM macros in three rows of eight,
-the standard cells in grey around them, clock wires on M6 and M7, and the
-empty keep-out at the south-east corner](runs/r16_routed.png)
+![Routed block of release 1.2: the 24 SRAM macros in three rows of eight,
+the standard cells in grey around them, the 730 cells that ECO 1 added in
+red at the north edge and beside the ingress at the west, and the empty
+keep-out at the south-east corner](runs/r20_eco1_routed.png)
 
-*Routed block of run r16, the release run of 1.1: the standard cells (grey),
-the 24 SRAMs (blue), the clock wires on M6 and M7, and the 30 x 30 um
-keep-out at the south-east corner. Fill, taps, signal wires and the supply
-grid are left out. Drawn by `make route-picture` with
-`scripts/route_picture.tcl`.*
+*Routed block of release 1.2 (runs r20 and r21 drew the same picture, byte
+for byte): the standard cells (grey), the 24 SRAMs (blue), the 730 logic
+cells that ECO 1 added (red), and the 30 x 30 um keep-out at the south-east
+corner. Fill, taps, wires and the supply grid are left out. Drawn by `make
+eco1-route-picture` with `scripts/eco1_picture.py`.*
 
-**Release 1.1** (commit `b227927`, run r16) is the latest release. Run r16
-(`make release THREADS=8 LAYOUT_THREADS=8` from a fresh clone of that commit)
-ended `SIGNOFF PASS` under the release bars, with 29 checks passed (the
-record check among them), both modes at SS, TT and FF, and every own check
-passed. The release note *Jhelum-FSB releases* in `doc/` says what changed
-and why. The RTL has been frozen since commit `bc4f678`, with the outline of
-the specification (die 268.272 x 167.670 um, core 261.144 x 163.350 um).
+**Release 1.2** (commit `a6c689b`, run r21) is the latest release. It is
+release 1.1 with ECO 1, which adds the `HOLD_CYCLES` register (APB
+`0x00C`, the cycles in which the block held the parser back) and `STATUS`
+bit 2, which tells a 1.2 block from a 1.1 block by read data. Run r21
+(`make release THREADS=8 LAYOUT_THREADS=8` from a fresh clone of that
+commit, 93 minutes) rebuilt release 1.1's database (byte for byte run r16's
+final DEF) and judged it, then built the change on it (byte for byte run
+r20's final DEF) and judged that. Both configurations ended `SIGNOFF PASS`
+under the release bars (29 and 30 checks passed, the record check in both,
+the change's frozen check and goals among its 30), every own check passed
+on both databases, and every port met its budget under the hand-off SDC at
+SS, TT and FF. The hand-off views and their manifest, which names
+Jhelum-FSB 1.2, are written from the change's database. The release note
+*Jhelum-FSB releases* in `doc/` says what changed and why.
 
-**ECO 1, for release 1.2**, adds the `HOLD_CYCLES` register (APB `0x00C`,
-the cycles in which the block held the parser back) as an engineering change
-on release 1.1's signed-off database. Release 1.1's RTL and scripts stay as
-they are: make rebuilds its database (byte for byte run r16's final DEF),
-copies the frozen sources under `build/eco1/src`, applies the patches in
-`eco/`, synthesizes the copy with the frozen script, and carries the changed
-cones into the routed database by the stages of `flow/eco1.mk`. The change
-has its own sign-off configuration (`signoff/jhelum_fsb_eco1.toml`) with
-release 1.1's locked limits, a `[frozen]` table and its own goals.
-Run r20 judged the change's database with that configuration and ended
-`SIGNOFF PASS` (29 checks, the frozen check and the goals among them), with
-every own check of release 1.1 passed on the change as well, and every port
-within its budget under the hand-off SDC at SS, TT and FF (release 1.1's
-`sk_tvalid` shortfall is mended). Release 1.2 itself has not been built and
-judged by `make release` from a fresh clone yet, so it is not released.
+ECO 1 is an engineering change on release 1.1's signed-off database.
+Release 1.1's RTL and scripts stay as they are: make rebuilds its
+database, copies the frozen sources under `build/eco1/src`, applies the
+patches in `eco/`, synthesizes the copy with the frozen script, and carries
+the changed cones into the routed database by the stages of
+`flow/eco1.mk`. The change has its own sign-off configuration
+(`signoff/jhelum_fsb_eco1.toml`) with release 1.1's locked limits, a
+`[frozen]` table and its own goals. The RTL under `rtl/` has been frozen
+since commit `bc4f678`, with the outline of the specification (die 268.272
+x 167.670 um, core 261.144 x 163.350 um); the change's RTL is
+`eco/rtl.patch` on it.
 
-**Release 1.0** is commit `d380a6b` (run r10), and release 1.1 is commit
-`b227927` (run r16). Each is built the same way from a fresh clone of its
-commit: `git checkout COMMIT`, then `make release`.
+**Release 1.1** is commit `b227927` (run r16) and **release 1.0** is commit
+`d380a6b` (run r10). Each is built the same way from a fresh clone of its
+commit: `git checkout COMMIT`, then `make release`. Release 1.1's database
+and sign-off are also the first half of `make release` at release 1.2.
 
 ## Targets and results
 
-Release 1.1's figures are from run r16 at commit `b227927` and ECO 1's from
-run r20 unless the row says otherwise. Figures that rest on the SRAM's
+Release 1.2's figures are from run r21 at commit `a6c689b`, which equal
+run r20's, and release 1.1's from run r16 at commit `b227927`, unless the
+row says otherwise. Figures that rest on the SRAM's
 typical-only Liberty view (every path into or out of a macro, power and IR
 drop) are estimates.
 
-| Target | Required | ECO 1 (r20) | Release 1.1 | Release 1.0 (r10) |
+| Target | Required | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
 | Setup margin of release 1.1 | >= +10 ps at SS | +16.2 ps | +16.1 ps | - |
@@ -76,15 +82,15 @@ drop) are estimates.
 | Synthesized cells | planned 85,000 | 107,730 (the patched copy) | 107,513 | 103,638 |
 
 Hand-off port timing: release 1.1's hand-off SDC gave `sk_tvalid` -7.2 ps
-of setup at SS. On ECO 1 every port meets its budget under the hand-off SDC
-at every corner; the worst is `sk_tready` at +12.2 ps at SS, and `sk_tvalid`
-has +25.0 ps.
+of setup at SS. In release 1.2 every port meets its budget under the
+hand-off SDC at every corner; the worst is `sk_tready` at +12.2 ps at SS,
+and `sk_tvalid` has +25.0 ps (run r21, `make eco1-views`).
 
-ECO 1's change figures from the frozen check of run r20, against the goals
-written before its first run (twice the plan's estimate; the estimate
-counted fill, which the check does not):
+ECO 1's change figures from the frozen check of run r21 (equal to run
+r20's), against the goals written before its first run (twice the plan's
+estimate; the estimate counted fill, which the check does not):
 
-| Figure | Goal | Run r20 |
+| Figure | Goal | Run r21 |
 |---|---|---|
 | Cells moved | 0 | 0 |
 | Cells added | <= 3,020 | 730 |
@@ -94,27 +100,24 @@ counted fill, which the check does not):
 
 The records in `runs/` name their commits, and `runs/runs.rst` has one line
 a run. Run r11 traces where release 1.0's cells, slack and power went, run
-r12 holds the recovery trials, and run r15 wrote `runs/signoff.csv`, which
-run r16 met.
+r12 holds the recovery trials, runs r15 and r20 wrote `runs/signoff.csv`
+(release 1.1's rows and the change's), and runs r16 and r21 met it. The
+sign-off command writes the record only in a run of its own, never under
+the release bars.
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command in both modes at all three
-corners, under the release bars; the 433 endpoints that failed after the
-clock tree in release 1.0 (run r11: scan_out buffers that held logic); the
+corners, under the release bars, for release 1.1 and for release 1.2; the
+`HOLD_CYCLES` change as an engineering change with no start cell moved; the
+`sk_tvalid` shortfall under the hand-off SDC (in release 1.2); the 433
+endpoints that failed after the clock tree in release 1.0 (run r11: scan_out buffers that held logic); the
 cell and leakage recovery after routing; setup, hold and logic power
 targets of 1.1; the 80 ps output slew limit, carried into the hand-off SDC
 and Liberty.
 
 Open, with their figures and reasons in `signoff/pending` and the records:
 
-- Release 1.2 has not been built by `make release` from a fresh clone. Run
-  r20, the change's sign-off with its record, ran in a working build; CI
-  from a fresh clone (with an empty HOME) passed at commit `dba738a` in
-  24 minutes.
-- The change adds 549 placed cells and 72.5 um2 of cell area to release
-  1.1's two misses below; the change request made no further attempt on
-  them.
 - The front's unit bench fails at seed 3 on release 1.1's files. Run r18
   found a bench fault, not an RTL one; the change's test patch adds the
   directed case that the bench lacked, and release 1.1's frozen bench keeps
@@ -124,17 +127,21 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   loop, each with its reason; one of them (`prst` stuck at 0 in one draw)
   is proven equivalent (`make eco1-mutant-proof`).
 
-- 123,357 placed cells against at most 110,000. Synthesis with the
-  `xp33` cells, which the area and power targets needed, gives 107,513
-  cells, and their weaker drive costs more repair buffers. Without them the
-  trials ended at 115,268 to 117,145 (run r12).
-- 20,166.2 um2 of cell area, 1.2 um2 over the 5% cut that was asked
-  (20,165 um2). The trials spread by about 20 um2 from one placement to the
-  next.
-- Under the hand-off SDC, which has no common-path credit, the `sk_tvalid`
-  output has -7.2 ps of setup at SS, where the project's constraints and
-  sign-off give +12.3 ps. The integration notes say how much more the chip
-  must leave the stream.
+- 123,906 placed cells in release 1.2 (123,357 in release 1.1) against at
+  most 110,000. Synthesis with the `xp33` cells, which the area and power
+  targets needed, gives 107,513 cells for release 1.1, and their weaker
+  drive costs more repair buffers. Without them the trials ended at 115,268
+  to 117,145 (run r12). ECO 1 adds 549; the change request made no further
+  attempt on this miss.
+- 20,238.7 um2 of cell area in release 1.2 (20,166.2 um2 in release 1.1,
+  1.2 um2 over the 5% cut that was asked, 20,165 um2). The trials spread by
+  about 20 um2 from one placement to the next. ECO 1 adds 72.5 um2, with no
+  further attempt on this miss.
+- Release 1.1 only: under the hand-off SDC, which has no common-path
+  credit, its `sk_tvalid` output has -7.2 ps of setup at SS, where the
+  project's constraints and sign-off give +12.3 ps. The integration notes
+  say how much more a chip built with release 1.1 must leave the stream.
+  Release 1.2 has +25.0 ps there.
 - The layout's extraction reads about 9% more capacitance than sign-off's,
   so the layout's own setup figures are 3 to 13 ps pessimistic on the worst
   paths (run r11). No setting of the flow closes that gap, and the recovery
