@@ -172,17 +172,20 @@ the locked limits is judged in that one function run: the throughput and
 drain goals from the bench's figures, and the die-area goal from the
 placement check of the routed DEF (`build/layout/6_route.def`).
 
-Other targets: `make synth`, `make place`, `make route`, `make views` (GDS,
-LEF, Liberty, SPEF, netlist, SDC by mode and corner, the Vt listing and a
-manifest under `build/views/`), `make signoff` (the whole sign-off run on
-the final layout, then the project's own checks), `make release` (the same
-under the release bars, then the views and the picture), `make worst-paths`
+Other targets: `make synth`, `make place`, `make route`, `make views`
+(release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
+the Vt listing and a manifest under `build/views/`), `make signoff` (the
+whole sign-off run on release 1.1's final layout and the project's own
+checks, then the same for ECO 1 on its database), `make release` (the same
+under the release bars, then release 1.2's views and the picture), `make worst-paths`
 (the ten worst paths of the last sign-off run), `make cell-origins` (placed
 cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
 by default) and `make model` (the Murphi models, outside CI). For ECO 1: `make eco1-src`
 (the patched copy), `make eco1-synth`, `make eco1` (the change's layout
 stages to its GDS), `make eco1-checks` (its own checks and views),
-`make eco1-mutants` and `make eco1-route-picture`. The layout
+`make eco1-views` (release 1.2's views and manifest under
+`build/eco1/views/`), `make eco1-mutants`, `make eco1-mutant-proof` and
+`make eco1-route-picture`. The layout
 repeats exactly at a fixed thread count; the release runs used
 `THREADS=8 LAYOUT_THREADS=8`.
 
