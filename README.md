@@ -170,7 +170,9 @@ its stage checks and runs the function checks of the change's configuration
 (lock, design, bench, mutants and coverage on the patched copy). Every goal of
 the locked limits is judged in that one function run: the throughput and
 drain goals from the bench's figures, and the die-area goal from the
-placement check of the routed DEF (`build/layout/6_route.def`).
+placement check of the routed DEF (`build/layout/6_route.def`). `.ci/run`
+(with an empty HOME, from a fresh clone) passed at commit `26d891b` in 24
+minutes.
 
 Other targets: `make synth`, `make place`, `make route`, `make views`
 (release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
