@@ -118,7 +118,8 @@ Not checked
 -----------
 
 Run r20 ran in the working build, not from a clean clone, and release 1.2
-has not been built by ``make release``. The placed-cell and cell-area
+had not been built by ``make release`` then (run r21 built it later from a
+fresh clone, with the same final DEF). The placed-cell and cell-area
 targets of release 1.1 stay missed, as the change request allows, and the
 change adds 549 cells and 72.5 um2 to them. The SRAM figures are estimates
 from its typical-only view.
