@@ -45,6 +45,16 @@ own"), so the release run compares and does not write the record. The
 change's rows were written by run r20, whose final DEF is this run's.
 ``runs/signoff.csv`` is unchanged by this run.
 
+Run r22 then renewed the record from release 1.2's sign-off in a run of its
+own: ``signoff run signoff/jhelum_fsb_eco1.toml --record`` in the same
+clone and build (commit ``a6c689b``), 44 minutes. It ended::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jhelum_fsb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The file it wrote is byte for byte the committed ``runs/signoff.csv``, so
+the record of both configurations stands as committed.
+
 The change's frozen check passed (9 of 9 items) and its goals (12 of 12),
 with the figures of run r20: 730 cells added, 181 removed, 1 resized, 0
 moved, 1,936 nets rerouted; setup at SS in ``func`` +16.2 ps, hold at FF

@@ -228,3 +228,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,239
      - ``r21_release.rst``
+   * - r22
+     - ``a6c689b``
+     - release 1.2 record renewed (PASS, ``--record``)
+     - +16.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 20,239
+     - ``r21_release.rst``

@@ -103,7 +103,8 @@ a run. Run r11 traces where release 1.0's cells, slack and power went, run
 r12 holds the recovery trials, runs r15 and r20 wrote `runs/signoff.csv`
 (release 1.1's rows and the change's), and runs r16 and r21 met it. The
 sign-off command writes the record only in a run of its own, never under
-the release bars.
+the release bars: run r22 renewed the change's rows from release 1.2's
+build of run r21 with `--record`, and wrote the same file byte for byte.
 
 ## What is closed and what is open
 
