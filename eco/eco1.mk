@@ -17,20 +17,14 @@ ECO1_SYNTH = $(ECO1)/synth
 eco1-src: $(ECO1_DESIGN)
 
 $(ECO1_STAMPS)/src.sha: FORCE
-	@$(call content_stamp,$@,$(ECO1_PATCHES) $(ECO1_FROZEN) scripts/eco_design.py,eco1 sources)
+	@$(call content_stamp,$@,$(ECO1_PATCHES) $(ECO1_FROZEN) scripts/eco_design.py scripts/eco_apply.sh,eco1 sources)
 
 $(ECO1_DESIGN): $(ECO1_STAMPS)/src.sha
 	@echo 'eco1: patched copy in $(ECO1_SRC)'
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb tests model design.json $(ECO1_SRC)/
 	@find $(ECO1_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO1_PATCHES); do \
-	  out=`patch -d $(ECO1_SRC) -p1 -F 0 -N --no-backup-if-mismatch -r - < $$patch 2>&1`; status=$$?; \
-	  if [ $$status -ne 0 ] || printf '%s\n' "$$out" | grep -q 'offset\|fuzz\|FAILED\|ignored\|malformed'; then \
-	    printf '%s\n' "$$out"; echo "eco1: $$patch does not apply exactly"; rm -rf $(ECO1_SRC); exit 1; \
-	  fi; \
-	  echo "eco1: applied $$patch (`grep -c '^+++ ' $$patch` files)"; \
-	done
+	@sh scripts/eco_apply.sh eco1 $(ECO1_SRC) $(ECO1_PATCHES) || { rm -rf $(ECO1_SRC); exit 1; }
 	@$(PYTHON) scripts/eco_design.py $(ECO1_SRC)/design.json --root $(ECO1_SRC) --out $@
 
 # synthesis of the patched copy with the frozen synthesis script
