@@ -346,7 +346,19 @@ to the marker, the order is free: the new values apply either from that
 marker or from the next one.
 
 After a core reset the core takes the APB registers' values during the
-initialization pass, and the first block uses them.
+initialization pass, and the first block uses them. The core also keeps its
+own copy of the registers' reset values, which it uses until the APB side
+sends the registers for the first time after the core reset. This happens,
+for example, when ``presetn`` is released only after the initialization
+pass. Both copies hold the same values, so every block uses a threshold of
+4,096 bytes until software writes another one, whichever reset is released
+first.
+
+A write made while ``rst_n`` is low reaches the core during the
+initialization pass, so block 0 already uses it. For example, software that
+wants release 1.2's admission writes 0 to ``THRESHOLD_LOW`` before it
+releases ``rst_n``. A write made after the initialization pass takes effect
+only from a later marker, as above, so block 0 then keeps 4,096 bytes.
 
 Registers
 ---------
@@ -375,7 +387,8 @@ been released inside the block (see Resets).
      - RO
      - 0
      - Bit 0 initialization done, bit 1 stream in progress, bit 2
-       ``HOLD_CYCLES`` present (see Releases)
+       ``HOLD_CYCLES`` present, bit 3 writer stalled, bit 4 writer stall
+       flag present (see Releases)
    * - ``0x008``
      - ``BLOCKS_CLOSED``
      - RO
@@ -415,7 +428,7 @@ been released inside the block (see Resets).
    * - ``0x024``
      - ``THRESHOLD_LOW``
      - RW
-     - 0
+     - ``0x00001000``
      - Admission threshold bits 31:0, in bytes
    * - ``0x028``
      - ``THRESHOLD_HIGH``
@@ -463,6 +476,24 @@ the count stays 0 through that pass. If a beat is then refused in 3 cycles
 and accepted in the fourth, ``HOLD_CYCLES`` reads 3 once the next transfer
 has copied it (at most 200 ns later).
 
+Writer stall flag
+~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 3 is set by the first cycle of ``clk`` in which the block
+offers a stream beat that the writer does not take (``sk_tvalid`` high and
+``sk_tready`` low), and stays set until a core reset, which alone clears it.
+The drain's bound of 2,000 cycles holds only while the writer takes every
+beat, so a health monitor that reads the bit as 1 knows that the bound may
+have been missed since the core reset. Note that the bit is set by a single
+held cycle, even one in the middle of a stream that still ends in time.
+
+The bit crosses with the other status bits, so it lags the core by up to
+200 ns and behaves as they do through each reset. While the core is in reset
+it keeps its last value, and it reads 0 with the first transfer after the
+core reset has been released (unless a beat has been held again by then).
+After an APB reset alone it reads 0 until the first transfer and then shows
+the core's flag, which the APB reset does not clear.
+
 Releases
 ~~~~~~~~
 
@@ -479,6 +510,18 @@ transfer. Every other register, the stream format and the port budgets
 are the same in both releases. Release 1.1's hand-off SDC gave the
 ``sk_tvalid`` output -7.2 ps of setup at SS (see the integration notes), and
 release 1.2 meets every port budget under its hand-off SDC at each corner.
+
+Release 1.3 adds the writer stall flag (``STATUS`` bit 3) and resets
+``THRESHOLD_LOW`` to ``0x00001000`` (4,096 bytes) in place of 0. On release
+1.2 and earlier, bit 3 always reads 0, which looks like a writer that never
+stalled, so software must know the release first. It reads ``STATUS`` until
+bit 0 is 1, and then bit 4 is 1 on release 1.3 and 0 on earlier releases.
+Bit 4 is set by the same transfer as bits 0 and 2, so after an APB reset
+alone it reads 0 until the first transfer. For example, an initialized
+release 1.3 block with no stream running and no stall reads ``STATUS`` as
+``0x15``, where release 1.2 reads ``0x05``. The reset value of ``THRESHOLD_LOW`` also tells the
+releases apart after an APB reset, but only until software writes it. Every
+other register and the stream format are unchanged.
 
 Resets
 ------
