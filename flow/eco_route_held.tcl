@@ -1,0 +1,224 @@
+# Routing of listed nets on a routed database, every other wire held
+
+source [file join [file dirname [info script]] backend_common.tcl]
+
+set input $::env(ECO_ROUTE_DEF)
+set output $::env(ECO_ROUTE_OUT)
+set reports $::env(ECO_ROUTE_REPORTS)
+file mkdir $reports
+set summary $reports/eco_route_summary.txt
+file delete $summary $reports/eco_route_drc.rpt $reports/eco_route_wiring.txt $output
+set started [clock milliseconds]
+
+proc note {line} {
+  puts "eco_route: $line"
+  set out [open $::summary a]
+  puts $out $line
+  close $out
+}
+
+proc fail {line} {
+  note "FAIL: $line"
+  error "eco_route: $line"
+}
+
+# Wiring faults of the regular nets as {net kind ...}. Every line that
+# check_wiring prints must be a fault or its closing count.
+proc wiring_faults {file} {
+  with_output_to_variable text {set count [check_wiring -verbose]}
+  set out [open $file a]
+  puts -nonewline $out $text
+  close $out
+  set faults {}
+  foreach line [split [string trim $text] \n] {
+    if {[regexp {^(\w+) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> kind net]} {
+      lappend faults $net $kind
+    } elseif {![regexp {^\[INFO (DRT-9905|LPN-0001)\] check_wiring: } $line]} {
+      fail "check_wiring printed a line that is not understood: $line"
+    }
+  }
+  if {[llength $faults] / 2 != $count} {
+    fail "check_wiring counted $count faults and listed [expr {[llength $faults] / 2}]"
+  }
+  return $faults
+}
+
+# scratch session from the patched DEF
+read_lef $platform/lef/$flow(tech_lef)
+foreach lef $flow(cell_lefs) {
+  read_lef $platform/lef/$lef
+}
+read_corners $corners(layout)
+read_def $input
+read_constraints
+set block [ord::get_db_block]
+set cells [llength [$block getInsts]]
+
+# listed nets
+set listed [dict create]
+set in [open $::env(ECO_ROUTE_NETS)]
+foreach line [split [read $in] \n] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "listed net $name is not in $input"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    fail "listed net $name is a supply or special net"
+  }
+  dict set listed $name $net
+}
+close $in
+if {![dict size $listed]} {
+  fail "no nets listed in $::env(ECO_ROUTE_NETS)"
+}
+
+# Opens in the patch
+# A held net keeps its wire as it is, so one that is open, has a dead end
+# or loops in the patched database would stay so; such a net belongs on the
+# list.
+set unlisted {}
+foreach {name kind} [wiring_faults $reports/eco_route_wiring.txt] {
+  if {![dict exists $listed $name] && $name ni $unlisted} {
+    lappend unlisted $name
+  }
+}
+if {[llength $unlisted]} {
+  fail "[llength $unlisted] nets not listed have wiring faults in the patched database\
+    (see $reports/eco_route_wiring.txt): [join [lrange $unlisted 0 9] {, }]"
+}
+
+# Held nets become special
+# The router takes the shapes of special nets as fixed and never moves
+# them. Each wire is copied shape by shape, vias and patches included, and
+# the regular wire is dropped.
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {[dict exists $listed [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+note "nets listed: [dict size $listed]"
+note "nets held: $held, with $shapes shapes"
+
+# global routing
+set pin_columns [close_sram_pin_columns]
+foreach {layer adjustment} $route(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/eco_route_congestion.rpt -verbose
+
+# detailed routing
+# No layer above the signal layers is opened to the router, and antennas
+# are mended in metal alone, so that no cell is added.
+set top_layer [lindex [split $flow(signal_layers) -] end]
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route(end_iterations) \
+  -top_routing_layer $top_layer -bridge_antennas -verbose 1
+foreach obstruction $pin_columns {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# checks on the routed nets
+lassign [router_markers $reports/eco_route_drc.rpt] markers fixed
+note "router violations: $markers on nets, $fixed between fixed shapes"
+if {[llength [$block getInsts]] != $cells} {
+  fail "the router changed the cell count from $cells to [llength [$block getInsts]]"
+}
+set allowed {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  lappend allowed [$layer getName]
+  if {[$layer getName] eq $top_layer} break
+}
+set unrouted {}
+set high {}
+dict for {name net} $listed {
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {$pins > 1} {
+      lappend unrouted $name
+    }
+    continue
+  }
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+    } else {
+      set layers [[$shape getTechLayer] getName]
+    }
+    foreach layer $layers {
+      if {$layer ni $allowed && $name ni $high} {
+        lappend high $name
+      }
+    }
+  }
+}
+set faults [wiring_faults $reports/eco_route_wiring.txt]
+set open {}
+foreach {name kind} $faults {
+  if {$name ni $open} {
+    lappend open $name
+  }
+}
+note "listed nets unrouted: [llength $unrouted], with wiring faults: [llength $open], above $top_layer: [llength $high]"
+if {$markers > 0} {
+  fail "$markers router violations on nets remain, see $reports/eco_route_drc.rpt"
+}
+if {[llength $unrouted]} {
+  fail "listed nets left without a wire: [join $unrouted {, }]"
+}
+if {[llength $open]} {
+  fail "listed nets with wiring faults (see $reports/eco_route_wiring.txt): [join $open {, }]"
+}
+if {[llength $high]} {
+  fail "listed nets with wire above $top_layer: [join $high {, }]"
+}
+
+# Splice and comparison
+# The scratch DEF carries the held nets as special nets, so only the listed
+# nets' wiring is taken from it, into a copy of the patched DEF.
+set routed $reports/eco_route_scratch.def
+write_def $routed
+set python $::env(PYTHON)
+set scripts [file join [file dirname [info script]] .. scripts]
+exec $python $scripts/eco_route_splice.py --patched $input --routed $routed --nets $::env(ECO_ROUTE_NETS) \
+  --out $output >@ stdout 2>@ stderr
+exec $python $scripts/eco_route_compare.py --before $input --after $output --nets $::env(ECO_ROUTE_NETS) \
+  --report $reports/eco_route_compare.txt >@ stdout 2>@ stderr
+file delete $routed
+note "run time: [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
