@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] backend_common.tcl]
 set input $::env(ECO_ROUTE_DEF)
 set output $::env(ECO_ROUTE_OUT)
 set reports $::env(ECO_ROUTE_REPORTS)
-file mkdir $reports
+set step $::env(ECO_ROUTE_STEP)
 set summary $reports/eco_route_summary.txt
-file delete $summary $reports/eco_route_drc.rpt $reports/eco_route_wiring.txt $output
+set spliced $reports/eco_route_spliced.def
 set started [clock milliseconds]
 
 proc note {line} {
@@ -20,6 +20,10 @@ proc note {line} {
 proc fail {line} {
   note "FAIL: $line"
   error "eco_route: $line"
+}
+
+proc seconds {since} {
+  return [format %.1f [expr {([clock milliseconds] - $since) / 1000.0}]]
 }
 
 # Wiring faults of the regular nets as {net kind ...}. Every line that
@@ -43,11 +47,54 @@ proc wiring_faults {file} {
   return $faults
 }
 
-# scratch session from the patched DEF
+# Router markers as {on_nets fixed}. A report with text but no marker that
+# router_markers can read is taken as a report not understood.
+proc markers {file} {
+  if {![file exists $file]} {
+    fail "no router report $file"
+  }
+  set counts [router_markers $file]
+  if {[file size $file] > 0 && [tcl::mathop::+ {*}$counts] == 0} {
+    fail "router report $file holds text but no marker that could be read"
+  }
+  return $counts
+}
+
 read_lef $platform/lef/$flow(tech_lef)
 foreach lef $flow(cell_lefs) {
   read_lef $platform/lef/$lef
 }
+
+# Whole-block check of the spliced DEF
+# It runs in a session of its own, where every net is a regular net again.
+# The output is put in place only when it passes, with its .odb if asked for.
+if {$step eq "check"} {
+  read_def $spliced
+  set faults [wiring_faults $reports/eco_route_check_wiring.txt]
+  drt::check_drc -output_file $reports/eco_route_check_drc.rpt
+  lassign [markers $reports/eco_route_check_drc.rpt] on_nets fixed
+  note "spliced DEF: [expr {[llength $faults] / 2}] wiring faults, router markers $on_nets on nets and $fixed between fixed shapes"
+  if {[llength $faults]} {
+    fail "wiring faults in the spliced DEF, see $reports/eco_route_check_wiring.txt"
+  }
+  if {$on_nets > 0} {
+    fail "$on_nets router markers on nets in the spliced DEF, see $reports/eco_route_check_drc.rpt"
+  }
+  file rename -force $spliced $output
+  if {[info exists ::env(ECO_ROUTE_ODB)] && $::env(ECO_ROUTE_ODB) ne ""} {
+    write_db $::env(ECO_ROUTE_ODB)
+  }
+  note "check: [seconds $started] s"
+  exit
+}
+if {$step ne "route"} {
+  error "eco_route: no step $step"
+}
+file mkdir $reports
+file delete $summary $spliced $output $reports/eco_route_drc.rpt $reports/eco_route_wiring.txt \
+  $reports/eco_route_check_wiring.txt $reports/eco_route_check_drc.rpt $reports/eco_route_compare.txt
+
+# scratch session from the patched DEF
 read_corners $corners(layout)
 read_def $input
 read_constraints
@@ -93,6 +140,7 @@ if {[llength $unlisted]} {
 # The router takes the shapes of special nets as fixed and never moves
 # them. Each wire is copied shape by shape, vias and patches included, and
 # the regular wire is dropped.
+set converting [clock milliseconds]
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 set held 0
@@ -129,9 +177,10 @@ foreach net [$block getNets] {
   incr held
 }
 note "nets listed: [dict size $listed]"
-note "nets held: $held, with $shapes shapes"
+note "nets held: $held, with $shapes shapes, made special in [seconds $converting] s"
 
 # global routing
+set routing [clock milliseconds]
 set pin_columns [close_sram_pin_columns]
 foreach {layer adjustment} $route(layer_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -148,8 +197,10 @@ foreach obstruction $pin_columns {
   odb::dbObstruction_destroy $obstruction
 }
 
+note "routing: [seconds $routing] s"
+
 # checks on the routed nets
-lassign [router_markers $reports/eco_route_drc.rpt] markers fixed
+lassign [markers $reports/eco_route_drc.rpt] markers fixed
 note "router violations: $markers on nets, $fixed between fixed shapes"
 if {[llength [$block getInsts]] != $cells} {
   fail "the router changed the cell count from $cells to [llength [$block getInsts]]"
@@ -217,8 +268,8 @@ write_def $routed
 set python $::env(PYTHON)
 set scripts [file join [file dirname [info script]] .. scripts]
 exec $python $scripts/eco_route_splice.py --patched $input --routed $routed --nets $::env(ECO_ROUTE_NETS) \
-  --out $output >@ stdout 2>@ stderr
-exec $python $scripts/eco_route_compare.py --before $input --after $output --nets $::env(ECO_ROUTE_NETS) \
+  --out $spliced >@ stdout 2>@ stderr
+exec $python $scripts/eco_route_compare.py --before $input --after $spliced --nets $::env(ECO_ROUTE_NETS) \
   --report $reports/eco_route_compare.txt >@ stdout 2>@ stderr
 file delete $routed
-note "run time: [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+note "route: [seconds $started] s"
