@@ -21,6 +21,12 @@ eco_route_held = mkdir -p $(4) && rm -f $(3) && echo 'eco_route: $(2) on $(1)' &
   $(call eco_route_step,$(1),$(2),$(3),$(4),$(5),check,eco_route_check) && \
   cat $(4)/eco_route_summary.txt
 
+# What the stage's result depends on besides its inputs, for an ECO's
+# content stamp
+ECO_ROUTE_FILES = flow/eco_route_held.tcl scripts/eco_route_def.py scripts/eco_route_splice.py \
+  scripts/eco_route_compare.py $(BACKEND_TCL) $(LAYOUT_SDC)
+eco_route_settings = $(call layout_settings,flow) $(call backend_settings,corners route)
+
 # The stage on files named on the command line:
 # make eco-route-held HELD_DEF=PATCHED.def HELD_NETS=NETS.txt HELD_OUT=OUT.def [HELD_REPORTS=DIR] [HELD_ODB=OUT.odb]
 HELD_REPORTS ?= $(dir $(HELD_OUT))reports
