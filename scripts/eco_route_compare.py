@@ -41,7 +41,8 @@ def compare(before, after, listed):
         _, wiring = split_net(after.nets.entries[name])
         rows.append((name, "added", "wired" if wiring else "no wire"))
     for name in sorted(old - new):
-        rows.append((name, "removed", ""))
+        _, wiring = split_net(before.nets.entries[name])
+        rows.append((name, "removed", "wired" if wiring else "no wire"))
     for name in before.nets.names:
         if name not in new:
             continue
@@ -88,9 +89,10 @@ def main():
         print(f"eco_route_compare: FAIL: {error}", file=sys.stderr)
         return 1
 
-    wiring = sum(1 for _, kind, change in rows if kind == "changed" and "wiring" in change)
+    changed = sum(1 for _, kind, change in rows if kind == "changed" and "wiring" in change)
+    rerouted = changed + sum(1 for _, kind, change in rows if kind != "changed" and change == "wired")
     lines = [f"before: {arguments.before}", f"after: {arguments.after}"]
-    lines.append(f"nets with other wiring: {wiring}")
+    lines.append(f"nets rerouted: {rerouted} (wiring changed on {changed} nets in both files, the rest added or removed with wiring)")
     lines.append(f"nets added: {sum(1 for row in rows if row[1] == 'added')}, removed: {sum(1 for row in rows if row[1] == 'removed')}")
     lines.append(f"via definitions added: {len(added_vias)}")
     if listed is not None:
@@ -106,7 +108,7 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text)
-    summary = f"eco_route_compare: {wiring} nets with other wiring"
+    summary = f"eco_route_compare: {rerouted} nets rerouted"
     if listed is None:
         print(summary)
         return 0
