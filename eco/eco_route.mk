@@ -6,7 +6,8 @@
 # the nets named in the file NETS (one a line) on PATCHED_DEF and writes
 # OUT_DEF, and OUT_ODB if given. Two fresh sessions run: the routing in a
 # scratch database with the splice and comparison, then the check of the
-# whole spliced block, which alone puts OUT_DEF in place. Logs, time and
+# whole spliced block for opens and router markers, which alone puts OUT_DEF
+# in place. Logs, time and
 # peak memory go to REPORTS/eco_route.log and eco_route_check.log (.time),
 # and the figures to REPORTS/eco_route_summary.txt.
 eco_route_env = LAYOUT_DIR='$(patsubst %/,%,$(dir $(3)))' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)' \
@@ -24,7 +25,7 @@ eco_route_held = mkdir -p $(4) && rm -f $(3) && echo 'eco_route: $(2) on $(1)' &
 # What the stage's result depends on besides its inputs, for an ECO's
 # content stamp
 ECO_ROUTE_FILES = flow/eco_route_held.tcl scripts/eco_route_def.py scripts/eco_route_splice.py \
-  scripts/eco_route_compare.py $(BACKEND_TCL) $(LAYOUT_SDC)
+  scripts/eco_route_compare.py scripts/eco_route_opens.py $(BACKEND_TCL) $(LAYOUT_SDC)
 eco_route_settings = $(call layout_settings,flow) $(call backend_settings,corners route)
 
 # The stage on files named on the command line:

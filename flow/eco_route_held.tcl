@@ -8,6 +8,7 @@ set reports $::env(ECO_ROUTE_REPORTS)
 set step $::env(ECO_ROUTE_STEP)
 set summary $reports/eco_route_summary.txt
 set spliced $reports/eco_route_spliced.def
+set scripts [file join [file dirname [info script]] .. scripts]
 set started [clock milliseconds]
 
 proc note {line} {
@@ -26,25 +27,11 @@ proc seconds {since} {
   return [format %.1f [expr {([clock milliseconds] - $since) / 1000.0}]]
 }
 
-# Wiring faults of the regular nets as {net kind ...}. Every line that
-# check_wiring prints must be a fault or its closing count.
-proc wiring_faults {file} {
-  with_output_to_variable text {set count [check_wiring -verbose]}
-  set out [open $file a]
-  puts -nonewline $out $text
-  close $out
-  set faults {}
-  foreach line [split [string trim $text] \n] {
-    if {[regexp {^(\w+) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> kind net]} {
-      lappend faults $net $kind
-    } elseif {![regexp {^\[INFO (DRT-9905|LPN-0001)\] check_wiring: } $line]} {
-      fail "check_wiring printed a line that is not understood: $line"
-    }
+# The project's Python scripts, each of which fails on its own findings
+proc run_script {name args} {
+  if {[catch {exec $::env(PYTHON) $::scripts/$name {*}$args >@ stdout 2>@ stderr}]} {
+    fail "$name failed, see its lines above"
   }
-  if {[llength $faults] / 2 != $count} {
-    fail "check_wiring counted $count faults and listed [expr {[llength $faults] / 2}]"
-  }
-  return $faults
 }
 
 # Router markers as {on_nets fixed}. A report with text but no marker that
@@ -60,23 +47,25 @@ proc markers {file} {
   return $counts
 }
 
-read_lef $platform/lef/$flow(tech_lef)
+set lefs [list $platform/lef/$flow(tech_lef)]
 foreach lef $flow(cell_lefs) {
-  read_lef $platform/lef/$lef
+  lappend lefs $platform/lef/$lef
 }
+foreach lef $lefs {
+  read_lef $lef
+}
+set lef_options [concat {*}[lmap lef $lefs {list --lef $lef}]]
 
 # Whole-block check of the spliced DEF
 # It runs in a session of its own, where every net is a regular net again.
 # The output is put in place only when it passes, with its .odb if asked for.
 if {$step eq "check"} {
+  run_script eco_route_opens.py --def $spliced {*}$lef_options --report $reports/eco_route_opens.txt
+  note "spliced DEF: no opens"
   read_def $spliced
-  set faults [wiring_faults $reports/eco_route_check_wiring.txt]
   drt::check_drc -output_file $reports/eco_route_check_drc.rpt
   lassign [markers $reports/eco_route_check_drc.rpt] on_nets fixed
-  note "spliced DEF: [expr {[llength $faults] / 2}] wiring faults, router markers $on_nets on nets and $fixed between fixed shapes"
-  if {[llength $faults]} {
-    fail "wiring faults in the spliced DEF, see $reports/eco_route_check_wiring.txt"
-  }
+  note "spliced DEF: router markers $on_nets on nets and $fixed between fixed shapes"
   if {$on_nets > 0} {
     fail "$on_nets router markers on nets in the spliced DEF, see $reports/eco_route_check_drc.rpt"
   }
@@ -91,8 +80,15 @@ if {$step ne "route"} {
   error "eco_route: no step $step"
 }
 file mkdir $reports
-file delete $summary $spliced $output $reports/eco_route_drc.rpt $reports/eco_route_wiring.txt \
-  $reports/eco_route_check_wiring.txt $reports/eco_route_check_drc.rpt $reports/eco_route_compare.txt
+file delete $summary $spliced $output $reports/eco_route_drc.rpt $reports/eco_route_opens_patched.txt \
+  $reports/eco_route_opens.txt $reports/eco_route_check_drc.rpt $reports/eco_route_compare.txt
+
+# Opens in the patch
+# A held net keeps its wire as it is, so one that is open in the patched
+# database would stay so. Only listed nets may be open here.
+run_script eco_route_opens.py --def $input {*}$lef_options --expected $::env(ECO_ROUTE_NETS) \
+  --report $reports/eco_route_opens_patched.txt
+note "patched DEF: no opens but on listed nets"
 
 # scratch session from the patched DEF
 read_corners $corners(layout)
@@ -119,21 +115,6 @@ foreach line [split [read $in] \n] {
 close $in
 if {![dict size $listed]} {
   fail "no nets listed in $::env(ECO_ROUTE_NETS)"
-}
-
-# Opens in the patch
-# A held net keeps its wire as it is, so one that is open, has a dead end
-# or loops in the patched database would stay so; such a net belongs on the
-# list.
-set unlisted {}
-foreach {name kind} [wiring_faults $reports/eco_route_wiring.txt] {
-  if {![dict exists $listed $name] && $name ni $unlisted} {
-    lappend unlisted $name
-  }
-}
-if {[llength $unlisted]} {
-  fail "[llength $unlisted] nets not listed have wiring faults in the patched database\
-    (see $reports/eco_route_wiring.txt): [join [lrange $unlisted 0 9] {, }]"
 }
 
 # Held nets become special
@@ -188,11 +169,9 @@ foreach {layer adjustment} $route(layer_adjustment) {
 global_route -allow_congestion -congestion_report_file $reports/eco_route_congestion.rpt -verbose
 
 # detailed routing
-# No layer above the signal layers is opened to the router, and antennas
-# are mended in metal alone, so that no cell is added.
 set top_layer [lindex [split $flow(signal_layers) -] end]
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route(end_iterations) \
-  -top_routing_layer $top_layer -bridge_antennas -verbose 1
+  -top_routing_layer $top_layer -verbose 1
 foreach obstruction $pin_columns {
   odb::dbObstruction_destroy $obstruction
 }
@@ -200,6 +179,9 @@ foreach obstruction $pin_columns {
 note "routing: [seconds $routing] s"
 
 # checks on the routed nets
+# The router may mend antennas with cells, which a metal-only change must
+# not get, so the cell count is checked too. Opens are looked for in the
+# spliced DEF by the check step.
 lassign [markers $reports/eco_route_drc.rpt] markers fixed
 note "router violations: $markers on nets, $fixed between fixed shapes"
 if {[llength [$block getInsts]] != $cells} {
@@ -239,22 +221,12 @@ dict for {name net} $listed {
     }
   }
 }
-set faults [wiring_faults $reports/eco_route_wiring.txt]
-set open {}
-foreach {name kind} $faults {
-  if {$name ni $open} {
-    lappend open $name
-  }
-}
-note "listed nets unrouted: [llength $unrouted], with wiring faults: [llength $open], above $top_layer: [llength $high]"
+note "listed nets unrouted: [llength $unrouted], above $top_layer: [llength $high]"
 if {$markers > 0} {
   fail "$markers router violations on nets remain, see $reports/eco_route_drc.rpt"
 }
 if {[llength $unrouted]} {
   fail "listed nets left without a wire: [join $unrouted {, }]"
-}
-if {[llength $open]} {
-  fail "listed nets with wiring faults (see $reports/eco_route_wiring.txt): [join $open {, }]"
 }
 if {[llength $high]} {
   fail "listed nets with wire above $top_layer: [join $high {, }]"
@@ -265,11 +237,8 @@ if {[llength $high]} {
 # nets' wiring is taken from it, into a copy of the patched DEF.
 set routed $reports/eco_route_scratch.def
 write_def $routed
-set python $::env(PYTHON)
-set scripts [file join [file dirname [info script]] .. scripts]
-exec $python $scripts/eco_route_splice.py --patched $input --routed $routed --nets $::env(ECO_ROUTE_NETS) \
-  --out $spliced >@ stdout 2>@ stderr
-exec $python $scripts/eco_route_compare.py --before $input --after $spliced --nets $::env(ECO_ROUTE_NETS) \
-  --report $reports/eco_route_compare.txt >@ stdout 2>@ stderr
+run_script eco_route_splice.py --patched $input --routed $routed --nets $::env(ECO_ROUTE_NETS) --out $spliced
+run_script eco_route_compare.py --before $input --after $spliced --nets $::env(ECO_ROUTE_NETS) \
+  --report $reports/eco_route_compare.txt
 file delete $routed
 note "route: [seconds $started] s"
