@@ -74,7 +74,7 @@ class Lef:
                 continue
             word = fields[0]
             if block is None:
-                if word in ("LAYER", "VIA", "MACRO", "VIARULE", "SITE", "UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+                if word in ("LAYER", "VIA", "MACRO", "VIARULE", "NONDEFAULTRULE", "SITE", "UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                     block = word
                     name = fields[1] if len(fields) > 1 else word
                     if word == "LAYER":
