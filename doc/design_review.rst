@@ -282,3 +282,112 @@ it failed.
        change's views.
      - ``make eco1-views`` (port budgets); seen to fail on release 1.1's
        views
+
+ECO 2 and ECO 3: spare cells and the metal-only change (release 1.3)
+--------------------------------------------------------------------
+
+A review of the change request for release 1.3 found four faults, which
+were fixed in the request before it was accepted (rows M1 to M4). The plan,
+the specification's sections on ECO 2 and ECO 3, then went to a reviewer
+who had no part in it and saw only the specification and the interface
+(rows M5 to M9). The plan was changed where it failed. A row whose test or
+run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``presetn`` is released after the core's initialization pass and
+       software writes nothing. The core then hashes block 0 with its own
+       reset copy of the configuration, so a new reset value in the APB
+       register alone would leave block 0 and later blocks admitting with
+       a threshold of 0.
+     - serious
+     - The reset value lives in ``RESET_CFG``, which gives both the
+       register's reset and the core's reset copy.
+     - Bench run with ``presetn`` released after the initialization pass
+       and no write (block 0 header and admissions at 4,096 bytes)
+   * - M2
+     - The flag reads ``sk_tready``, whose cone holds the block's worst
+       setup path (+16.2 ps at SS against the +10 ps margin), and the new
+       path from the port needs hold delay. A metal-only change can
+       neither add nor size a cell, so a tap's load or a hold miss found
+       in ECO 3 could not be mended.
+     - serious
+     - ECO 2 hangs the first delay cell of the drain group on the tap with
+       its output open, so its own sign-off carries the load, and places the
+       flag's cells and more delay cells beside it. ECO 3 cuts the delay
+       chain where hold at FF is met.
+     - The tap's setup slack in ECO 2's and ECO 3's sign-off and in the
+       hand-off port timing of each; hold at FF on the flag in ECO 3's
+       sign-off
+   * - M3
+     - Spare flops hooked into the scan chains in ECO 2 change their
+       neighbours' scan inputs, which the sign-off's ``logic`` keep reads
+       as changed logic on start cells.
+     - moderate
+     - Spare flops stay out of the chains in ECO 2. A spare that a change
+       uses joins a chain in that change by a metal edit.
+     - ECO 2's frozen check (``logic`` kept)
+   * - M4
+     - Software writes 0 to ``THRESHOLD_LOW`` after the core reset,
+       expecting release 1.2's admission from block 0 on. A write after the
+       initialization pass takes effect only from a later marker, so block
+       0 still uses 4,096 bytes.
+     - minor
+     - The interface says that a write made while ``rst_n`` is low reaches
+       block 0, and that a later one applies from a later marker.
+     - Bench run that writes 0 while ``rst_n`` is held low and then
+       releases it (block 0 as release 1.2)
+   * - M5
+     - The plan joined each spare flop to the nearest leaf of its clock. A
+       leaf behind a clock gate (the drain buffer's, for example) clocks
+       the flop only when that gate opens, so the stall flag on such a leaf
+       misses a beat held for one cycle while the buffer is full.
+     - serious
+     - Spare flops join only ungated leaves of their clock, at most two a
+       leaf.
+     - ECO 2's placement report (each spare flop's leaf); the clock and
+       next-state items of the equivalence check in ECO 3's sign-off
+   * - M6
+     - The flag's flop is at the east edge and its status bit's gate at the
+       crossing, about 180 um away. An ``SDFHx1`` output over that wire
+       gives about 450 ps of transition at SS, over the limit, and no repair
+       is possible after the change.
+     - serious
+     - The drain group's ``BUFx4`` drives the long wire.
+     - Slew and capacitance checks of ECO 3's sign-off
+   * - M7
+     - A used spare cut into the nearest scan hop can sit on another leaf
+       than the hop's flops, and the new hops then lose the unshared clock
+       paths' derate and skew at FF, with no hold cell to add.
+     - moderate
+     - Each used spare joins a hop between two flops on its own leaf.
+     - Hold at FF in shift mode in ECO 3's sign-off; the scan shift run
+       through every chain
+   * - M8
+     - The used spares keep their ``spare_`` names while the new netlist
+       names the registers ``u_drain.writer_stalled``,
+       ``u_cdc.status_hold[66]`` and ``u_cdc.status_apb[66]``, and the
+       crossing's entries in the sign-off name only ``u_cdc.status_hold``
+       and ``u_cdc.status_apb``.
+     - minor
+     - The equivalence checks match registers by function, not name. ECO
+       3's configuration names the used spare flops in the crossing's
+       entries.
+     - Equivalence and crossing checks of ECO 3's sign-off; the project's
+       own equivalence run on ECO 3's database
+   * - M9
+     - The estimate of ECO 2 counted 234 cells where its own groups give
+       232, 20 spare flops on ``clk`` where there are 21, and tie nets and
+       leaves without the router's neighbours.
+     - minor
+     - The estimate was corrected before the first run of ECO 2, with the
+       goals at twice it.
+     - ECO 2's frozen check and goals

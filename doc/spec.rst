@@ -746,3 +746,312 @@ The change has its own sign-off configuration with release 1.1's locked
 limits, a ``[frozen]`` table whose start is the rebuilt release 1.1
 database, and the goals above. It keeps release 1.1's margins: setup at SS
 in the functional mode at least +10 ps and hold at FF at least +5 ps.
+
+ECO 2: spare cells (release 1.3 base)
+-------------------------------------
+
+The chip team sends the block's base layers to mask ahead of its metal
+layers, so from then on a change can only rewire cells that are already
+there. Release 1.2 has none to spare. ECO 2 places spare cells into release
+1.2's database as an all-layer change that leaves the function exactly as
+it is, and its base layers are the ones that go to mask. It starts from
+release 1.2's final database, rebuilt by ``make`` from the frozen files and
+checked byte for byte against run r21's DEF.
+
+What the spares must serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The number and kinds of spares follow from the changes that we expect to
+make in metal, not from a share of the cell count. The first two are ECO 3's
+(see the next section), and they need these cells near these places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Where
+   * - Writer stall flag
+     - 1 flop on ``clk``, ``OA21``, ``NOR2``, one or two delay cells, and a
+       ``BUFx4`` for the long wire to the crossing
+     - Beside the ``sk_tready`` input buffer, at the drain's output
+   * - Its status bit in the crossing
+     - 1 flop on ``clk`` and ``OAI22`` (core side), 1 flop on ``pclk`` and
+       ``OAI22`` (APB side)
+     - Beside the status hold and APB status registers
+   * - ``STATUS`` bits 3 and 4
+     - 2 ``NOR2``, 2 ``OR2``
+     - Beside the ``prdata`` registers
+   * - ``THRESHOLD_LOW`` and the core's reset copy resetting to 4,096
+     - 3 ``OR2``
+     - Beside the APB registers and the core's configuration registers
+
+As a yardstick for the change after that, we take a register bit with its
+crossing (a flop on each clock and a mux for each load enable), a decoded
+read (a few ``NAND2``, ``NOR2`` and an ``AO22``), and a few gates of a
+compare (an ``XOR2`` and an ``AO21``). A group of spares therefore holds one
+gate set and a few flops, and such groups go where changes land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Anchor
+     - Flops
+     - Other cells
+   * - ``apb``
+     - APB registers (``u_apb``), north centre
+     - 3 on ``pclk``, 1 on ``clk``
+     - gate set
+   * - ``crossing``
+     - Status hold and APB status registers (``u_cdc``)
+     - 2 on ``clk``, 2 on ``pclk``
+     - gate set
+   * - ``drain``
+     - ``sk_tready`` input buffer, east edge
+     - 2 on ``clk``
+     - gate set, and the flag's delay chain on the tap
+   * - ``config``
+     - The core's configuration registers (``u_front.u_config``)
+     - 2 on ``clk``
+     - gate set
+   * - ``ingress``
+     - Descriptor ingress, west column
+     - 2 on ``clk``
+     - gate set
+   * - grid (12 groups)
+     - A sparse grid over the rest of the free core
+     - 1 on ``clk`` each
+     - ``NAND2``, ``NOR2``, ``AO21``, ``INV``, ``BUF``, ``TIELO``, ``TIEHI``
+
+The gate set is two each of ``NAND2``, ``NOR2``, ``AND2`` and ``OR2``, one
+each of ``AO21``, ``OA21``, ``AOI22``, ``OAI22``, ``AO22`` and ``XOR2``, two
+``INVx1`` and an ``INVx2``, a ``BUFx2`` and a ``BUFx4``, the delay cells
+``HB1xp67`` and ``HB2xp67``, a ``TIEHI``, a ``TIELO`` and one clock gate
+(``ICGx1``). The library has no mux cell, so a 2:1 mux is an ``AO22`` with an
+inverter on the select, or an ``AOI22`` or ``OAI22`` where both polarities of
+the select already exist, as they do beside every register with a load
+enable here. The flops are the design's scan flop, ``SDFHx1``. Every spare
+is RVT.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to its group's ``TIELO``, so the gates hold a
+fixed state and draw only leakage. The ``TIEHI`` cells are spares
+themselves, for a change that needs a constant 1. Spare outputs are left
+open.
+
+The spare flops are on the clock trees. Each one's clock pin joins the
+nearest ungated leaf net of its own clock, at most two spares a leaf, with
+``D``, ``SI`` and ``SE`` tied low. A leaf behind a clock gate would clock a
+spare only when that gate's registers load, so the stall flag on such a leaf
+could miss a held beat.
+A flop that a later change uses then needs no clock edit, which in metal
+alone would mean rerouting a leaf and its skew unseen by the tree's own
+balancing. The cost is clock power (below). The spare clock gate is off the
+tree, with its clock and enables tied low, because a gate that drives
+nothing would only load a leaf.
+
+A spare flop serves no function until a change uses it, so it stays out of
+the scan chains. Hooking every spare into a chain in ECO 2 would change the
+scan inputs of its neighbours, which the sign-off's ``logic`` keep reads as
+changed logic on start cells. A spare that a change uses joins the nearest
+chain of its clock in that change by a metal edit (two hops rewired and its
+scan enable joined to the nearest ``scan_en`` buffer), so full scan holds
+for every functional flop. The project's floorplan and scan check accepts a
+flop out of the chains only if it carries the spare prefix and a tie on
+``D``, ``SI`` and ``SE``.
+
+Spares carry the prefix ``spare_``, a database property, and
+``dont_touch``, as do their tie nets, so repair commands leave them alone
+and the ECO scripts skip them when they sweep dead logic.
+
+Placement
+~~~~~~~~~
+
+No start cell moves, is resized or is removed. Each group is placed in free
+sites near its anchor after the fill cells in its way are taken out, with
+every start cell locked, and the core is filled again at the end. Fill is
+not counted in the sign-off's ECO figures. No spare goes into the
+south-east keep-out, into a macro's halo, or into the channel in front of a
+macro's pin edge, where the macro pins' hold buffers and routes need the
+room.
+
+The stall flag's tap
+~~~~~~~~~~~~~~~~~~~~
+
+The flag reads ``sk_tready``, which sits in the block's tightest cone. The
+worst setup path of release 1.2 starts at ``sk_tready`` (+16.2 ps at SS in
+run r21, against the +10 ps margin, and +12.2 ps under the hand-off SDC). The
+port's buffer drives one net, ``port_sk_tready66676``, with three loads in
+the drain: the ``OR2x6`` of ``advance``, an ``AND4x2`` and an inverter. The
+flag taps that net. A metal-only change can neither resize nor add a cell,
+so the tap's load must already be there when ECO 2 is signed off: ECO 2
+hangs the first delay cell of the drain group on the tap, with its output
+open, and the rest of the flag's cells beside it. Its input adds about
+0.6 fF to the net.
+
+The new path from the port to the flag's flop needs hold delay, because
+the port's minimum input delay is 0 against the mean clock arrival.
+Release 1.1 needed 25 to 45 ps of added delay on such port paths at SS.
+The flag's cone (the tap, the ``OA21`` and the ``NOR2``) gives part of it,
+and ECO 3 chains the drain group's delay cells behind the tap as needed.
+
+Power
+~~~~~
+
+Spare gates with tied inputs draw leakage only. A spare flop on ``clk``
+costs about 1.1 uW at TT (0.8 fJ of internal clock energy per cycle from
+the Liberty view, and its 0.48 fF clock pin at 1.05 GHz), and one on
+``pclk`` a tenth of that. Against release 1.1's bars of 33.9 mW of logic
+power (33.82 mW in release 1.2, run r21) and 3.139 mW of leakage (3.128 mW),
+the 21 spare flops on ``clk`` add about 0.024 mW (33.84 mW), and all spares about
+0.003 mW of leakage. Both are estimates on the typical-only SRAM view, as
+the bars' own figures are.
+
+Estimate
+~~~~~~~~
+
+Sign-off counts logic cells only in its ECO figures, so the estimate leaves
+fill apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (twice the estimate)
+   * - Cells added
+     - 232 (five groups of 24 cells, 14 flops and the 2 delay cells on
+       the tap; 12 grid groups of 8)
+     - at most 464
+   * - Cells removed, resized, moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 55 (17 tie nets, up to 26 clock leaves that gain a spare flop, the
+       tap, and about 11 neighbours that the router moves)
+     - at most 110
+
+ECO 3: writer stall flag and threshold reset (release 1.3)
+----------------------------------------------------------
+
+Release 1.3 adds the writer stall flag as ``STATUS`` bit 3, marks the
+release with ``STATUS`` bit 4, and resets ``THRESHOLD_LOW`` and the core's
+own reset copy of the configuration to 4,096 bytes (the rules are in the
+interface, sections Registers, Configuration, Writer stall flag and
+Releases). The change is made in metal alone on ECO 2's final database by
+rewiring its spares. No cell is added, removed, moved or resized, and no
+fill changes. The RTL, model and test changes are the patches
+``eco/eco3_*.patch``, applied after release 1.2's to the copy under
+``build/eco3/src``.
+
+Logic
+~~~~~
+
+The flag is a new register in the drain, ``u_drain.writer_stalled``. It is
+cleared by the core reset and set in any cycle where the output register
+holds a beat (``out_valid``) and ``sk_tready`` is low. Outside the core
+reset ``sk_tvalid`` equals ``out_valid``. The status hold and APB status
+registers of the crossing grow from 66 to 67 bits, and the flag rides in
+bit 66 with the same load enables as the other bits. ``STATUS`` reads the
+APB copy in bit 3 and ``u_cdc.refreshed`` in bit 4, as it already does in
+bit 2.
+
+The reset value of the threshold lives in ``RESET_CFG``, which gives both
+the APB register's reset and the core's reset copy (the pending and hash
+configuration registers in ``u_front.u_config``). Only bit 12 of the
+threshold changes, in three registers.
+
+Synthesis of the copy with both sets of patches gives 107,949 cells and
+four changed registers: ``u_drain.writer_stalled``,
+``u_cdc.status_hold[66]`` and ``u_cdc.status_apb[66]`` are new, and
+``u_apb.threshold_low[12]`` now resets to 1 (as do
+``u_front.u_config.pending_cfg[148]`` and ``hash_cfg[148]``).
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new function is built from spare cells of the nearest group, using
+nets that the database already has. The scan flops have only an inverted
+output (``QN``), which the mapping uses directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Connection in the database
+   * - ``THRESHOLD_LOW`` bit 12 resets to 1
+     - ``OR2`` (``apb`` or ``crossing`` group)
+     - Cut the flop's ``D`` from its ``OAI22``, and join ``D`` to
+       ``OR2(old D, APB reset)``. The APB reset is the synchronizer's
+       ``QN`` (high in reset).
+   * - ``pending_cfg[148]`` and ``hash_cfg[148]`` reset to 1
+     - 2 ``OR2`` (``config`` group)
+     - Each flop's ``D`` was ``NOR2(core reset, data)``. ``D`` becomes
+       ``OR2(old D, core reset)``, on the core reset net that the two
+       ``NOR2`` already read. Both flops' gated clocks run in reset.
+   * - Stall flag
+     - Flop on ``clk``, ``OA21``, ``NOR2``, delay cells (``drain`` group)
+     - ``D = NOR2(OA21(out_valid's QN, delayed tap, own QN), core reset)``,
+       that is ``D = !rst & (flag | out_valid & !sk_tready)``.
+   * - Status hold bit 66
+     - Flop on ``clk``, ``OAI22`` (``crossing`` group), and the ``drain``
+       group's ``BUFx4``
+     - A copy of bit 65's ``D`` gate (an ``OAI22`` on the two select nets
+       that every status hold bit reads), with bit 66's own ``QN`` in place
+       of bit 65's and the flag in place of the hold count. The flag's
+       ``QN`` reaches it through the ``BUFx4``, over about 180 um from the
+       east edge.
+   * - APB status bit 66
+     - Flop on ``pclk``, ``OAI22`` (``apb`` group)
+     - A copy of bit 65's ``D`` gate in the same way, which also holds the
+       bit at 0 in the APB reset.
+   * - ``STATUS`` bits 3 and 4
+     - 2 ``NOR2``, 2 ``OR2`` (``apb`` group)
+     - ``NOR2(not STATUS select, QN)`` gives the selected bit, on the select
+       net that bit 2 already reads. An ``OR2`` adds it into the ``B1``
+       input of the ``AO32`` in front of ``prdata[3]`` and ``prdata[4]``.
+
+The three new flops join a chain of their clock: the two core flops a core
+chain each, and the APB flop chain 15. For each we cut a hop between two
+flops on the spare's own clock leaf (a flop's ``QN`` to the next flop's
+``SI``), join the spare in between, and move its ``SE`` from the tie to the
+``scan_en`` net of those flops. Both new hops then share one leaf, so their
+hold is that of any hop on it, and no hold cell is needed. Three chains grow
+by one flop.
+
+Timing
+~~~~~~
+
+The flag's path starts at the port, whose budget leaves 477 ps of the
+952 ps cycle less the uncertainty, and goes through at most two delay cells,
+the ``OA21`` and the ``NOR2``, so setup has over 200 ps to spare at SS.
+Hold needs 25 to 45 ps of added delay on a port path (release 1.1's port
+inputs), which the delay cells of the drain group give, chained as needed.
+The tap's load is already in ECO 2's sign-off, so the ``sk_tready`` cone
+keeps its slack. The status bits add one gate each to paths of 952 ps and
+10 ns that have hundreds of picoseconds to spare, and the threshold bits one
+``OR2`` each. No repair is possible after the change, so the change's own
+timing stage reports every new path's slack before the database is written.
+
+Estimate
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0
+   * - Nets rerouted
+     - 46 (the 17 outputs of the used spares, 12 nets that gain or lose a
+       pin of a used spare, 3 scan hops, 3 ``scan_en`` nets, 4 reset nets
+       and 7 tie nets)
+     - at most 92
+
