@@ -55,7 +55,7 @@ while {[llength $work]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master]} continue
+    if {![regexp {^(BUF|HB|INV)} $master] || [odb::dbBoolProperty_find $inst $eco2_spares(property)] ne "NULL"} continue
     set next [[output_iterm $inst] getNet]
     if {$next eq "NULL"} continue
     set entry [list $next [expr {[string match INV* $master] ? !$polarity : $polarity}] [expr {$depth + 1}]]
