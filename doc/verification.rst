@@ -840,3 +840,526 @@ Not covered by the ECO 1 tests
 * "About seven ``pclk`` edges" after an APB reset is not a bound, so the
   top-level bench expects 0 only from the access that starts as
   ``presetn`` rises.
+
+ECO 3 tests
+-----------
+
+Release 1.3 adds the writer stall flag in ``STATUS`` bit 3 and its
+presence bit 4, and resets ``THRESHOLD_LOW`` to ``0x00001000`` (4,096
+bytes) in the register and in the core's own reset copy of the
+configuration. As for ECO 1, the frozen sources stay as they are, and the
+tests of the change are the patches ``eco/eco3_model.patch`` and
+``eco/eco3_tests.patch``. ``make eco3-src`` applies them to the copy under
+``build/eco3/src`` after release 1.2's patches and the RTL patch, and
+everything in this section runs on that copy. The expectations follow the
+interface specification (sections Configuration, Registers, Writer stall
+flag and Releases).
+
+The model takes the new reset value in both places, and ``status_word``
+now sets bit 4 with bit 2. A write made while ``rst_n`` is low is placed
+before the core reset in the model's order, since the core loads the
+registers during its initialization pass, so block 0 uses it. The model
+keeps no timing, so the flag itself is judged by the bench, in the same way
+as the hold count.
+
+Writer stall flag at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each rising edge of ``clk`` the bench notes the first cycle since the
+last core reset in which ``sk_tvalid`` is high and ``sk_tready`` is low,
+and keeps the note of the epoch before that reset. Every ``STATUS`` read,
+including each read of a poll, is checked as follows. Bit 3 of the expected
+value in ``apb.hex`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Release
+     - Bit 4 is 1 whenever bit 0 is 1, and bit 4 equals bit 2, since one
+       transfer sets both.
+   * - No transfer yet
+     - A value with bit 2 clear has not been copied since the APB reset, so
+       bit 3 must be 0.
+   * - Window
+     - Otherwise bit 3 must equal the flag at some point of the 220 ns
+       before the completing edge. While ``rst_n`` is low, and for a window
+       that holds its release, the flag as it stood in the 220 ns before
+       ``rst_n`` fell is allowed as well (and, while ``rst_n`` is low, only
+       that).
+   * - Settled
+     - A read marked settled (flag bit 7 of ``apb.hex``) fails the run as
+       an error of the case unless the flag did not change in its window and
+       neither reset was released in it.
+
+Every settled ``STATUS`` read of the runs, and the reads that the hold run
+makes once the link has been quiet, are marked settled. The case format
+also gains two words of ``meta.hex``, the lengths of the resets at time
+zero in cycles of their own clocks (16 and 5 unless a case sets its own).
+
+Runs
+~~~~
+
+The twelve runs stay twelve, since the sign-off allows no more. Each new
+test is a step of an existing run, and every run of release 1.2 keeps its
+stimulus apart from the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Change
+     - Figures
+   * - ``heavy``
+     - ``rst_n`` is held for 400 cycles at time zero. In the first APB
+       cycle ``THRESHOLD_LOW`` reads ``0x00001000`` with a wait state, then
+       0 is written and read back, all before ``rst_n`` rises. Block 0 then
+       uses threshold 0, and the run's stream is release 1.2's bit for bit,
+       header thresholds and directed two-lane decisions included.
+     - 44 beats, 9,138 cycles, 0.27 s
+   * - ``idle_marker``
+     - ``presetn`` is held for 30 ``pclk`` cycles at time zero, so it rises
+       about 160 ns after the initialization pass, and the run writes no
+       register. Blocks 0 and 1, one in each heavy-hitter set, start with a
+       beat of 4,095 bytes on lane 0 and 4,096 on lane 1 and a flow that
+       grows from 4,000 to 4,096 bytes. Only the flows at 4,096 are
+       admitted, and every header reports 4,096.
+     - 16 beats, 13,497 cycles, 0.58 s
+   * - ``backpressure``
+     - A settled ``STATUS`` read before the first writer stall, which must
+       show bit 3 clear. The read during the 1,500-cycle stall and the final
+       read show it set.
+     - 2,051 beats, 8,035 cycles, 0.44 s
+   * - ``random_dense``
+     - 0 is written to ``THRESHOLD_LOW`` with the seeds after the first
+       beat, so blocks 1 to 15 keep release 1.2's threshold of 0 and block
+       0 uses 4,096.
+     - 1,066 beats, 14,905 cycles, 0.58 s
+   * - ``reset_both``
+     - ``THRESHOLD_LOW`` is read after the long APB reset and must be
+       ``0x00001000``.
+     - 272 beats, 78,896 cycles, 2.46 s
+   * - ``hold``
+     - The steps in the next table, after the long writer stalls and
+       before the last block.
+     - 10,200 beats, 319,947 cycles, 6.87 s
+
+The runs with ``sk_tready`` always high (``workload``, ``collide``,
+``heavy``, ``config``, ``idle_marker`` and the three reset runs) now check
+at every ``STATUS`` read that the flag was never set. ``collide``,
+``idle_marker`` and ``hold`` write no threshold, so every block of them
+admits with 4,096 bytes, with flows on both sides of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Step of ``hold``, the flag set before each reset
+     - ``STATUS`` reads
+   * - ``rst_n`` alone for 4 cycles after 150 colliding beats
+     - First APB cycle after the release: ``0x1D`` from before the reset,
+       or ``0x14`` or ``0x15`` from the core. Settled ``0x15``.
+   * - A stream whose writer holds ``sk_tready`` low for 400 cycles after
+       its last beat, with no beat offered
+     - Settled ``0x15``
+   * - A stream with one held cycle at beat 5
+     - Settled ``0x1D``
+   * - ``rst_n`` alone for 400 cycles after 100 colliding beats
+     - While ``rst_n`` is low, ``0x1D``. First APB cycle after the
+       release, either value. Settled ``0x15``.
+   * - A stream with one held cycle on its last beat
+     - Settled ``0x1D``
+   * - ``presetn`` alone after 150 colliding beats
+     - First APB cycle 0, then ``THRESHOLD_LOW`` ``0x00001000``, then
+       ``STATUS`` polled, 0 before ``0x1D``. Settled ``0x1D``, since the APB
+       reset leaves the flag alone.
+   * - Both resets on the APB grid at 9.37 ns after 100 colliding beats
+     - First APB cycle 0, then ``THRESHOLD_LOW`` ``0x00001000``, then
+       ``STATUS`` polled, 0 or ``0x14`` before ``0x15``. Settled ``0x15``.
+
+The twelve runs took 14.4 s of simulation together in the bench check of
+``signoff/jhelum_fsb_eco3_mutants.toml`` (``rtl_simulation_s``), against
+the limit of 40 s, and 21.2 s in an earlier run while the machine was
+busier. The hold run is about half of it.
+
+Between accesses the bench now leaves ``apb_pwrite`` high, ``apb_paddr``
+on ``THRESHOLD_LOW`` or ``THRESHOLD_HIGH`` and ``apb_pwdata`` at other
+data, with ``apb_psel`` low. A block that wrote outside an access phase
+would change a threshold, and the next headers would show it.
+
+Unit benches
+~~~~~~~~~~~~
+
+``tests/unit/fsb_apb_tb.sv`` connects the flag's ports and has a core flag
+that the bench sets and only the core reset clears. It expects
+``THRESHOLD_LOW`` and the configuration vector at their new reset values
+and bits 3 and 4 in every ``STATUS`` word. Two tests are new. The first
+sets the core's flag and polls ``STATUS`` until bit 3 reads 1 (57 ns after
+the flag), reads it as 1 inside a 300 ns core reset and as 0 once settled
+after it, and then shows it again after an APB reset alone and clear after
+both. The second writes ``THRESHOLD_LOW`` while ``rst_n`` is low and finds
+the value in the first strobe after the release (83 ns later). All 16
+tests pass.
+
+``tests/unit/fsb_drain_tb.sv`` compares ``writer_stalled`` in every cycle
+with a reference that an edge with ``sk_tvalid`` high and ``sk_tready``
+low sets and the reset clears. The flag stays clear through the streams
+with ``sk_tready`` high, is set by the backpressure tests, and in a new
+test stays clear through 300 cycles of ``sk_tready`` mostly low on an idle
+drain and is then set by one held cycle in mid-stream. All 6 tests pass.
+Both benches run in Verilator from the copy's root, for example::
+
+    verilator --binary --timing --assert --timescale 1ps/1ps \
+        --top-module fsb_drain_tb -f tests/unit/fsb_drain.f -o sim
+
+The model's self-test has 51 tests, 6 of them new: the register and the
+core's copy at 4,096 bytes, admission at 4,095 and 4,096 bytes and by
+growth to 4,096, a write in the core reset reaching block 0, a write after
+the pass waiting for a marker, the APB reset restoring 4,096, and the
+status words with bits 3 and 4.
+
+Expectations changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the expectations that the change alters. They follow from the
+new reset value or from bit 4 alone, and the stimulus behind them is as
+in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - What changed
+     - Reason
+   * - ``STATUS`` reads of an initialized block in every run (the
+       settled reads, the hold run's quiet reads and its read inside a
+       core reset, 72 records)
+     - ``0x5`` to ``0x15``
+     - Bit 4
+   * - ``backpressure``, ``STATUS`` during the 1,500-cycle stall
+     - ``0x7`` to ``0x17`` (read as ``0x1F`` with bit 3 from the bench)
+     - Bit 4
+   * - ``hold``, first-cycle ``STATUS`` after a core reset, and the polls
+       after both resets at time zero and on the APB grid
+     - ``0x5`` or ``0x4`` to ``0x15`` or ``0x14``
+     - Bit 4
+   * - ``reset_apb``, ``THRESHOLD_LOW`` read back after the abandoned write
+     - 0 to ``0x00001000``
+     - Reset value
+   * - ``hold``, the read-write registers read back at the end
+     - ``THRESHOLD_LOW`` 0 to ``0x00001000``
+     - Reset value
+   * - ``reset_both``, the 15 writes that return ``THRESHOLD_LOW`` to its
+       reset value before the next pair of resets
+     - Data 0 to ``0x00001000``
+     - Reset value, which both resets together require
+   * - Threshold field of the header of every block that uses the default:
+       ``workload``, ``config``, ``backpressure``, ``random`` and
+       ``random_dense`` block 0, ``reset_core`` blocks 0 to 2,
+       ``reset_apb`` blocks 0, 2 and 3, ``reset_both`` all blocks but 61,
+       every block of ``collide``, ``idle_marker`` and ``hold``
+     - 0 to 4,096
+     - Reset value
+   * - Heavy-hitter beats of the same blocks wherever a flow stayed below
+       4,096 bytes: block 0 of the five runs above, ``reset_core`` 0 to 2,
+       ``reset_apb`` 0, 2 and 3, 35 blocks of ``reset_both``, 8 of 11 of
+       ``collide``, and the blocks of ``idle_marker`` and ``hold``
+     - Entries below 4,096 bytes no longer admitted
+     - Reset value
+   * - ``model/test_fsb_model.py``, ``test_reset_values_and_masks``
+     - ``THRESHOLD_LOW`` 0 to ``0x1000``
+     - Reset value
+   * - ``model/test_fsb_model.py``, ``test_write_applies_from_next_marker``
+     - Second header's threshold ``0xAB << 32`` to ``0xAB << 32 | 0x1000``
+     - Reset value of the low half
+   * - ``model/test_fsb_model.py``, ``test_stream_layout``
+     - Starts with 0 written in a core reset, so its 1,500-byte flow is
+       still admitted and the header still reports 0
+     - Reset value
+   * - ``model/test_fsb_model.py``, ``test_status_bit_2``
+     - Bits 2 to 0 compared alone, the word ``0x5`` to ``0x15``
+     - Bit 4
+   * - ``tests/unit/fsb_apb_tb.sv``, tests "reset values" and "APB reset
+       alone in every phase of the loop"
+     - ``THRESHOLD_LOW`` and the configuration vector at ``0x1000``,
+       ``STATUS`` with bits 3 and 4
+     - Both
+   * - ``tests/unit/fsb_apb_tb.sv``, test "status copied from the core" and
+       every check of a ``STATUS`` word
+     - Bits 31:5 zero and bit 4 set, where bits 31:3 were zero
+     - Bit 4
+   * - ``tb/jhelum_fsb_tb.sv``, ``STATUS`` data comparison
+     - Bit 3 masked, judged by the flag check
+     - Bit 3
+
+Nothing else of release 1.2's tests changed. In ``fsb_apb_tb.sv`` the
+sample of the status hold register grew from 66 to 67 bits. In ``hold``
+the blocks after the new steps have new numbers and the last
+``BLOCKS_CLOSED`` read is 1 rather than 3, because the new steps end in
+both resets.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/jhelum_fsb_eco3_mutants.toml`` draws the sign-off's mutants in
+the modules that ECO 3 touches: ``fsb_apb_regs``, ``fsb_config_cdc``,
+``fsb_drain``, the top, and ``fsb_hash_config``, the only reader of the
+reset configuration in ``fsb_hash_pkg``. That module sits inside
+``fsb_front``, and the sign-off fails a kept module with no instance
+outside another kept one, so ``fsb_front``'s own logic is drawn too and its
+other children are kept one by one. We ran the default draw and
+``--seed`` 2 to 10 with the final tests::
+
+    signoff run signoff/jhelum_fsb_eco3_mutants.toml --only mutants \
+        --out build/signoff/t13-mutants [--seed N]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 12 24 24
+
+   * - Draw
+     - Caught
+     - Equivalent
+     - Survived
+     - All modules (bar 85%)
+     - Control (bar 70%)
+   * - default
+     - 42
+     - 1
+     - 8
+     - 90%
+     - 75%
+   * - seed 2
+     - 44
+     - 0
+     - 6
+     - 80%
+     - 100%
+   * - seed 3
+     - 44
+     - 1
+     - 6
+     - 83.3%
+     - 95%
+   * - seed 4
+     - 44
+     - 0
+     - 6
+     - 83.3%
+     - 95%
+   * - seed 5
+     - 42
+     - 1
+     - 8
+     - 83.3%
+     - 85%
+   * - seed 6
+     - 46
+     - 0
+     - 4
+     - 90%
+     - 95%
+   * - seed 7
+     - 48
+     - 3
+     - 2
+     - 96.7%
+     - 95%
+   * - seed 8
+     - 40
+     - 2
+     - 10
+     - 80%
+     - 80%
+   * - seed 9
+     - 44
+     - 5
+     - 6
+     - 90%
+     - 85%
+   * - seed 10
+     - 41
+     - 1
+     - 9
+     - 76.7%
+     - 90%
+
+The control bar was met in every draw, the bar over all modules in four
+of the ten. The draw follows each expression's text, and the new logic is
+a handful of expressions among the drain's and the front's, so only three
+of the 514 mutants fell on lines that ECO 3 adds or changes: the flag's
+set value stuck at 0 and ``!sk_tready`` stuck at 0 (seed 6, caught by
+``backpressure``) and ``!sk_tready`` inverted (seed 9, caught by
+``config``). Two more fell on the reset branches that load the new reset
+values, the pending configuration's reset condition stuck (default 5,
+caught by ``idle_marker``) and ``THRESHOLD_LOW``'s reset condition stuck
+(default 21, caught by ``config``). No survivor is on an ECO 3 line. The
+hand-made changes in the next section cover the rest of the new logic.
+
+Four survivors of our first runs of these draws were answered with a
+test. A write enable without ``complete`` or with it inverted (seed 5 97,
+seed 8 18, seed 9 3), and a ``THRESHOLD_HIGH`` load with the enable
+inverted (seed 5 104), wrote the data left on the bus after an access,
+which was the same data as that access, or wrote nothing the bench
+looked at. The bench now leaves other data and a threshold address on the
+bus between accesses, and all four are caught (by ``heavy``,
+``reset_apb`` and ``config``). We also put the 4,096-byte boundary into a
+second block of ``idle_marker``, so that both heavy-hitter sets see it.
+
+The survivors, all on lines that release 1.1 or 1.2 already had, fall in
+these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivors
+     - Reason
+   * - APB outputs between accesses (default 8 and 97, seed 2 28, seed 10
+       25)
+     - As for ECO 1: they change ``apb_pready``, ``apb_prdata`` or
+       ``apb_pslverr`` only outside an access phase.
+   * - Refresh loop, hold load and settle count (default 96 and 103, seed
+       2 20, seed 3 2, 16 and 95, seed 4 96, seed 5 9, 28, 95 and 107,
+       seed 6 98, seed 8 20 and 98, seed 9 1 and 95, seed 10 98)
+     - As for ECO 1: a zero-delay simulation takes a whole copy of the
+       registers or status at one ``pclk`` edge or the next, which the
+       interface allows.
+   * - ``prst`` stuck at 0 (seed 9 100)
+     - The change that ``make eco1-mutant-proof`` proves equivalent on
+       release 1.2's crossing. We did not run the proof on the ECO 3 copy.
+   * - ``status_hold`` bit 61 stuck at 0 (seed 6 15)
+     - Bit 27 of ``HOLD_CYCLES``, which needs 2^27 held cycles.
+   * - Hash configuration's clock gate reset stuck at 0 (seed 2 2)
+     - Equivalent at the ports: H follows P in every cycle of the
+       initialization pass (below), so H's own reset is never used.
+   * - Drain request issue: the tracker's busy wait (default 9, seed 2
+       17) and the row pacing (seed 5 24, seed 7 94, seed 8 11)
+     - They change when the drain issues a request. At the top level the
+       tracker is idle long before the heavy-hitter beats, and the pacing
+       only spaces the row reads, so every beat is the same and comes a
+       few cycles sooner or later. ``drain_cycles`` stays far below its
+       bound of 2,000.
+   * - Drain bank tokens (seed 4 16, seed 5 10, seed 7 25, seed 8 12, seed
+       10 15 and 21)
+     - The drain may read a bank before its last update of the closed
+       block has landed. That shows only if the bank still holds such an
+       update at the slot that is read first, which none of the cases
+       makes. Not answered.
+   * - ``init_address`` bit 5 inverted (default 108)
+     - Equivalent: the pass then steps through the addresses as x to
+       (x xor 32) + 1, which visits each of the 128 once and reaches 127
+       last, so it zeroes every address in the same 128 cycles.
+   * - Heavy-hitter read data bit 163 (seed 10 23) and the tracker's
+       threshold bit 4 of one set (seed 10 28)
+     - They need a byte estimate of at least 2^35, or a flow of 2,984 to
+       2,999 bytes in that set while ``backpressure``'s threshold of 3,000
+       applies, and no case has either.
+   * - The other drain survivors (default 14 and 104, seed 2 1, seed 3 22,
+       23 and 28, seed 4 22, 26 and 29, seed 5 13 and 96, seed 6 7 and 20,
+       seed 8 7, 90, 94 and 108, seed 9 8, 19 and 110, seed 10 8, 29 and
+       96), the top's (seed 4 3, seed 8 5) and the front's (seed 2 5,
+       seed 8 14)
+     - Release 1.1's stream and maintenance logic, clock gates and reset
+       pins, which ECO 3 does not change. We did not analyze them one by
+       one. The ECO 1 configuration kept these modules, so their
+       survivors were not seen before.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+With the tests of this patch on release 1.2's RTL (the copy of ``make
+eco1-src``), every run fails. ``heavy`` fails at its first access, where
+``THRESHOLD_LOW`` reads 0 instead of ``0x00001000``, ``backpressure`` at its
+first ``STATUS`` read (``0x05``, bit 0 without bit 4), ``hold`` at a poll
+that returned ``0x04`` (bits 2 and 4 differ), and the other nine at the
+header of block 0. We also built RTL copies of release 1.3 with one change
+made by hand each, and ran the twelve runs on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Change to the ECO 3 copy
+     - Runs that fail
+     - First failure
+   * - Flag never set
+     - ``backpressure``, ``random``, ``random_dense``
+     - ``STATUS`` ``0x17`` in the stall, bit 3 clear
+   * - Flag not cleared by the core reset
+     - ``hold``
+     - Settled ``0x1D`` where the flag was cleared
+   * - Flag reset to 1
+     - every run but ``random`` and ``random_dense``
+     - Bit 3 set with no held beat
+   * - Flag set by ``sk_tready`` low alone
+     - ``hold``
+     - Set by the stall after the stream's last beat
+   * - Flag set by ``sk_tvalid`` alone
+     - the eight runs without writer stalls, and ``hold``
+     - Bit 3 set with ``sk_tready`` always high
+   * - Flag that follows the held cycle instead of staying set
+     - ``backpressure``, ``random``, ``random_dense``
+     - Settled read with bit 3 clear
+   * - Flag dropped from the status hold register, or ``STATUS`` bit 3
+       taken from bit 65 of the crossing
+     - ``backpressure``, ``random``, ``random_dense``
+     - Bit 3 clear in the stall
+   * - Bits 3 and 4 swapped
+     - every run but ``random`` and ``random_dense``
+     - ``0x0D``, bit 0 without bit 4
+   * - Bit 4 tied to 1, or taken from bit 0
+     - ``hold``
+     - ``0x10`` or ``0x04``, bits 2 and 4 differ
+   * - ``THRESHOLD_LOW`` reset to 0 or to ``0x1001`` in the register alone
+     - all twelve
+     - Header of block 0
+   * - Core's reset copy at 0 or ``0x1001``, or the pending configuration
+       reset to 0
+     - ``idle_marker``, ``reset_both``
+     - Header of the first block after ``presetn`` is released late
+   * - Register writes outside the access phase (``~complete`` or no
+       ``complete`` in the write enable)
+     - ten runs
+     - Header of block 1
+   * - Hash configuration reset to 0 instead of the reset copy
+     - none
+     - Equivalent, see below
+
+The hash configuration H follows the pending configuration P in every
+cycle of the initialization pass (``take_pending`` is ``!init_done``), and
+the same core reset clears ``init_done``. P's reset value therefore reaches
+H before the first beat can be hashed, and H's own reset value is never
+used. Only P's reset value is the core's own copy at the ports.
+
+The new model tests were run on release 1.2's model, where 8 of the 51
+fail, and the generator refuses ``idle_marker`` with that model (block 0
+admits flows below 4,096 bytes). The APB unit bench fails its new stall
+test on a register block with bit 3 tied low, and the drain unit bench
+fails two tests on a drain whose flag follows ``sk_tready`` alone.
+
+Not covered by the ECO 3 tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A write made late in a core reset. The specification says that any
+  write made while ``rst_n`` is low reaches block 0, but the generator
+  places such a write at least 200 cycles before ``rst_n`` rises, and no
+  case tests one closer to the release.
+* A write made during the initialization pass, for which the interface
+  states no outcome.
+* The core's own reset copy after a core reset alone, where the APB side
+  sends the registers during the pass and the copy is not used. It is
+  tested only after both resets with ``presetn`` released late (the start
+  of ``idle_marker`` and the last step of ``reset_both``).
+* The flag's lag is judged only against the 220 ns window. The shortest
+  lag is not measured at the top level; the APB unit bench saw 57 ns.
+* Bit 4 is checked against bit 2 on every read. The specification says
+  that one transfer sets bits 0, 2 and 4, and we take that to mean that
+  bits 2 and 4 are always equal.
+* The flag is checked only in ``STATUS`` reads. A cycle that sets it
+  between two reads whose windows do not hold it is seen only at the next
+  read, as the flag is sticky.
