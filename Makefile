@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/backend.mk
 include eco/eco1.mk
 include eco/eco1_signoff.mk
+include eco/eco_route.mk
 include eco/eco2.mk
 include eco/eco3.mk
 

@@ -22,9 +22,28 @@ change_stage = mkdir -p $($(1)_LAYOUT)/logs && echo '$($(1)_NAME): $(2)' && \
     { tail -30 $($(1)_LAYOUT)/logs/$(2).log; exit 1; } ; } && \
   echo "$(2): `cat $($(1)_LAYOUT)/logs/$(2).log.time`"
 
-# $(call change_route,PREFIX,IN,NETS,OUT): the listed nets routed again
-change_route = $(call change_stage,$(1),route,flow/eco2_route.tcl,\
-  ECO_ROUTE_IN='$(2)' ECO_ROUTE_NETS='$(3)' ECO_ROUTE_OUT='$(4)')
+# $(call change_route,PREFIX,IN,OUT): the change's nets (PREFIX_LAYOUT/NAME_nets.txt)
+# routed again on the checkpoint IN's DEF, every other wire held, into the
+# checkpoint OUT. A held net that the router finds in the way of the change
+# (in one of its markers) is routed with it in the next round, up to
+# ROUTE_ROUNDS rounds; the nets of the last round are in
+# PREFIX_LAYOUT/route_nets.txt.
+ROUTE_ROUNDS = 4
+change_route = nets=$($(1)_LAYOUT)/route_nets.txt; blockers=$($(1)_LAYOUT)/reports/eco_route_blockers.txt; \
+  cp $($(1)_LAYOUT)/$($(1)_NAME)_nets.txt $$nets && round=1 && \
+  until ( rm -f $$blockers && $(call eco_route_held,$($(1)_LAYOUT)/$(2).def,$($(1)_LAYOUT)/route_nets.txt,$($(1)_LAYOUT)/$(3).def,$($(1)_LAYOUT)/reports,$($(1)_LAYOUT)/$(3).odb) ); do \
+    if [ $$round -ge $(ROUTE_ROUNDS) ] || [ ! -s $$blockers ]; then echo '$($(1)_NAME): routing failed'; exit 1; fi; \
+    round=`expr $$round + 1`; \
+    echo "$($(1)_NAME): round $$round with `wc -l < $$blockers` more held nets that the router found in the way"; \
+    cat $$blockers >> $$nets; \
+  done
+
+# $(call change_timing,PREFIX,CHECKPOINT): timing of the routed checkpoint
+# on the layout's extraction, and the router's markers, as the summary
+# PREFIX_LAYOUT/reports/CHECKPOINT_summary.txt that the stage check reads
+change_timing = $(call change_stage,$(1),timing,flow/eco_timing.tcl,\
+  ECO_TIMING_IN='$($(1)_LAYOUT)/$(2).odb' ECO_TIMING_NAME=$(2) \
+  ECO_TIMING_DRC='$($(1)_LAYOUT)/reports/eco_route_check_drc.rpt')
 
 # $(call change_figures,PREFIX): cells and nets of the final DEF against the start
 change_figures = $(PYTHON) scripts/eco1_figures.py --start $($(1)_START).def --final $($(1)_LAYOUT)/8_eco.def \
@@ -105,7 +124,7 @@ SPARES2_CMD = $(call change_stage,ECO2,spares,flow/eco2_spares.tcl,ECO2_START='$
 $(ECO2_STAMPS)/spares.sha: $(ECO2_STAMPS)/tap.sha FORCE
 	@$(call content_stamp,$@,$< flow/eco2_spares.tcl $(ECO2_TCL) $(LAYOUT_SDC_FILES),\
 	  $(call layout_settings,flow floorplan scan) $(call backend_settings,corners finish) \
-	  $(call eco2_settings,tap spares place clock route) $(SPARES2_CMD))
+	  $(call eco2_settings,tap spares place clock) $(SPARES2_CMD))
 
 $(ECO2_LAYOUT)/2_spares.odb: $(ECO2_STAMPS)/spares.sha $(ECO2_LAYOUT)/eco2_tap.txt
 	@$(SPARES2_CMD)
@@ -113,15 +132,18 @@ $(ECO2_LAYOUT)/2_spares.odb: $(ECO2_STAMPS)/spares.sha $(ECO2_LAYOUT)/eco2_tap.t
 	@grep -E '^(placement|[0-9]+ tie nets)' $(ECO2_LAYOUT)/reports/eco2_spares.txt
 	@$(call keepout_check,$(ECO2_LAYOUT)/2_spares.def)
 
-# Routing of the nets that the spares touch
-ROUTE2_CMD = $(call change_route,ECO2,$(ECO2_LAYOUT)/2_spares.odb,$(ECO2_LAYOUT)/eco2_nets.txt,$(ECO2_LAYOUT)/3_route.odb)
+# Routing of the nets that the spares touch, every other wire held, and the
+# timing of the routed block
+ROUTE2_CMD = $(call change_route,ECO2,2_spares,3_route)
+TIMING2_CMD = $(call change_timing,ECO2,3_route)
 
 $(ECO2_STAMPS)/route.sha: $(ECO2_STAMPS)/spares.sha FORCE
-	@$(call content_stamp,$@,$< flow/eco2_route.tcl $(ECO2_TCL) $(LAYOUT_SDC_FILES),\
-	  $(call backend_settings,corners route) $(call eco2_settings,route) $(ROUTE2_CMD))
+	@$(call content_stamp,$@,$< $(ECO_ROUTE_FILES) flow/eco_timing.tcl $(ECO2_TCL) $(LAYOUT_SDC_FILES),\
+	  $(eco_route_settings) $(call backend_settings,corners route) $(ROUTE2_CMD) $(TIMING2_CMD))
 
 $(ECO2_LAYOUT)/3_route.odb: $(ECO2_STAMPS)/route.sha $(ECO2_LAYOUT)/2_spares.odb
 	@$(ROUTE2_CMD)
+	@$(TIMING2_CMD)
 	@cat $(ECO2_LAYOUT)/reports/3_route_summary.txt
 
 # Finish: fill, the final database and DEF, the figures against the start

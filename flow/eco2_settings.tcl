@@ -22,7 +22,7 @@ set eco2_spares(tie_low) TIELOx1
 # The gate set of an anchored group, master and count. With an INV, AO22
 # stands in for the 2:1 mux that the library lacks.
 set eco2_spares(gate_set) {
-  NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AO21x1 1 OA21x2 1 AOI22x1 1 AO22x1 1 XOR2x1 1
+  NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AO21x1 1 OA21x2 1 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1
   INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 HB1xp67 1 HB2xp67 1 TIEHIx1 1 ICGx1 1
 }
 set eco2_spares(grid_set) {NAND2x1 1 NOR2x1 1 AO21x1 1 INVx1 1 BUFx2 1 TIEHIx1 1}
@@ -73,10 +73,8 @@ set eco2_clock(per_leaf) 2
 set eco2_clock(setup_margin) 10
 set eco2_clock(hold_margin) 8
 
-# routing
-set eco2_route(end_iterations) 64
-set eco2_route(report_paths) 20
-set eco2_route(nets_file) eco2_nets.txt
+# The nets that the spares touch, which the routing stage routes again
+set eco2_spares(nets_file) eco2_nets.txt
 
 # tclsh flow/eco2_settings.tcl STAGE... prints each setting of those stages
 # on a line of its own, for make's content stamps.

@@ -480,8 +480,9 @@ foreach cell $spares {
   puts $out "[$cell getName] [[$cell getMaster] getName]"
 }
 close $out
-set out [open $layout_dir/$eco2_route(nets_file) w]
-puts $out "# Nets that the spares touch: ties, the delay chain, the tap and the clock leaves"
+# Nets that the spares touch, a name a line: ties, the delay chain, the tap
+# and the clock leaves
+set out [open $layout_dir/$eco2_spares(nets_file) w]
 foreach net [concat [lmap net [concat $tie_nets $chain_nets] {$net getName}] [list $tap_name] $leaf_nets] {
   puts $out $net
 }

@@ -105,12 +105,15 @@ foreach line [split [read $in] \n] {
   if {$name eq ""} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
     fail "listed net $name is not in $input"
   }
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     fail "listed net $name is a supply or special net"
   }
-  dict set listed $name $net
+  dict set listed [$net getName] $net
 }
 close $in
 if {![dict size $listed]} {
@@ -222,6 +225,54 @@ dict for {name net} $listed {
   }
 }
 note "listed nets unrouted: [llength $unrouted], above $top_layer: [llength $high]"
+
+# Held nets in the router's markers block a listed net or a pin, so they
+# are written out for the caller, which may route them with the change. A
+# marker between listed nets alone names the held nets whose wire lies
+# within 0.5 um of it on its layer, since they leave the router no room.
+set blockers [dict create]
+set crowded {}
+set in [open $reports/eco_route_drc.rpt]
+set report [read $in]
+close $in
+set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $report] {
+  set held_here 0
+  foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+    if {![dict exists $listed $name]} {
+      dict set blockers $name 1
+      set held_here 1
+    }
+  }
+  if {!$held_here} {
+    lappend crowded [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]]
+  }
+}
+if {[llength $crowded]} {
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        foreach marker $crowded {
+          lassign $marker name x1 y1 x2 y2
+          if {[$layer getName] eq $name && [$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach &&
+              [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+            dict set blockers [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set out [open $reports/eco_route_blockers.txt w]
+foreach name [lsort [dict keys $blockers]] {
+  puts $out $name
+}
+close $out
+note "held nets in the router's markers: [dict size $blockers]"
 if {$markers > 0} {
   fail "$markers router violations on nets remain, see $reports/eco_route_drc.rpt"
 }

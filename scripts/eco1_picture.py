@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a routed change: the die, macros, keep-out and the cells that the change added."""
+"""Picture of a routed change: the die, macros, keep-out and the cells that the change added,
+or, with --spares, the spare cells and those that a change uses."""
 
 import argparse
 import sys
@@ -266,6 +267,31 @@ def write_list(path, final_path, start_path, logic, fill, units):
         raise InputError(f"cannot write {path}: {error.strerror}")
 
 
+def spare_groups(final, spares_path, used_path):
+    """The used spares and the others, each as (name, master, place)."""
+    def names(path):
+        try:
+            with open(path) as handle:
+                return [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error.strerror}")
+    spares = names(spares_path)
+    used = set(names(used_path)) if used_path else set()
+    if not spares:
+        raise InputError(f"{spares_path} names no spare")
+    missing = sorted(set(spares) - set(final["components"])) + sorted(used - set(spares))
+    if missing:
+        raise InputError(f"spare {missing[0]} is not a spare of {final['design'] or 'the design'}")
+    cells = {name: (name, *final["components"][name]) for name in spares}
+    taken = [cells[name] for name in spares if name in used]
+    free = [cells[name] for name in spares if name not in used]
+    groups = [(f"spare used by the change ({len(taken)})", taken)] if used_path else []
+    groups.append((f"spare cell ({len(free)})", free))
+    title = f"{len(spares)} spare cells, {len(taken)} of them used by the change (red)" if used_path \
+        else f"{len(spares)} spare cells (red)"
+    return groups, title
+
+
 # picture
 def footprint(master, place, macros):
     _, width, height = macros[master]
@@ -325,7 +351,11 @@ def density_boxes(final, macros, die, scale):
     return boxes, len(areas)
 
 
-def draw(final, logic, fill, macros, sites, width, out):
+# Marked groups: label, fill and frame colours, and cells as (name, master, place)
+MARKER_STYLES = ((0xff0000, 0xc00000), (0x2060ff, 0x1030a0))
+
+
+def draw(final, groups, title, macros, sites, width, out):
     units = final["units"]
     die_polygon = polygon_of(final["die"])
     die = die_polygon.bbox()
@@ -375,14 +405,15 @@ def draw(final, logic, fill, macros, sites, width, out):
     top.shapes(core_layer).insert(core)
     top.shapes(die_layer).insert(die_polygon)
 
-    # new cells
-    marker_layer = layer(40, 0xff0000, 0xc00000, 0)
+    # marked cells, the first group drawn last so that it stays on top
     half = round(MARKER_PIXELS * pixel / 2)
-    for name, master, place in logic:
-        cell_width, cell_height = footprint(master, place, macros)
-        x = place[0] + round(cell_width * units / 2)
-        y = place[1] + round(cell_height * units / 2)
-        top.shapes(marker_layer).insert(db.Box(x - half, y - half, x + half, y + half))
+    marker_layers = [layer(40 + index, *MARKER_STYLES[index], 0) for index in range(len(groups))]
+    for (label, cells), marker_layer in reversed(list(zip(groups, marker_layers))):
+        for name, master, place in cells:
+            cell_width, cell_height = footprint(master, place, macros)
+            x = place[0] + round(cell_width * units / 2)
+            y = place[1] + round(cell_height * units / 2)
+            top.shapes(marker_layer).insert(db.Box(x - half, y - half, x + half, y + half))
 
     # title and legend
     text_layer = layer(50, 0x000000, 0x000000, 0, 0)
@@ -391,8 +422,7 @@ def draw(final, logic, fill, macros, sites, width, out):
     left = die.left
     first_line = die.top + MARGIN_PIXELS * pixel + LINE_PIXELS * pixel
     second_line = die.top + MARGIN_PIXELS * pixel
-    title = (f"{final['design'] or 'design'}: {len(logic)} new logic cells (red), "
-             f"{len(fill)} new fill, decap and tap cells (not drawn)")
+    title = f"{final['design'] or 'design'}: {title}"
 
     def text(string, x, y):
         region = generator.text(string, layout.dbu, magnification)
@@ -403,9 +433,10 @@ def draw(final, logic, fill, macros, sites, width, out):
     text(title, left, first_line)
     x = left
     swatch = round(TEXT_PIXELS * pixel * 0.8)
-    legend = ((marker_layer, "new logic cell"), (macro_layer, f"{', '.join(sorted(block_masters))} ({blocks})"),
-              (keepout_layer, "keep-out"), (density_layers[2], f"standard cells ({standard_cells:,})"),
-              (die_layer, "die"), (core_layer, "core"))
+    legend = tuple((marker_layer, label) for (label, cells), marker_layer in zip(groups, marker_layers)) + (
+        (macro_layer, f"{', '.join(sorted(block_masters))} ({blocks})"),
+        (keepout_layer, "keep-out"), (density_layers[2], f"standard cells ({standard_cells:,})"),
+        (die_layer, "die"), (core_layer, "core"))
     for swatch_layer, label in legend:
         top.shapes(swatch_layer).insert(db.Box(round(x), round(second_line), round(x) + swatch, round(second_line) + swatch))
         x = text(label, x + swatch + 4 * pixel, second_line) + 14 * pixel
@@ -433,11 +464,13 @@ def draw(final, logic, fill, macros, sites, width, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="DEF before the change")
+    parser.add_argument("--start", help="DEF before the change")
     parser.add_argument("--final", required=True, help="routed DEF after the change")
     parser.add_argument("--lef", action="append", required=True, help="LEF file (repeat for each)")
     parser.add_argument("--out", required=True, help="PNG to write")
-    parser.add_argument("--list", required=True, help="text file for the new cells")
+    parser.add_argument("--list", help="text file for the new cells")
+    parser.add_argument("--spares", help="spare list (name master a line): marks the spares in place of new cells")
+    parser.add_argument("--used", help="with --spares, the spares that a change uses (name first on a line)")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     args = parser.parse_args()
 
@@ -445,20 +478,26 @@ def main():
         if args.width < 100:
             raise InputError(f"--width {args.width} is too small for a picture")
         macros, sites = read_lefs(args.lef)
-        start = read_def(args.start, names_only=True)
         final = read_def(args.final, names_only=False)
-        if start["units"] != final["units"]:
-            raise InputError(f"{args.start} and {args.final} have different DEF units")
-        logic, fill = new_cells(start, final, macros)
-        if not logic:
-            raise InputError(f"{args.final} has no logic cell that {args.start} does not have")
-        write_list(args.list, args.final, args.start, logic, fill, final["units"])
-        blocks, standard_cells = draw(final, logic, fill, macros, sites, args.width, args.out)
+        if args.spares:
+            groups, title = spare_groups(final, args.spares, args.used)
+        else:
+            if not args.start or not args.list:
+                raise InputError("--start and --list are needed unless --spares is given")
+            start = read_def(args.start, names_only=True)
+            if start["units"] != final["units"]:
+                raise InputError(f"{args.start} and {args.final} have different DEF units")
+            logic, fill = new_cells(start, final, macros)
+            if not logic:
+                raise InputError(f"{args.final} has no logic cell that {args.start} does not have")
+            write_list(args.list, args.final, args.start, logic, fill, final["units"])
+            groups = [("new logic cell", logic)]
+            title = f"{len(logic)} new logic cells (red), {len(fill)} new fill, decap and tap cells (not drawn)"
+        blocks, standard_cells = draw(final, groups, title, macros, sites, args.width, args.out)
     except InputError as error:
         print(f"eco1_picture: {error}", file=sys.stderr)
         return 1
-    print(f"eco1_picture: {len(logic)} new logic cells and {len(fill)} new fill cells; "
-          f"{blocks} macros and {standard_cells} standard cells drawn in {args.out}")
+    print(f"eco1_picture: {title}; {blocks} macros and {standard_cells} standard cells drawn in {args.out}")
     return 0
 
 

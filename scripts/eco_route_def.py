@@ -94,8 +94,9 @@ def via_names(wiring, known):
 
 
 def read_names(path):
+    """Net names of a list, one a line, with or without DEF escapes."""
     with open(path) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+        names = [def_name(line.strip()) for line in handle if line.strip()]
     if len(set(names)) != len(names):
         raise DefError(f"{path}: a net is listed twice")
     return names
