@@ -28,7 +28,11 @@ foreach line [split [read $in] \n] {
   }
 }
 close $in
+# The DEF holds no global connection rules, so the supplies of the new fill
+# cells are joined by the grid's own rules again.
 filler_placement $finish(fillers)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

@@ -70,7 +70,11 @@ if {$step eq "check"} {
     fail "$on_nets router markers on nets in the spliced DEF, see $reports/eco_route_check_drc.rpt"
   }
   file rename -force $spliced $output
+  # A database read from LEF and DEF has no layer resistance, which the
+  # release's databases carry from the platform's values and which later
+  # extraction (the views) takes from the database, so they are set again.
   if {[info exists ::env(ECO_ROUTE_ODB)] && $::env(ECO_ROUTE_ODB) ne ""} {
+    source $platform/setRC.tcl
     write_db $::env(ECO_ROUTE_ODB)
   }
   note "check: [seconds $started] s"

@@ -2,9 +2,13 @@
 """Copy the wiring of the listed nets from the scratch routing DEF into the patched DEF."""
 
 import argparse
+import re
 import sys
 
 from eco_route_def import Def, DefError, read_names, split_net, via_names
+
+
+CONNECTION = re.compile(r"\(\s*\S+\s+\S+\s*\)")
 
 
 def splice(patched, routed, names):
@@ -22,7 +26,7 @@ def splice(patched, routed, names):
         routed_head, routed_wiring = split_net(routed.nets.entries[name])
         if head != routed_head:
             raise DefError(f"net {name}: connections or properties differ between the patched and the scratch DEF")
-        if not routed_wiring:
+        if not routed_wiring and len(CONNECTION.findall(head)) > 1:
             raise DefError(f"net {name}: no wiring in {routed.path}")
         wiring[name] = routed_wiring
 
@@ -44,9 +48,12 @@ def splice(patched, routed, names):
     out += [between, patched.lines[patched.nets.head]]
     for name in patched.nets.names:
         entry = patched.nets.entries[name]
-        if name in wiring:
+        if name in wiring and wiring[name]:
             head, _ = split_net(entry)
             entry = head + wiring[name]
+        elif name in wiring:
+            # A net left with one pin keeps no wire.
+            entry = routed.nets.entries[name]
         out.append(entry)
     out.append(after)
     return "".join(out), added
