@@ -63,9 +63,10 @@ CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
 # design, the equivalence of the last netlist, the four-state reset run and
-# the scan shift through every chain; then ECO 1 through detailed routing
-# with its stage checks and the function checks of its configuration.
-ci: ci-layout ci-function ci-early equiv fourstate scan-shift eco1-ci
+# the scan shift through every chain; then ECO 1, ECO 2 and ECO 3 through
+# their routing with their stage checks, and the function checks of ECO 1's
+# and ECO 3's configurations.
+ci: ci-layout ci-function ci-early equiv fourstate scan-shift eco1-ci eco2-ci eco3-ci
 
 # The goals need the bench's figures and the outline together, so the
 # function run also measures the routed DEF's placement.
@@ -120,13 +121,15 @@ signoff: eco $(VIEWS)/$(TOP).gds
 	done; \
 	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	exit $$status
 
 # Release, from a clean checkout: the sign-off above under the release bars,
-# where an open item fails, then the hand-off views of ECO 1 with their
-# manifest and the pictures of the routed block.
+# where an open item fails, then the hand-off views of ECO 3 (release 1.3)
+# with their manifest and the picture of the routed block with its spares.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory eco1-views eco1-route-picture || status=1; \
+	$(MAKE) --no-print-directory eco3-views eco3-route-picture || status=1; \
 	exit $$status
