@@ -72,8 +72,10 @@ if {$step eq "check"} {
   file rename -force $spliced $output
   # A database read from LEF and DEF has no layer resistance, which the
   # release's databases carry from the platform's values and which later
-  # extraction (the views) takes from the database, so they are set again.
+  # extraction (the views) takes from the database, so they are set again,
+  # in the libraries' units as in the flow.
   if {[info exists ::env(ECO_ROUTE_ODB)] && $::env(ECO_ROUTE_ODB) ne ""} {
+    read_libraries
     source $platform/setRC.tcl
     write_db $::env(ECO_ROUTE_ODB)
   }
