@@ -168,5 +168,5 @@ ifneq ($(LAYOUT),$(ECO3_LAYOUT))
 $(ECO3_LAYOUT)/route.png: $(ECO3_LAYOUT)/8_eco.odb scripts/eco1_picture.py
 	$(ECO1_PICTURE_PYTHON) scripts/eco1_picture.py --final $(ECO3_LAYOUT)/8_eco.def \
 	  $(foreach lef,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]),--lef $(PLATFORM)/lef/$(lef)) \
-	  --spares $(ECO2_LAYOUT)/eco2_spares.txt --used $(ECO3_LAYOUT)/eco3_used.txt --out $@
+	  --spares $(ECO2_LAYOUT)/eco2_spares.txt --used $(ECO3_LAYOUT)/eco3_used.txt --width 900 --out $@
 endif

@@ -285,8 +285,8 @@ def spare_groups(final, spares_path, used_path):
     cells = {name: (name, *final["components"][name]) for name in spares}
     taken = [cells[name] for name in spares if name in used]
     free = [cells[name] for name in spares if name not in used]
-    groups = [(f"spare used by the change ({len(taken)})", taken)] if used_path else []
-    groups.append((f"spare cell ({len(free)})", free))
+    groups = [(f"used spare ({len(taken)})", taken)] if used_path else []
+    groups.append((f"spare ({len(free)})", free))
     title = f"{len(spares)} spare cells, {len(taken)} of them used by the change (red)" if used_path \
         else f"{len(spares)} spare cells (red)"
     return groups, title
@@ -405,10 +405,12 @@ def draw(final, groups, title, macros, sites, width, out):
     top.shapes(core_layer).insert(core)
     top.shapes(die_layer).insert(die_polygon)
 
-    # marked cells, the first group drawn last so that it stays on top
+    # marked cells, the first group's layer last so that it is drawn on top
     half = round(MARKER_PIXELS * pixel / 2)
-    marker_layers = [layer(40 + index, *MARKER_STYLES[index], 0) for index in range(len(groups))]
-    for (label, cells), marker_layer in reversed(list(zip(groups, marker_layers))):
+    marker_layers = [None] * len(groups)
+    for index in reversed(range(len(groups))):
+        marker_layers[index] = layer(40 + index, *MARKER_STYLES[index], 0)
+    for (label, cells), marker_layer in zip(groups, marker_layers):
         for name, master, place in cells:
             cell_width, cell_height = footprint(master, place, macros)
             x = place[0] + round(cell_width * units / 2)
