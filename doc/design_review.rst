@@ -361,8 +361,11 @@ run has not been made yet says so.
        gives about 450 ps of transition at SS, over the limit, and no repair
        is possible after the change.
      - serious
-     - The drain group's ``BUFx4`` drives the long wire.
-     - Slew and capacitance checks of ECO 3's sign-off
+     - The drain group's ``BUFx4`` drives the long wire, and a grid
+       group's ``BUFx2`` repeats it half way (136.4 and 163.4 ps at SS on
+       the layout's extraction, where the ``BUFx4`` alone gave 213.9 ps).
+     - Slew and capacitance checks of ECO 3's sign-off; the slew bar of
+       ECO 3's finish stage
    * - M7
      - A used spare cut into the nearest scan hop can sit on another leaf
        than the hop's flops, and the new hops then lose the unshared clock

@@ -31,3 +31,19 @@ jhelum_fsb_eco1,setup_slack_ns,0.016213
 jhelum_fsb_eco1,synth_cells,107706
 jhelum_fsb_eco1,timed_endpoints,139318
 jhelum_fsb_eco1,wire_length_um,1.21426e+06
+jhelum_fsb_eco2,bench_collide_desc_per_kcycle,1870
+jhelum_fsb_eco2,bench_drain_cycles,798
+jhelum_fsb_eco2,bench_spread_desc_per_kcycle,2000
+jhelum_fsb_eco2,cell_area_um2,20267.3
+jhelum_fsb_eco2,core_area_um2,42657.9
+jhelum_fsb_eco2,die_area_um2,44981.2
+jhelum_fsb_eco2,excepted_endpoints,1571
+jhelum_fsb_eco2,exceptions,11
+jhelum_fsb_eco2,hold_slack_ns,0.00899
+jhelum_fsb_eco2,max_delays_ns,0.952
+jhelum_fsb_eco2,period_ns,0.952
+jhelum_fsb_eco2,power_mw,292.864
+jhelum_fsb_eco2,setup_slack_ns,0.01222
+jhelum_fsb_eco2,synth_cells,107706
+jhelum_fsb_eco2,timed_endpoints,139318
+jhelum_fsb_eco2,wire_length_um,1.21484e+06
