@@ -238,3 +238,23 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,239
      - ``r21_release.rst``
+   * - r23
+     - ``faa9b14``
+     - ECO 2, first runs (frozen alone, then whole: FAIL on grid, ir and record)
+     - +12.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 20,267
+     - ``r23_eco2_first_runs.rst``
+   * - r24
+     - ``5c42506``
+     - ECO 2 signed off (PASS, ``--record``)
+     - +12.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 20,267
+     - ``r24_eco2_signoff.rst``
