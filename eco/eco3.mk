@@ -114,10 +114,14 @@ endif
 eco3-except: $(ECO3_LAYOUT)/8_eco.odb
 	@$(PYTHON) scripts/eco3_except.py --used $(ECO3_LAYOUT)/eco3_used.txt
 
-eco3-gds: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha
+# The configuration reads the patched copy and its netlist, which no layout
+# stage of the change needs, so the targets that judge it make them.
+ECO3_INPUTS = $(ECO3_DESIGN) $(ECO3_SYNTH)/$(TOP).synth.v
+
+eco3-gds: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha $(ECO3_INPUTS)
 	@$(call change_submake,ECO3) $(ECO3_VIEWS)/$(TOP).gds
 
-eco3-views: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha
+eco3-views: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha $(ECO3_INPUTS)
 	@$(call change_submake,ECO3) views
 	@$(PYTHON) scripts/check_port_budgets.py $(ECO3_VIEWS)/work --out $(ECO3_VIEWS)/reports/port_budgets.txt
 
@@ -135,7 +139,7 @@ ECO3_SPARE_CHECK = $(PYTHON) scripts/eco2_chains.py --def $(ECO3_LAYOUT)/8_eco.d
 # lengths), the floorplan and scan rules with the spare rule, the routing
 # stage's checks, the views with their port budgets and the focused
 # mutants. Every check runs, and the target fails if any did.
-eco3-checks: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha
+eco3-checks: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha $(ECO3_INPUTS)
 	@status=0; \
 	$(call change_checks,ECO3); \
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO3_LAYOUT)/8_eco.def --start-def $(LAYOUT)/2_scan.def \
@@ -154,7 +158,7 @@ eco3-signoff: eco3-gds
 
 # CI: the change through its routing with the stage's checks, and the
 # function checks of its configuration
-eco3-ci: $(ECO3_LAYOUT)/2_route.odb
+eco3-ci: $(ECO3_LAYOUT)/2_route.odb $(ECO3_INPUTS)
 	$(PYTHON) scripts/check_stage.py $(ECO3_LAYOUT)/reports/2_route_summary.txt
 	$(call keepout_check,$(ECO3_LAYOUT)/2_route.def)
 	$(SIGNOFF) run $(ECO3_CONFIG) --only $(ECO3_CI_FUNCTION) -D layout_def=$(ECO3_LAYOUT)/2_route.def \
