@@ -50,7 +50,7 @@ ECO3_ENV = LAYOUT_DIR='$(ECO3_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)
 ECO3_TCL = flow/eco3_settings.tcl flow/eco1_procs.tcl $(BACKEND_TCL)
 eco3_settings = $(shell tclsh flow/eco3_settings.tcl $(1))
 
-.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-views eco3-gds eco3-except eco3-mutants eco3-route-picture
+.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-views eco3-gds eco3-used eco3-mutants eco3-route-picture
 
 eco3: $(ECO3_LAYOUT)/8_eco.gds
 eco3-edit: $(ECO3_LAYOUT)/1_edit.odb
@@ -109,10 +109,10 @@ $(ECO3_LAYOUT)/stamps/eco.sha: $(ECO3_STAMPS_LAYOUT)/finish.sha FORCE
 
 endif
 
-# The [frozen] except list and the crossing's spare flops of the sign-off
-# configuration, from the change's own list of used spares
-eco3-except: $(ECO3_LAYOUT)/8_eco.odb
-	@$(PYTHON) scripts/eco3_except.py --used $(ECO3_LAYOUT)/eco3_used.txt
+# The spares that the change uses, with their functions; the crossing's
+# entry of the sign-off configuration names the two status flops
+eco3-used: $(ECO3_LAYOUT)/8_eco.odb
+	@$(PYTHON) scripts/eco3_used.py --used $(ECO3_LAYOUT)/eco3_used.txt
 
 # The configuration reads the patched copy and its netlist, which no layout
 # stage of the change needs, so the targets that judge it make them.

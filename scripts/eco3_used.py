@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Print the [frozen] except list of ECO 3 from the change's list of used
-spares, each name with the function that it serves, and the spare flops
-that the status crossing's entry must name."""
+"""List the spares that ECO 3 uses, each with its master and the function
+that it serves, from the edit stage's list, and check that the change uses
+the three spare flops of the plan."""
 
 import argparse
 import sys
@@ -23,18 +23,12 @@ def main():
     if not used:
         sys.exit(f"{args.used}: no spare")
 
-    print("except = [")
     for name, master, function in used:
-        print(f'  "{name}",  # {master}, {function}')
-    print("]")
+        print(f"{name:28} {master:22} {function}")
     flops = [name for name, master, function in used if master.startswith("SDF")]
-    print()
-    print("# spare flops of the status crossing:")
-    for name, master, function in used:
-        if master.startswith("SDF") and "status" in function:
-            print(f'#   "{name}"  ({function})')
     if len(flops) != 3:
         sys.exit(f"{args.used}: {len(flops)} spare flops, where the change uses 3")
+    print(f"{len(used)} spares used, {len(flops)} of them flops: {' '.join(flops)}")
     return 0
 
 
