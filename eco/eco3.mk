@@ -132,7 +132,7 @@ eco3-mutants: $(ECO3_DESIGN)
 # Spare rule of the final DEF: a scan flop out of the chains is an unused
 # spare tied low on D, SI and SE
 ECO3_SPARE_CHECK = $(PYTHON) scripts/eco2_chains.py --def $(ECO3_LAYOUT)/8_eco.def --platform $(PLATFORM) \
-  --chains $(ECO3_LAYOUT)/scan_chains_tree.txt --spares $(ECO2_LAYOUT)/eco2_spares.txt
+  --chains $(ECO3_LAYOUT)/scan_chains_tree.txt --spares $(ECO2_LAYOUT)/eco2_spares.txt --used $(ECO3_LAYOUT)/eco3_used.txt
 
 # The change's own checks: release 1.1's in the sub-make (Vt, keep-out,
 # equivalence with the patched RTL, four-state, scan shift at the new chain

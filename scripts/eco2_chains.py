@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--tie", default="TIELO")
+    parser.add_argument("--used", help="spares that a change uses (instance first on a line): their flops must be in a chain")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings, ["flow"])
@@ -97,13 +98,22 @@ def main():
             reason = "not a spare" if name not in spares or not name.startswith(arguments.prefix) else \
                 f"{', '.join(untied)} not tied low"
             functional.append(f"{name} ({reason})")
-    chained_spares = sorted(name for name in spares if name in chained)
+    used = set()
+    if arguments.used:
+        used = {line.split()[0] for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+        missing = sorted(used - set(spares))
+        if missing:
+            sys.exit(f"eco2_chains: {missing[0]} of {arguments.used} is no spare of {arguments.spares}")
+    chained_spares = sorted(name for name in spares if name in chained and name not in used)
+    unchained_used = sorted(name for name in used if name in spare_flops)
 
     print(f"info  {len(flops)} scan flops, {len(flops) - len(out_of_chains)} in chains, {len(out_of_chains)} out")
     misses.check(not functional, f"every scan flop out of the chains is a spare tied low on D, SI and SE "
                  f"({len(spare_flops)} spares, {len(functional)} others"
                  + (f", such as {functional[0]})" if functional else ")"))
-    misses.check(not chained_spares, f"no spare in a chain ({len(chained_spares)} in one)")
+    misses.check(not chained_spares, f"no unused spare in a chain ({len(chained_spares)} in one)")
+    if arguments.used:
+        misses.check(not unchained_used, f"every used spare flop in a chain ({len(unchained_used)} out)")
 
     if misses.items:
         print(f"FAIL  {len(misses.items)} misses")
