@@ -164,6 +164,113 @@ timed with the views' own extraction. They read +1.5 ps at SS in ``func``
 (``sk_tdata[99]``), under the 80 ps limit, which the read-back of each
 corner checks.
 
+ECO 2 and ECO 3 (release 1.3)
+-----------------------------
+
+Release 1.3 is release 1.2 with two more changes. ECO 2 places 276 spare
+cells in free sites of release 1.2's database, and its base layers are the
+ones that go to mask. ECO 3 then rewires 19 of those spares on the metal and
+via layers alone, so the base layers of release 1.3 are ECO 2's, byte for
+byte. The ports, pins, outline and pin order are release 1.2's.
+
+What software sees (*Jhelum-FSB interface*, sections Registers,
+Configuration, Writer stall flag and Releases):
+
+- ``STATUS`` bit 3 is the writer stall flag. It is set by the first cycle
+  of ``clk`` with ``sk_tvalid`` high and ``sk_tready`` low, and only a core
+  reset clears it.
+- ``STATUS`` bit 4 reads 1 on release 1.3 once the first transfer after
+  the APB reset has landed, as bit 2 does. Software reads ``STATUS`` until
+  bit 0 is 1, and then bit 4 tells release 1.3 from earlier releases.
+- ``THRESHOLD_LOW`` resets to ``0x00001000`` (4,096 bytes), and the core's
+  own reset copy of the configuration holds the same value, so every block
+  admits flows above 4,096 bytes until software writes another threshold.
+  Software that wants release 1.2's admission writes 0 while ``rst_n`` is
+  still low.
+
+The views change as follows. The GDS, netlist, parasitics, timing models
+and Vt listing are written again from ECO 3's database, whose views are
+``make eco3-views`` under ``build/eco3/views``. The abstract has the same
+pins, straps and obstructions. The timing models have the same pins and
+arcs, with new figures. The netlist holds the spares under their own names
+(``spare_*``), the used ones with their new connections, and the three used
+flops keep their spare names where synthesis names them
+``u_drain.writer_stalled``, ``u_cdc.status_hold[66]`` and
+``u_cdc.status_apb[66]``. Three scan chains grow by one flop (chains 5, 14
+and 15), so a tester's shift count for those chains grows by one.
+
+Under the hand-off SDC of ECO 3's views every port meets its budget at TT
+and FF in both modes and at SS in ``shift``, but at SS in ``func`` the
+``sk_tvalid`` output has -1.0 ps of setup (ECO 2's views: +24.0 ps), so
+ECO 3's port budget check fails (``build/eco3/views/reports/port_budgets.txt``).
+The stall flag reads ``out_valid``'s inverted output, whose net gained a pin
+and was rerouted in full. Until that is mended, a chip that times ECO 3
+from its views must leave the stream 1.0 ps more after the pin than its
+budget. The largest output slew at SS is 47.4 ps (``sk_tdata[99]``).
+
+Spares for the next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare carries the prefix ``spare_`` and the name of its group, is
+``dont_touch``, and has its inputs tied low by the group's ``TIELO`` cells
+(at most 8 pins a tie cell) and its output open. The spare flops
+(``SDFHx1``) are clocked on an ungated leaf of their clock with ``D``, ``SI``
+and ``SE`` tied low and stay out of the scan chains until a change uses
+them. The spare clock gates (``ICGx1``) have their clock and enables tied
+low. The full list with masters is ``build/eco2/layout/eco2_spares.txt``,
+and the used ones, with the function each serves, are
+``build/eco3/layout/eco3_used.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Flops
+     - Gates and other cells
+     - Used by ECO 3
+   * - ``apb``
+     - 98.2 to 109.7, 153.9 to 162.8 (APB registers)
+     - 3 on ``pclk``, 1 on ``clk``
+     - gate set, 8 ``TIELO``
+     - 2 ``NOR2``, 2 ``OR2``, the ``OAI22``
+   * - ``crossing``
+     - 103.5 to 112.3, 156.9 to 160.7 (status crossing)
+     - 2 on ``clk``, 2 on ``pclk``
+     - gate set, 8 ``TIELO``
+     - 1 flop on ``clk``, 1 on ``pclk``, the ``OAI22``, 1 ``OR2``
+   * - ``drain``
+     - 253.8 to 264.3, 109.3 to 113.7 (``sk_tready`` buffer)
+     - 2 on ``clk``
+     - gate set, the 2 ``HB1xp67`` of the tap's delay chain, 7 ``TIELO``
+     - 1 flop, the ``OA21``, 1 ``NOR2``, the ``BUFx4``, the chain and the
+       ``HB2xp67``
+   * - ``config``
+     - 79.8 to 88.3, 107.2 to 111.0 (core configuration registers)
+     - 2 on ``clk``
+     - gate set, 7 ``TIELO``
+     - 2 ``OR2``
+   * - ``ingress``
+     - 8.2 to 12.8, 102.1 to 109.9 (descriptor ingress)
+     - 2 on ``clk``
+     - gate set, 7 ``TIELO``
+     - none
+   * - 12 grid groups ``grid_C_R``
+     - about 30, 105, 153 and 231 in x by 29, 84 and 138 in y
+     - 1 on ``clk`` each
+     - ``NAND2``, ``NOR2``, ``AO21``, ``INVx1``, ``BUFx2``, ``TIEHI``, 2
+       ``TIELO`` each
+     - the ``BUFx2`` of ``grid_2_2``
+
+The gate set of a group is two each of ``NAND2x1``, ``NOR2x1``,
+``AND2x2`` and ``OR2x2``, one each of ``AO21x1``, ``OA21x2``, ``AOI22x1``,
+``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``INVx1``, an ``INVx2``, a
+``BUFx2``, a ``BUFx4``, one ``HB1xp67`` and one ``HB2xp67``, a ``TIEHI``
+and an ``ICGx1``. All are RVT. A spare input that a change takes leaves its
+tie net, and a tie cell left with no load loses its wire. A spare flop that
+a change uses must join a scan chain on a hop of its own leaf, as ECO 3's
+did.
+
 Outline and pins
 ----------------
 

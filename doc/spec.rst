@@ -914,25 +914,116 @@ Estimate
 ~~~~~~~~
 
 Sign-off counts logic cells only in its ECO figures, so the estimate leaves
-fill apart.
+fill apart. The plan's first estimate, made from the groups above before
+any layout stage of the change, was revised before the change's first
+sign-off run, when its stages had shown two things that the plan had not
+counted. The spares are tied as the release ties its own cells, at most 8
+pins a tie cell, which gives 61 tie cells and 61 tie nets where the plan
+had one a group. And a trial route of the touched nets rerouted 136 nets,
+the rest being neighbours whose wire lay where a spare now stands. The
+goals are twice the revised estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
-     - Goal (twice the estimate)
+     - Plan
+     - Revised
+     - Goal
    * - Cells added
      - 232 (five groups of 24 cells, 14 flops and the 2 delay cells on
        the tap; 12 grid groups of 8)
-     - at most 464
+     - 266 (the groups with the release's tie rule)
+     - at most 532
    * - Cells removed, resized, moved
+     - 0
      - 0
      - 0
    * - Nets rerouted
      - 55 (17 tie nets, up to 26 clock leaves that gain a spare flop, the
        tap, and about 11 neighbours that the router moves)
-     - at most 110
+     - 150 (75 touched nets and their neighbours)
+     - at most 300
+
+As built
+~~~~~~~~
+
+The change's stages (``flow/eco2_*.tcl``) follow the plan with these
+differences, measured on the change's final database.
+
+- Each group holds one more cell than the plan, an ``OAI22``, which the
+  mapping of ECO 3 needs twice. The plan's table had it, and the first
+  gate set of the stages had not.
+- 276 spares are placed: the five groups hold 32 to 35 cells within 8.5 um
+  of their anchors, and the twelve grid groups 9 cells each (two tie cells
+  apiece). Sign-off's count leaves out the 17 ``TIEHI`` cells, whose only
+  pin is open. No spare stands in the keep-out, in a macro's halo or within
+  5.4 um of a macro's pin edge, where 90% of the cells on SRAM pins of
+  release 1.2 stand.
+- The 26 spare flops hang on 23 ungated leaves, at most two a leaf, and a
+  leaf takes one only while its registers keep 10 ps of setup and 8 ps of
+  hold margin on the layout's estimate. Their clock power is 1.01 uW a flop
+  on ``clk`` at TT from the Liberty view, 23 uW in all, leaf wire apart.
+- The touched nets are routed with every other wire held (see the next
+  section). In the first round the router found 65 held nets in the way of
+  spare pins, whose wire crossed the sites that the spares took, and they
+  were routed with the change in the second round: 151 nets in all, no
+  router marker.
+- The tap's load costs the ``sk_tready`` cone 3.9 ps on the layout's
+  extraction (``u_drain.out_data[102]`` from +10.7 to +6.8 ps): 3.8 ps of
+  it from the delay cell's pin and the rerouted tap net, the rest from the
+  clock leaves that took spare flops.
+- The finish stage fills the core again. The DEF that the routing stage
+  writes carries no global connection rules, so the finish stage sets the
+  grid's own rules again before it joins the new fill cells to the supplies.
+
+Routing with held wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In a metal-only change every rerouted net is a mask change, and ECO 1's
+incremental routing rerouted 1,936 nets for an estimate of 1,500, because
+the detailed router rips up and reroutes neighbours. ECO 2 and ECO 3
+therefore route only the nets that they change, with the make function
+``eco_route_held`` (``eco/eco_route.mk``, stage ``flow/eco_route_held.tcl``).
+It takes the patched DEF and a file of net names, and writes a DEF in which
+every other net's entry is byte for byte the input's.
+
+The patched DEF is loaded in a scratch session, and every net that is not
+listed becomes a special net whose wire shapes (segments, patches and vias)
+are copied as special wires. The router takes special wires as fixed, so it
+routes the listed nets around them and cannot move them. Routing uses the
+flow's settings (M2 to M7, with pin access on M1) and is given nothing
+above M7. Only the listed nets' wiring is taken from the scratch DEF and
+spliced into a copy of the patched DEF, and a second session checks the
+whole result before it is put in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - Opens in the patched DEF
+     - an open net that is not listed
+   * - Router markers after routing, and in the whole spliced block
+     - one marker on a net
+   * - Listed nets
+     - no wire on a net of two pins or more, or wire above M7
+   * - Cell count in the scratch session
+     - any change
+   * - Other nets, and all text outside NETS and VIAS
+     - one byte
+   * - Opens in the spliced DEF, pins joined by touching shapes
+     - one open net or loose piece of wire
+
+A listed net loses its whole old wire, so a net that gains one load is
+rerouted in full, and a net left with one pin loses its wire. Held wires
+never move. Where the router's markers name a held net, or a marker between
+listed nets alone has held wire within 0.5 um, the stage writes those nets
+out, and the change's make rule routes them with its own in the next round,
+up to four rounds. The router sees held clock trunks as plain fixed shapes,
+so their rule's wider spacing is not kept from new wires. The stage neither
+extracts nor times, so each change times its routed block in a stage of its
+own on the layout's extraction.
 
 ECO 3: writer stall flag and threshold reset (release 1.3)
 ----------------------------------------------------------
@@ -1055,3 +1146,34 @@ Estimate
        and 7 tie nets)
      - at most 92
 
+
+As built
+~~~~~~~~
+
+The change's stages (``flow/eco3_edit.tcl``, the held routing and
+``flow/eco3_finish.tcl``) follow the plan with these differences, measured
+on the change's database before its sign-off.
+
+- The flag's path from the port met hold at FF only through three delay
+  cells on the layout's estimate (-8.7 ps with none, 9.8 ps with one, 19.9
+  ps with the chain's two, 41.5 ps with a third from the drain group's gate
+  set), against the 5 ps margin and a guard of 15 ps for the drop to
+  extracted parasitics. On the extraction it has 46.6 ps of hold at FF and
+  102 ps of setup at SS.
+- The flag's wire to the crossing read 213.9 ps of slew at SS behind the
+  drain group's ``BUFx4`` alone. A ``BUFx2`` of the grid group nearest the
+  middle (``grid_2_2``) now repeats it, and the two read 136.4 and 163.4
+  ps, on a path with 240 ps of setup slack. The stage's own slew bar for
+  the used spares is 200 ps, well inside the Liberty's 320 ps. It was set
+  at 150 ps before this was seen, and moved to 200 ps once the repeater had
+  taken the slew as far down as the spares allow.
+- 19 spares are used and 58 nets are touched, 12 more than the estimate:
+  the repeater and the third delay cell, and the tie nets that every used
+  gate leaves. A tie net left with its tie cell alone loses its wire.
+- The three used flops joined chain 14 (after ``u_drain.out_data[246]``),
+  chain 5 (after ``u_cdc.status_hold[8]``) and chain 15 (after
+  ``u_cdc.config_hold[174]``), each on a hop of its own leaf. The new scan
+  hops have 34.9 to 37.3 ps of hold at FF.
+- On the layout's extraction the tap's cone reads +7.4 ps of setup at SS,
+  against +6.8 ps on ECO 2's database, and every endpoint that a used spare
+  drives has at least 34.6 ps of hold at FF.
