@@ -8,6 +8,42 @@ project's own, the hand-off views with their manifest and the picture of
 the routed block. An earlier release is built the same way from its own
 commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two engineering changes, made so that the
+block's base layers can go to mask ahead of its metal layers. ECO 2 places
+276 spare cells into release 1.2's database, an all-layer change that leaves
+the function as it is, and **the base layers of release 1.3 are ECO 2's**.
+ECO 3 then makes the two late changes on the metal and via layers alone, by
+rewiring 19 of those spares: no cell is added, removed, moved or resized,
+and no fill changes (*Jhelum-FSB specification*, sections ECO 2 and ECO 3).
+Release 1.2's RTL, tests and scripts stay as they are, and its patches now
+stand in the lock with release 1.1's sources, so ECO 3's RTL, model and
+test changes are patches of their own (``eco/eco3_*.patch``), applied after
+release 1.2's.
+
+What changes, and why:
+
+- ``STATUS`` bit 3, the writer stall flag, tells the chip's health monitor
+  that the storage writer held the stream at least once since the core
+  reset, which is when the drain's bound of 2,000 cycles may not hold.
+- ``THRESHOLD_LOW`` and the core's own reset copy of the configuration
+  reset to 4,096 bytes, so the heavy-hitter sets of the first blocks after
+  power-up no longer fill with flows of a few packets. Software that wants
+  the old admission writes 0 while ``rst_n`` is low.
+- ``STATUS`` bit 4 tells a release 1.3 block from a release 1.2 block by
+  read data, as bit 2 told release 1.2 from 1.1. Every other register and
+  the stream format are unchanged.
+
+Release 1.3 is not released yet. ECO 2 ended ``SIGNOFF PASS`` in run r24
+and ECO 3 ended ``SIGNOFF PASS`` in run r26, each in its own configuration, but
+``make release`` of release 1.3 from a fresh clone has not been run, and
+ECO 3's hand-off views miss one port budget (``sk_tvalid``, -1.0 ps at SS;
+see the integration notes). ECO 2 added 259 cells and rerouted 151 nets with
+no start cell moved, removed or resized, and ECO 3 changed no cell and
+rerouted 56 nets.
+
 Release 1.2
 -----------
 

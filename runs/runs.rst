@@ -258,3 +258,23 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,267
      - ``r24_eco2_signoff.rst``
+   * - r25
+     - ``884ba25``
+     - ECO 3, first runs (stopped at bench on a stale copy, then at frozen on its except list)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 20,267
+     - ``r25_eco3_first_runs.rst``
+   * - r26
+     - ``6494478``
+     - ECO 3 sign-off (``--record``)
+     - +12.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 20,267
+     - ``r26_eco3_signoff.rst``
