@@ -167,8 +167,24 @@ proc reset_nets {sync} {
   return $nets
 }
 
-# The net of a reset tree, high in reset, whose driver is nearest
+# Worst setup slack at a net's loads, ps, on placement estimates
+proc load_setup_slack {net} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The net of a reset tree, high in reset, whose driver is nearest among
+# those whose loads all keep eco3_edit(reset_setup_slack): a new pin and the
+# net's reroute slow every path through it.
 proc reset_net_near {nets near} {
+  estimate_parasitics -placement
   set best ""
   set best_distance 1e18
   dict for {name high} $nets {
@@ -178,10 +194,21 @@ proc reset_net_near {nets near} {
     set here [expr {$driver eq "NULL" ? $near : [location [$driver getInst]]}]
     set far [distance $near $here]
     if {$far < $best_distance} {
+      set slack [load_setup_slack $net]
+      if {$slack < $::eco3_edit(reset_setup_slack)} {
+        note [format "passes over reset net %s, %.1f um away: %.1f ps of setup slack at its loads" \
+          $name [microns $far] $slack]
+        continue
+      }
       set best $net
       set best_distance $far
     }
   }
+  if {$best eq ""} {
+    error "eco3: no reset net keeps $::eco3_edit(reset_setup_slack) ps of setup slack"
+  }
+  note [format "reset net %s, %.1f um away: %.1f ps of setup slack at its loads" \
+    [$best getName] [microns $best_distance] [load_setup_slack $best]]
   return $best
 }
 

@@ -23,6 +23,12 @@ set eco3_edit(tap_port) sk_tready
 # reads the tap through the fewest delay cells that meet it.
 set eco3_edit(hold_margin) 5
 set eco3_edit(hold_guard) 15
+# Setup slack at SS, ps on placement estimates, that every load of the reset
+# net keeps where a new cell takes its reset. ECO 3's first build took the
+# stall flag's reset from the net nearest the flag, which also resets the
+# sk_tvalid gate: its one more pin and full reroute cost that output 23 ps,
+# and the port then missed its budget under the hand-off SDC by 1.0 ps.
+set eco3_edit(reset_setup_slack) 60
 set eco3_edit(chains_file) scan_chains_tree.txt
 
 # finish
