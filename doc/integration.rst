@@ -199,14 +199,13 @@ flops keep their spare names where synthesis names them
 ``u_cdc.status_apb[66]``. Three scan chains grow by one flop (chains 5, 14
 and 15), so a tester's shift count for those chains grows by one.
 
-Under the hand-off SDC of ECO 3's views every port meets its budget at TT
-and FF in both modes and at SS in ``shift``, but at SS in ``func`` the
-``sk_tvalid`` output has -1.0 ps of setup (ECO 2's views: +24.0 ps), so
-ECO 3's port budget check fails (``build/eco3/views/reports/port_budgets.txt``).
-The stall flag reads ``out_valid``'s inverted output, whose net gained a pin
-and was rerouted in full. Until that is mended, a chip that times ECO 3
-from its views must leave the stream 1.0 ps more after the pin than its
-budget. The largest output slew at SS is 47.4 ps (``sk_tdata[99]``).
+Under the hand-off SDC of ECO 3's views every port meets its budget at SS,
+TT and FF in both modes (``make eco3-views``,
+``build/eco3/views/reports/port_budgets.txt``, run r27): the worst setup
+is +1.3 ps at SS in ``func`` inside the block, on the ``sk_tready`` cone
+(ECO 2's views: +0.6 ps). At the ports, ``sk_tready`` has +5.6 ps (ECO 2:
++7.4 ps) and ``sk_tvalid`` +22.9 ps (ECO 2: +24.0 ps), which now carries the
+stall flag's read of ``out_valid``. The largest output slew at SS is 47.4 ps (``sk_tdata[99]``).
 
 Spares for the next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1174,6 +1174,16 @@ on the change's database before its sign-off.
   chain 5 (after ``u_cdc.status_hold[8]``) and chain 15 (after
   ``u_cdc.config_hold[174]``), each on a hop of its own leaf. The new scan
   hops have 34.9 to 37.3 ps of hold at FF.
-- On the layout's extraction the tap's cone reads +7.4 ps of setup at SS,
+- On the layout's extraction the tap's cone reads +7.7 ps of setup at SS,
   against +6.8 ps on ECO 2's database, and every endpoint that a used spare
-  drives has at least 34.6 ps of hold at FF.
+  drives has at least 34.9 ps of hold at FF.
+- Each new gate that reads a reset takes it from the nearest net of that
+  reset's tree (high in reset) whose loads all keep 60 ps of setup slack at
+  SS on the layout's placement estimate. The first build took the nearest
+  net alone, and the flag's ``NOR2`` then read ``net67511``, which also
+  resets the ``sk_tvalid`` gate: its one more pin and the net's full
+  reroute raised that net's load from 26.0 to 32.1 fF and cost the output
+  23 ps, and the hand-off views missed the port's budget by 1.0 ps at SS
+  (run r26). That net has 48.3 ps at its loads on the estimate; the flag
+  now reads ``net76925`` (465 ps), and the views meet every budget (run
+  r27). The threshold bits' two reset nets keep their choice.

@@ -82,3 +82,12 @@ Not checked
 
 ECO 3's configuration has not been run under the release bars, and the
 views of ECO 3 were not written by a release run.
+
+Correction
+----------
+
+Run r27 read the path to ``sk_tvalid`` and found another cause than the
+one above: the flag's ``NOR2`` took its reset from ``net67511``, which also
+resets the ``sk_tvalid`` gate, and that net's one more pin and full reroute
+cost the output 23 ps. Net ``_3812_`` is not on the failing path. Run r27
+moved the reset tap and the views meet every budget.

@@ -278,3 +278,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,267
      - ``r26_eco3_signoff.rst``
+   * - r27
+     - ``7a57353``
+     - ECO 3 rebuilt with the reset tap off the ``sk_tvalid`` path, views and own checks (PASS)
+     - +1.3 (layout extraction)
+     - 0
+     - +9.4 (layout extraction)
+     - 0
+     - 0
+     - 20,267
+     - ``r27_eco3_reset_tap.rst``
