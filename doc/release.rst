@@ -36,13 +36,17 @@ What changes, and why:
   read data, as bit 2 told release 1.2 from 1.1. Every other register and
   the stream format are unchanged.
 
-Release 1.3 is not released yet. ECO 2 ended ``SIGNOFF PASS`` in run r24
-and ECO 3 ended ``SIGNOFF PASS`` in run r26, each in its own configuration, but
-``make release`` of release 1.3 from a fresh clone has not been run, and
-ECO 3's hand-off views miss one port budget (``sk_tvalid``, -1.0 ps at SS;
-see the integration notes). ECO 2 added 259 cells and rerouted 151 nets with
-no start cell moved, removed or resized, and ECO 3 changed no cell and
-rerouted 56 nets.
+Release 1.3 is commit ``7a57353``, built and judged in run r28 (``make
+release`` from a fresh clone). Release 1.1's, release 1.2's, ECO 2's and
+ECO 3's configurations all ended ``SIGNOFF PASS`` under the release bars,
+every own check passed on all four databases, and every port meets its
+budget under the hand-off SDC at SS, TT and FF in both modes. ECO 2 added
+259 cells and rerouted 151 nets with no start cell moved, removed or
+resized, and ECO 3 changed no cell and rerouted 56 nets. Setup at SS is
++13.8 ps and hold at FF +8.6 ps, against release 1.1's margins of +10 and
++5 ps. The hand-off views and their manifest (``Jhelum-FSB 1.3``) are
+written from ECO 3's database; the integration notes say how they differ
+from release 1.2's and map the spares for the next metal-only change.
 
 Release 1.2
 -----------

@@ -288,3 +288,23 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,267
      - ``r27_eco3_reset_tap.rst``
+   * - r28
+     - ``7a57353``
+     - release 1.3 (``make release`` from a fresh clone; four configurations PASS under ``--release``)
+     - +13.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 20,267
+     - ``r28_release.rst``
+   * - r29
+     - ``7a57353``
+     - ECO 3's record renewed from release 1.3's build (``--record --only slack,power``, PARTIAL)
+     - +13.8
+     - 0
+     - +8.6
+     - -
+     - -
+     - -
+     - ``r29_eco3_record.rst``

@@ -55,11 +55,11 @@ jhelum_fsb_eco3,core_area_um2,42657.9
 jhelum_fsb_eco3,die_area_um2,44981.2
 jhelum_fsb_eco3,excepted_endpoints,1576
 jhelum_fsb_eco3,exceptions,11
-jhelum_fsb_eco3,hold_slack_ns,0.008756
+jhelum_fsb_eco3,hold_slack_ns,0.008614
 jhelum_fsb_eco3,max_delays_ns,0.952
 jhelum_fsb_eco3,period_ns,0.952
-jhelum_fsb_eco3,power_mw,292.866
-jhelum_fsb_eco3,setup_slack_ns,0.012584
+jhelum_fsb_eco3,power_mw,292.867
+jhelum_fsb_eco3,setup_slack_ns,0.013752
 jhelum_fsb_eco3,synth_cells,107925
 jhelum_fsb_eco3,timed_endpoints,139330
 jhelum_fsb_eco3,wire_length_um,1.21539e+06

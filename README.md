@@ -13,29 +13,35 @@ the standard cells in grey around them, the 276 spare cells of ECO 2 in
 blue in five groups and a grid of twelve, the 19 spares that ECO 3 uses in
 red at the APB registers, the status crossing, the configuration registers
 and the stream output, and the empty keep-out at the south-east
-corner](runs/r25_eco3_routed.png)
+corner](runs/r28_eco3_routed.png)
 
-*Routed block of ECO 3, release 1.3's database (run r25): the standard
+*Routed block of release 1.3, ECO 3's database (run r28): the standard
 cells (grey), the 24 SRAMs (light blue), the 276 spare cells that ECO 2
 placed (blue) and the 19 of them that ECO 3 rewires (red), and the 30 x 30
 um keep-out at the south-east corner. Fill, taps, wires and the supply grid
 are left out. Drawn by `make eco3-route-picture` with
 `scripts/eco1_picture.py`.*
 
-**Release 1.3** is being built: it is release 1.2 with ECO 2, which places
-276 spare cells so that the base layers can go to mask ahead of the metal
-layers, and ECO 3, which then adds the writer stall flag (`STATUS` bit 3,
-with bit 4 telling a 1.3 block from a 1.2 block by read data) and resets
-`THRESHOLD_LOW` and the core's own reset copy of the configuration to 4,096
-bytes, by rewiring 19 of those spares on the metal and via layers alone.
-The base layers of release 1.3 are ECO 2's. ECO 2 ended `SIGNOFF PASS` in
-run r24 and ECO 3 ended `SIGNOFF PASS` in run r26, each with its own
-configuration, and every own check passed on both databases. **Release 1.3
-is not released yet**: `make release` of it from a fresh clone, with every
-configuration under the release bars and the hand-off views of ECO 3, has
-not been run, so release 1.2 stays the latest release.
+**Release 1.3** (commit `7a57353`, run r28) is the latest release. It is
+release 1.2 with ECO 2, which places 276 spare cells so that the base
+layers can go to mask ahead of the metal layers, and ECO 3, which then adds
+the writer stall flag (`STATUS` bit 3, with bit 4 telling a 1.3 block from
+a 1.2 block by read data) and resets `THRESHOLD_LOW` and the core's own
+reset copy of the configuration to 4,096 bytes, by rewiring 19 of those
+spares on the metal and via layers alone. The base layers of release 1.3
+are ECO 2's. Run r28 (`make release THREADS=8 LAYOUT_THREADS=8` from a
+fresh clone of that commit, 268 minutes) rebuilt release 1.1, release
+1.2, ECO 2 and ECO 3, each final DEF byte for byte the one of its own
+runs, and judged each: all four configurations ended `SIGNOFF PASS` under
+the release bars (the record check and, for the three changes, the frozen
+check and goals among their checks), every own check passed on all four
+databases, and every port met its budget under the hand-off SDC at SS, TT
+and FF. The hand-off views and their manifest, which names Jhelum-FSB 1.3,
+are written from ECO 3's database. The release note *Jhelum-FSB releases*
+in `doc/` says what changed and why, and the integration notes give the
+new bits, the reset value, the changed views and the map of the spares.
 
-**Release 1.2** (commit `a6c689b`, run r21) is the latest release. It is
+**Release 1.2** (commit `a6c689b`, run r21) was the release before. It is
 release 1.1 with ECO 1, which adds the `HOLD_CYCLES` register (APB
 `0x00C`, the cycles in which the block held the parser back) and `STATUS`
 bit 2, which tells a 1.2 block from a 1.1 block by read data. Run r21
@@ -76,28 +82,29 @@ and its own goals. The plans, their review and their as-built differences
 are in the specification's sections ECO 2 and ECO 3 and in the design
 review (rows M1 to M9).
 
-**Release 1.2** is commit `a6c689b` (run r21), **release 1.1** is commit
+**Release 1.3** is commit `7a57353` (run r28), **release 1.2** is commit
+`a6c689b` (run r21), **release 1.1** is commit
 `b227927` (run r16) and **release 1.0** is commit `d380a6b` (run r10). Each
 is built the same way from a fresh clone of its commit: `git checkout
 COMMIT`, then `make release`. Release 1.1's and release 1.2's databases and
 sign-off are also the first part of `make signoff` and `make release` here,
-byte for byte.
+byte for byte (run r28).
 
 ## Targets and results
 
-ECO 3's figures are from run r26 (its sign-off at commit `6494478`, with
-the Vt listing and output slew from `make eco3-checks` on the same
-database), release 1.2's from run r21 at commit `a6c689b`, which equal run
+Release 1.3's figures are ECO 3's from run r28 (its sign-off under the
+release bars at commit `7a57353`, with the Vt listing and output slew from
+the same run's own checks and views), release 1.2's from run r21 at commit `a6c689b`, which equal run
 r20's, and release 1.1's from run r16 at commit `b227927`, unless the row
 says otherwise. Figures that rest on the SRAM's
 typical-only Liberty view (every path into or out of a macro, power and IR
 drop) are estimates.
 
-| Target | Required | ECO 3, release 1.3's database (r26) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
+| Target | Required | Release 1.3 (r28) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +12.6 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
-| Setup margin of release 1.1 | >= +10 ps at SS | +12.6 ps | +16.2 ps | +16.1 ps | - |
-| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +8.8 ps (FF), +20.3 ps (TT), +35.1 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +13.8 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
+| Setup margin of release 1.1 | >= +10 ps at SS | +13.8 ps | +16.2 ps | +16.1 ps | - |
+| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +8.6 ps (FF), +20.3 ps (TT), +35.8 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
 | Placed logic cells (taps and fill apart) | <= 110,000 | 124,182 (missed, 276 of them spares) | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
 | Standard-cell area | <= 20,165 um2 | 20,267.3 um2 (missed) | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
 | Logic power on the workload (total less SRAMs) | <= 33.9 mW | 33.89 mW (estimate) | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
@@ -119,8 +126,11 @@ Hand-off port timing: release 1.1's hand-off SDC gave `sk_tvalid` -7.2 ps
 of setup at SS. In release 1.2 every port meets its budget under the
 hand-off SDC at every corner; the worst is `sk_tready` at +12.2 ps at SS,
 and `sk_tvalid` has +25.0 ps (run r21, `make eco1-views`). ECO 2's views
-meet every budget (`sk_tvalid` +24.0 ps); ECO 3's give `sk_tvalid` -1.0 ps
-at SS in `func`, an open miss (see below).
+meet every budget (`sk_tvalid` +24.0 ps). In release 1.3 (ECO 3's views,
+run r28) every port meets its budget at SS, TT and FF in both modes; the
+worst are `sk_tready` at +5.6 ps and `sk_tvalid` at +22.9 ps at SS. ECO 3's
+first views (run r26) gave `sk_tvalid` -1.0 ps, until run r27 moved the
+stall flag's reset tap off that output's reset net.
 
 ECO 1's change figures from the frozen check of run r21 (equal to run
 r20's), against the goals written before its first run (twice the plan's
@@ -134,34 +144,42 @@ estimate; the estimate counted fill, which the check does not):
 | Cells resized | <= 20 | 1 |
 | Nets rerouted | <= 3,000 | 1,936 |
 
-ECO 2's and ECO 3's change figures from the frozen checks of runs r24 and
-r26, against the goals written before each change's first run. ECO 2's are
+ECO 2's and ECO 3's change figures from the frozen checks of run r28 (ECO
+2's equal run r24's), against the goals written before each change's first
+run. ECO 2's are
 twice an estimate revised before its first sign-off run (the plan's own
 estimate was 232 cells and 55 nets); sign-off counts no fill, and ECO 2's
 count leaves out the 17 `TIEHI` spares, whose only pin is open.
 
-| Figure | ECO 2 goal | ECO 2 (r24) | ECO 3 goal | ECO 3 (r26) |
+| Figure | ECO 2 goal | ECO 2 (r28) | ECO 3 goal | ECO 3 (r28) |
 |---|---|---|---|---|
 | Cells moved | 0 | 0 | 0 | 0 |
 | Cells added | <= 532 | 259 | 0 | 0 |
 | Cells removed | 0 | 0 | 0 | 0 |
 | Cells resized | 0 | 0 | 0 | 0 |
 | Nets rerouted | <= 300 | 151 | <= 92 | 56 |
-| Setup at SS, `func` | >= +10 ps | +12.2 ps | >= +10 ps | +12.6 ps |
-| Hold at FF | >= +5 ps | +9.0 ps | >= +5 ps | +8.8 ps |
+| Setup at SS, `func` | >= +10 ps | +12.2 ps | >= +10 ps | +13.8 ps |
+| Hold at FF | >= +5 ps | +9.0 ps | >= +5 ps | +8.6 ps |
 
 The records in `runs/` name their commits, and `runs/runs.rst` has one line
 a run. Run r11 traces where release 1.0's cells, slack and power went, run
 r12 holds the recovery trials, runs r15 and r20 wrote `runs/signoff.csv`
-(release 1.1's rows and the change's), and runs r16 and r21 met it. The
-sign-off command writes the record only in a run of its own, never under
-the release bars: run r22 renewed the change's rows from release 1.2's
-build of run r21 with `--record`, and wrote the same file byte for byte.
+(release 1.1's rows and the change's), and runs r16 and r21 met it. Runs
+r24 and r26 wrote ECO 2's and ECO 3's rows, and run r28 met the rows of all
+four configurations. The sign-off command writes the record only in a run
+of its own, never under the release bars: run r22 renewed the change's rows
+from release 1.2's build of run r21 with `--record`, and wrote the same file
+byte for byte; run r29 renewed ECO 3's timing and power rows from release
+1.3's build of run r28 with `--record --only slack,power` (its other rows,
+wire length among them, stay run r26's and lie within 2% of run r28's).
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command in both modes at all three
-corners, under the release bars, for release 1.1 and for release 1.2; the
+corners, under the release bars, for release 1.1, release 1.2, ECO 2 and
+ECO 3 (release 1.3); the spares of ECO 2 with no start cell moved, removed
+or resized, and the stall flag and threshold change of ECO 3 in metal alone
+with no cell changed and every other wire held; the
 `HOLD_CYCLES` change as an engineering change with no start cell moved; the
 `sk_tvalid` shortfall under the hand-off SDC (in release 1.2); the 433
 endpoints that failed after the clock tree in release 1.0 (run r11: scan_out buffers that held logic); the
@@ -169,27 +187,33 @@ cell and leakage recovery after routing; setup, hold and logic power
 targets of 1.1; the 80 ps output slew limit, carried into the hand-off SDC
 and Liberty.
 
-For release 1.3 so far: ECO 2 signed off (run r24) with no start cell
-moved, removed or resized, and ECO 3 built in metal alone with no cell
-changed and every other wire held, both with every own check passed except
-the one below.
-
 Open, with their figures and reasons in `signoff/pending` and the records:
 
-- Release 1.3 is not released: `make release` of it has not been run, so
-  neither configuration has been judged under the release bars, and the
-  hand-off views of release 1.3 and their manifest are not written by a
-  release run.
-- ECO 3's hand-off views give `sk_tvalid` -1.0 ps of setup at SS in
-  `func` under the hand-off SDC (ECO 2's: +24.0 ps), so ECO 3's port
-  budget check fails. The stall flag reads `out_valid`'s inverted output,
-  whose net gained a pin and was rerouted in full. Sign-off's own timing of
-  ECO 3 passes. A metal-only change cannot add or size a cell, so the next
-  attempt takes the flag's input from another net and is judged at the
-  views before sign-off.
 - CI (`make ci`) now runs ECO 2 and ECO 3 through their routing and ECO 3's
   function checks, and takes longer than the 30-minute aim (see Building
   and testing).
+- ECO 2's goals (532 cells, 300 nets) are twice an estimate revised after a
+  trial route and before its first sign-off run; the plan's own estimate
+  (232 cells, 55 nets) was missed on nets by 2.7 times (151), since the
+  ties serve 8 pins each and the held routing moves the neighbours in the
+  way. Both are in the specification and run r24.
+- Logic power of release 1.3 is 33.89 mW against the 33.9 mW bar (an
+  estimate); the spares cost 0.07 mW, three times the plan's figure.
+- ECO 3's `[frozen]` table names no `except`, where the request asked for
+  the used spares: the sign-off refuses names that match no change, and the
+  used spares keep master and place, so no kept check counts them (run
+  r25). `make eco3-used` lists them with their functions.
+- The held routing treats the clock trunks' non-default spacing as plain
+  shapes; sign-off notes nets with a non-default rule held to the LEF's
+  spacing.
+- ECO 3's reset rule judges a reset net's slack on the placement estimate
+  (60 ps at its loads), not on extracted parasitics.
+- The four-state check of ECO 2 and ECO 3 runs the synthesized netlist, not
+  the layout, as ECO 1's does.
+- A write during the core reset is tested only when it lands 200 cycles or
+  more before `rst_n` rises. ECO 3's focused mutant configuration misses
+  the all-modules bar in 6 of 10 draws, every survivor on release 1.1's or
+  1.2's logic.
 
 - The front's unit bench fails at seed 3 on release 1.1's files. Run r18
   found a bench fault, not an RTL one; the change's test patch adds the
@@ -200,16 +224,17 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   loop, each with its reason; one of them (`prst` stuck at 0 in one draw)
   is proven equivalent (`make eco1-mutant-proof`).
 
-- 123,906 placed cells in release 1.2 (123,357 in release 1.1) against at
-  most 110,000. Synthesis with the `xp33` cells, which the area and power
+- 124,182 placed cells in release 1.3 (123,906 in release 1.2, 123,357 in
+  release 1.1) against at most 110,000. Synthesis with the `xp33` cells, which the area and power
   targets needed, gives 107,513 cells for release 1.1, and their weaker
   drive costs more repair buffers. Without them the trials ended at 115,268
-  to 117,145 (run r12). ECO 1 adds 549; the change request made no further
-  attempt on this miss.
-- 20,238.7 um2 of cell area in release 1.2 (20,166.2 um2 in release 1.1,
+  to 117,145 (run r12). ECO 1 adds 549 and ECO 2 276 spares; neither
+  change made a further attempt on this miss.
+- 20,267.3 um2 of cell area in release 1.3 (20,238.7 um2 in release 1.2,
+  20,166.2 um2 in release 1.1,
   1.2 um2 over the 5% cut that was asked, 20,165 um2). The trials spread by
-  about 20 um2 from one placement to the next. ECO 1 adds 72.5 um2, with no
-  further attempt on this miss.
+  about 20 um2 from one placement to the next. ECO 1 adds 72.5 um2 and
+  ECO 2 28.6 um2, with no further attempt on this miss.
 - Release 1.1 only: under the hand-off SDC, which has no common-path
   credit, its `sk_tvalid` output has -7.2 ps of setup at SS, where the
   project's constraints and sign-off give +12.3 ps. The integration notes
@@ -260,8 +285,9 @@ Other targets: `make synth`, `make place`, `make route`, `make views`
 (release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
 the Vt listing and a manifest under `build/views/`), `make signoff` (the
 whole sign-off run on release 1.1's final layout and the project's own
-checks, then the same for ECO 1 on its database), `make release` (the same
-under the release bars, then release 1.2's views and the picture), `make worst-paths`
+checks, then the same for ECO 1, ECO 2 and ECO 3 on their databases), `make
+release` (the same under the release bars, then release 1.3's views from
+ECO 3's database and its picture), `make worst-paths`
 (the ten worst paths of the last sign-off run), `make cell-origins` (placed
 cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
 by default) and `make model` (the Murphi models, outside CI). For ECO 1: `make eco1-src`
