@@ -39,8 +39,9 @@ What changes, and why:
 Release 1.3 is commit ``7a57353``, built and judged in run r28 (``make
 release`` from a fresh clone). Release 1.1's, release 1.2's, ECO 2's and
 ECO 3's configurations all ended ``SIGNOFF PASS`` under the release bars,
-every own check passed on all four databases, and every port meets its
-budget under the hand-off SDC at SS, TT and FF in both modes. ECO 2 added
+every own check passed on all four databases, and every port of ECO 3's
+views meets its budget under the hand-off SDC at SS, TT and FF in both
+modes. ECO 2 added
 259 cells and rerouted 151 nets with no start cell moved, removed or
 resized, and ECO 3 changed no cell and rerouted 56 nets. Setup at SS is
 +13.8 ps and hold at FF +8.6 ps, against release 1.1's margins of +10 and

@@ -35,8 +35,9 @@ fresh clone of that commit, 268 minutes) rebuilt release 1.1, release
 runs, and judged each: all four configurations ended `SIGNOFF PASS` under
 the release bars (the record check and, for the three changes, the frozen
 check and goals among their checks), every own check passed on all four
-databases, and every port met its budget under the hand-off SDC at SS, TT
-and FF. The hand-off views and their manifest, which names Jhelum-FSB 1.3,
+databases, and every port of the views of ECO 1, ECO 2 and ECO 3 met its
+budget under the hand-off SDC at SS, TT and FF. The hand-off views and
+their manifest, which names Jhelum-FSB 1.3,
 are written from ECO 3's database. The release note *Jhelum-FSB releases*
 in `doc/` says what changed and why, and the integration notes give the
 new bits, the reset value, the changed views and the map of the spares.
