@@ -273,8 +273,8 @@ design, bench, mutants and coverage on the copy with both sets of patches).
 Every goal of the locked limits is judged in the first function run: the
 throughput and drain goals from the bench's figures, and the die-area goal
 from the placement check of the routed DEF (`build/layout/6_route.def`).
-`.ci/run` (with an empty HOME, from a fresh clone) passed at commit `884ba25`
-in 56 minutes (3,381 s). That is
+`.ci/run` (with an empty HOME, from a fresh clone) passed at commit `8ee2020`
+in 44 minutes (2,661 s). That is
 over the 30-minute aim, because ECO 2 and ECO 3 need release 1.2's whole
 database (its port and finish stages too) and ECO 3's function checks. CI
 leaves to `make signoff` the sign-off runs of every configuration beyond
