@@ -1,5 +1,5 @@
 # Simulation checks in poppy: the four-state reset check (`make fourstate`)
-# on the RTL and on the synthesized netlist, and the scan shift through every
+# on the RTL, the synthesized netlist and the newest layout checkpoint, and the scan shift through every
 # chain of the stitched netlist (`make scan-shift`). Included by the Makefile
 # after tools/tools.mk.
 
@@ -45,9 +45,9 @@ FOURSTATE_RTL ?= $(DESIGN_FILES)
 FOURSTATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).synth.v
 FOURSTATE_SEED ?= 1
 
-.PHONY: fourstate fourstate-rtl fourstate-netlist scan-shift
+.PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-layout scan-shift
 
-fourstate: fourstate-rtl fourstate-netlist
+fourstate: fourstate-rtl fourstate-netlist fourstate-layout
 
 fourstate-rtl:
 	@mkdir -p $(FOURSTATE_DIR)
@@ -65,6 +65,21 @@ fourstate-netlist: $(CELL_MODELS)/cells.f
 	@$(call poppy_run,$(FOURSTATE_DIR)/netlist.f,$(FOURSTATE_DIR)/netlist.log,--seed $(FOURSTATE_SEED) -nospecify) || \
 	  { tail -30 $(FOURSTATE_DIR)/netlist.log; exit 1; }
 	@$(call poppy_result,fourstate,$(FOURSTATE_DIR)/netlist.log)
+
+# The layout's netlist carries what synthesis does not: scan muxes, the
+# clock tree, hold and repair buffers, and a change's rewired spares.
+fourstate-layout: $(CELL_MODELS)/cells.f
+	@set -e; mkdir -p $(FOURSTATE_DIR); \
+	checkpoint=`sh scripts/newest_checkpoint.sh $(foreach stage,$(LAYOUT_CHECKPOINTS),$(LAYOUT)/$(stage).odb)`; \
+	test -n "$$checkpoint" || { echo "fourstate: no layout checkpoint after stitching in $(LAYOUT); run make place"; exit 1; }; \
+	echo "fourstate: $$checkpoint from an all-X start"; \
+	NETLIST_ODB=$$checkpoint NETLIST_VERILOG=$(FOURSTATE_DIR)/layout.v \
+	  $(LAYOUT_TOOL) -no_splash -exit scripts/write_netlist.tcl > $(FOURSTATE_DIR)/write_netlist.log 2>&1 || \
+	  { tail -20 $(FOURSTATE_DIR)/write_netlist.log; exit 1; }; \
+	{ cat $<; printf '%s\n' $(FOURSTATE_DIR)/layout.v $(SRAM_MODEL) $(FOURSTATE_BENCH); } > $(FOURSTATE_DIR)/layout.f; \
+	$(call poppy_run,$(FOURSTATE_DIR)/layout.f,$(FOURSTATE_DIR)/layout.log,--seed $(FOURSTATE_SEED) -nospecify) || \
+	  { tail -30 $(FOURSTATE_DIR)/layout.log; exit 1; }; \
+	$(call poppy_result,fourstate,$(FOURSTATE_DIR)/layout.log)
 
 # scan shift through every chain
 SCAN_DIR = $(CHECKS_DIR)/scan
