@@ -32,16 +32,30 @@ were each proved equal in about 35 s with 4 threads.
 Four-state reset check
 ----------------------
 
-``make fourstate`` simulates the RTL and the synthesized netlist in four
-states from an all-X start (``tests/fourstate/fourstate_tb.sv``). Both
+``make fourstate`` simulates the RTL, the synthesized netlist and the
+netlist of the newest layout checkpoint after scan stitching in four states
+from an all-X start (``tests/fourstate/fourstate_tb.sv``). The layout's
+netlist is written without taps and fill, as for the equivalence check, and
+carries what synthesis does not: the scan muxes, the clock tree, the repair
+and hold buffers and, in an engineering change, its new or rewired cells. Both
 resets are held for their minimum of four cycles of their own clock and
 released with every input idle. From three cycles after each synchronizer
 releases, ``desc_ready``, ``sk_tvalid``, ``sk_tlast``, ``apb_pready`` and
 ``apb_pslverr`` must be 0 or 1 at every sample, through the initialization
 pass and 300 cycles past it. ``desc_ready`` must rise no earlier than 128
 cycles after the core reset release and then stay high; it rises after 140
-in both runs. While a reset is asserted, the outputs gated by its
+in every run. While a reset is asserted, the outputs gated by its
 synchronizer must be 0 from the first clock edge.
+
+Run r30 ran the layout's netlist of the final databases of release 1.1,
+release 1.2, ECO 2 and ECO 3 (release 1.3), each with the bench of its own
+patched copy, and all four passed with no X sample. The check fails on a
+bad input: with the ``D`` pin of the drain's ``out_valid`` flop in ECO 3's
+netlist tied to its own ``QN``, so that the flop loses its synchronous
+reset, it reported 434 failures, the first an X on ``sk_tvalid`` 25 core
+cycles after the release. Cutting only the reset input of the NOR2 gate
+that drives ``sk_tvalid`` was not seen, since the flop behind it is reset
+and the gate's output is already 0 while the reset is held.
 
 The check keeps the inputs idle, so it says nothing of X on data outputs or
 of X that traffic would carry from the unreset payload registers.

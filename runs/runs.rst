@@ -308,3 +308,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r29_eco3_record.rst``
+   * - r30
+     - ``af1d400``
+     - four-state reset check on the layout netlists of releases 1.1, 1.2, ECO 2 and ECO 3 (own check, no database changed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r30_fourstate_layout.rst``

@@ -209,8 +209,6 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   spacing.
 - ECO 3's reset rule judges a reset net's slack on the placement estimate
   (60 ps at its loads), not on extracted parasitics.
-- The four-state check of ECO 2 and ECO 3 runs the synthesized netlist, not
-  the layout, as ECO 1's does.
 - A write during the core reset is tested only when it lands 200 cycles or
   more before `rst_n` rises. ECO 3's focused mutant configuration misses
   the all-modules bar in 6 of 10 draws, every survivor on release 1.1's or
@@ -263,7 +261,8 @@ It builds the layout through detailed routing with its stage checks, then
 runs the sign-off command's function checks (lock, design, bench, placement,
 goals, mutants and coverage) with the routed DEF, the early sign-off of the
 placed design, the equivalence of the last netlist with the RTL, the
-four-state reset run and the scan shift through all 16 chains. It then
+four-state reset runs (RTL, synthesized and routed netlists) and the scan
+shift through all 16 chains. It then
 takes ECO 1 from release 1.1's final database through detailed routing with
 its stage checks and runs the function checks of the change's configuration
 (lock, design, bench, mutants and coverage on the patched copy), and takes
