@@ -58,27 +58,58 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
-.PHONY: ci ci-function ci-layout ci-early model signoff release vt-report cell-origins worst-paths
+.PHONY: ci ci-synth ci-function ci-layout ci-early model signoff release vt-report cell-origins worst-paths
 
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
-# design, the equivalence of the last netlist, the four-state reset run and
+# design, the equivalence of the last netlist, the four-state reset runs and
 # the scan shift through every chain; then ECO 1, ECO 2 and ECO 3 through
 # their routing with their stage checks, and the function checks of ECO 1's
 # and ECO 3's configurations.
-ci: ci-layout ci-function ci-early equiv fourstate scan-shift eco1-ci eco2-ci eco3-ci
+#
+# The three netlists are synthesized first, one after another. The sign-off
+# runs then go in the background beside the layout: the changes' function
+# checks at once, release 1.1's function checks and early sign-off once its
+# routing is done. They read only finished files, and each prints its log
+# when it ends.
+CI_LOGS = $(SIGNOFF_OUT)/ci-logs
+CI_SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?=
+
+ci:
+	@mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory ci-synth || exit 1; \
+	$(MAKE) --no-print-directory eco1-ci-function eco3-ci-function SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
+	  > $(CI_LOGS)/changes.log 2>&1 & changes=$$!; \
+	release=; \
+	if $(MAKE) --no-print-directory ci-layout; then \
+	  $(MAKE) --no-print-directory ci-function ci-early SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
+	    > $(CI_LOGS)/release.log 2>&1 & release=$$!; \
+	  $(MAKE) --no-print-directory equiv fourstate scan-shift eco1-ci-layout eco2-ci eco3-ci-layout || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$changes || status=1; \
+	echo '--- function checks of ECO 1 and ECO 3'; cat $(CI_LOGS)/changes.log; \
+	if [ -n "$$release" ]; then \
+	  wait $$release || status=1; \
+	  echo '--- function checks and early sign-off of release 1.1'; cat $(CI_LOGS)/release.log; \
+	fi; \
+	test $$status = 0 && echo 'CI PASS' || { echo 'CI FAIL'; exit 1; }
+
+ci-synth: $(SYNTH_DIR)/$(TOP).synth.v $(ECO1_SYNTH)/$(TOP).synth.v $(ECO3_SYNTH)/$(TOP).synth.v
 
 # The goals need the bench's figures and the outline together, so the
 # function run also measures the routed DEF's placement.
 ci-function: route
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -D layout_def=$(LAYOUT)/6_route.def \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --only $(CI_FUNCTION) -D layout_def=$(LAYOUT)/6_route.def \
 	  --out $(SIGNOFF_OUT)/ci-function
 
 ci-layout: route check-floorplan
 	$(PYTHON) scripts/check_stage.py $(LAYOUT)/reports/route_summary.txt
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT)/4_place.def --out $(SIGNOFF_OUT)/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --early $(LAYOUT)/4_place.def --out $(SIGNOFF_OUT)/ci-early
 
 # model checks of the bank pipeline and the marker token, outside CI
 model:

@@ -18,7 +18,7 @@ ECO1_SUBMAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(EC
   RTL_CLOCK_GATE_MODEL=$(ECO1_SRC)/tests/models/ICGx1_ASAP7_75t_R.sv \
   -o $(ECO1_LAYOUT)/8_eco.odb -o $(ECO1_LAYOUT)/stamps/eco.sha
 
-.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-signoff eco1-route-picture eco1-mutants eco1-mutant-proof
+.PHONY: eco1-views eco1-gds eco1-checks eco1-ci eco1-ci-layout eco1-ci-function eco1-signoff eco1-route-picture eco1-mutants eco1-mutant-proof
 
 # The views' rules hash the final stage's stamp under the name eco.sha. In
 # the sub-make, where the layout folder is the change's, release 1.1's rules
@@ -88,11 +88,15 @@ eco1-signoff: eco1-gds
 	exit $$status
 
 # CI: the change through detailed routing with its stage checks, and the
-# function checks of its configuration
-eco1-ci: $(ECO1_LAYOUT)/6_eco_route.odb
+# function checks of its configuration, which need no layout
+eco1-ci: eco1-ci-layout eco1-ci-function
+
+eco1-ci-layout: $(ECO1_LAYOUT)/6_eco_route.odb
 	$(PYTHON) scripts/check_stage.py $(ECO1_LAYOUT)/reports/eco1_summary.txt
 	$(call keepout_check,$(ECO1_LAYOUT)/6_eco_route.def)
-	$(SIGNOFF) run $(ECO1_CONFIG) --only $(ECO1_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco1-function
+
+eco1-ci-function: $(ECO1_DESIGN) $(ECO1_SYNTH)/$(TOP).synth.v
+	$(SIGNOFF) run $(ECO1_CONFIG) $(SIGNOFF_CORES) --only $(ECO1_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco1-function
 
 # Picture of the change's routed database with its new cells marked, and the
 # list of those cells. The rule waits on the .odb checkpoint, whose stage

@@ -50,7 +50,7 @@ ECO3_ENV = LAYOUT_DIR='$(ECO3_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)
 ECO3_TCL = flow/eco3_settings.tcl flow/eco1_procs.tcl $(BACKEND_TCL)
 eco3_settings = $(shell tclsh flow/eco3_settings.tcl $(1))
 
-.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-views eco3-gds eco3-used eco3-mutants eco3-route-picture
+.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-ci-layout eco3-ci-function eco3-views eco3-gds eco3-used eco3-mutants eco3-route-picture
 
 eco3: $(ECO3_LAYOUT)/8_eco.gds
 eco3-edit: $(ECO3_LAYOUT)/1_edit.odb
@@ -157,12 +157,15 @@ eco3-signoff: eco3-gds
 	exit $$status
 
 # CI: the change through its routing with the stage's checks, and the
-# function checks of its configuration
-eco3-ci: $(ECO3_LAYOUT)/2_route.odb $(ECO3_INPUTS)
+# function checks of its configuration, which need no layout
+eco3-ci: eco3-ci-layout eco3-ci-function
+
+eco3-ci-layout: $(ECO3_LAYOUT)/2_route.odb $(ECO3_INPUTS)
 	$(PYTHON) scripts/check_stage.py $(ECO3_LAYOUT)/reports/2_route_summary.txt
 	$(call keepout_check,$(ECO3_LAYOUT)/2_route.def)
-	$(SIGNOFF) run $(ECO3_CONFIG) --only $(ECO3_CI_FUNCTION) -D layout_def=$(ECO3_LAYOUT)/2_route.def \
-	  --out $(SIGNOFF_OUT)/ci-eco3-function
+
+eco3-ci-function: $(ECO3_INPUTS)
+	$(SIGNOFF) run $(ECO3_CONFIG) $(SIGNOFF_CORES) --only $(ECO3_CI_FUNCTION) --out $(SIGNOFF_OUT)/ci-eco3-function
 
 # Picture of the change's routed database with the spares marked and the
 # used ones apart
