@@ -50,7 +50,7 @@ ECO3_ENV = LAYOUT_DIR='$(ECO3_LAYOUT)' PLATFORM='$(PLATFORM)' LAYOUT_TOP='$(TOP)
 ECO3_TCL = flow/eco3_settings.tcl flow/eco1_procs.tcl $(BACKEND_TCL)
 eco3_settings = $(shell tclsh flow/eco3_settings.tcl $(1))
 
-.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-ci-layout eco3-ci-function eco3-views eco3-gds eco3-used eco3-mutants eco3-route-picture
+.PHONY: eco3 eco3-edit eco3-route eco3-checks eco3-signoff eco3-ci eco3-ci-layout eco3-ci-function eco3-reset-slack eco3-views eco3-gds eco3-used eco3-mutants eco3-route-picture
 
 eco3: $(ECO3_LAYOUT)/8_eco.gds
 eco3-edit: $(ECO3_LAYOUT)/1_edit.odb
@@ -148,7 +148,20 @@ eco3-checks: $(ECO3_LAYOUT)/8_eco.odb $(ECO3_LAYOUT)/stamps/eco.sha $(ECO3_INPUT
 	$(PYTHON) scripts/check_stage.py $(ECO3_LAYOUT)/reports/2_route_summary.txt || status=1; \
 	$(MAKE) --no-print-directory eco3-mutants || status=1; \
 	$(MAKE) --no-print-directory eco3-views || status=1; \
+	$(MAKE) --no-print-directory eco3-reset-slack || status=1; \
 	exit $$status
+
+# Setup slack at SS on the views' extraction at the loads of every reset net
+# that the edit chose, against the edit's own bar
+ECO3_RESET_NETS ?= `sed -n 's/^reset net \([^ ,]*\),.*/\1/p' $(ECO3_LAYOUT)/reports/eco3_edit.txt | sort -u`
+ECO3_RESET_SLACK = $(call change_stage,ECO3,reset_slack,flow/eco3_reset_slack.tcl,\
+  RESET_SLACK_NETS="$(ECO3_RESET_NETS)" RESET_SLACK_SPEF='$(ECO3_VIEWS)/$(TOP).ss.spef' \
+  RESET_SLACK_REPORT='$(ECO3_LAYOUT)/reports/reset_slack.txt')
+
+eco3-reset-slack: $(ECO3_LAYOUT)/8_eco.odb
+	@test -f $(ECO3_VIEWS)/$(TOP).ss.spef || { echo 'eco3: no $(ECO3_VIEWS)/$(TOP).ss.spef; run make eco3-views'; exit 1; }
+	@$(ECO3_RESET_SLACK)
+	@cat $(ECO3_LAYOUT)/reports/reset_slack.txt
 
 eco3-signoff: eco3-gds
 	@status=0; \
