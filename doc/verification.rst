@@ -938,6 +938,10 @@ stimulus apart from the changes below.
        beat, so blocks 1 to 15 keep release 1.2's threshold of 0 and block
        0 uses 4,096.
      - 1,066 beats, 14,905 cycles, 0.58 s
+   * - ``reset_core``
+     - Eighteen core resets at the end, each held until a write has
+       landed (next section).
+     - 2,491 beats, 27,132 cycles, 1.11 s
    * - ``reset_both``
      - ``THRESHOLD_LOW`` is read after the long APB reset and must be
        ``0x00001000``.
@@ -979,6 +983,92 @@ admits with 4,096 bytes, with flows on both sides of it.
    * - Both resets on the APB grid at 9.37 ns after 100 colliding beats
      - First APB cycle 0, then ``THRESHOLD_LOW`` ``0x00001000``, then
        ``STATUS`` polled, 0 or ``0x14`` before ``0x15``. Settled ``0x15``.
+
+Writes late in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (section Configuration) says that a write made
+while ``rst_n`` is low reaches the core during the initialization pass, so
+block 0 uses it. The generator used to place such a write at least 200 core
+cycles before ``rst_n`` rises. A write may take 200 ns to reach the core and
+the pass lasts about 128 cycles, so the sentence was not obviously met for a
+later write. ``reset_core`` now ends with nine pairs of core resets on an
+idle link. Each reset is held until one write has landed, and ``rst_n``
+rises a given number of core cycles after it. The first reset of a pair
+writes ``THRESHOLD_LOW`` and the second a seed (``SEED_ROW0`` to
+``SEED_FP_HIGH`` in turn). Block 0 after each reset has flows at the new
+and at the old threshold and one byte below each, so its header and its
+admissions both show which value the core used.
+
+Two fields of the case format carry this. A reset record with flag bit 5
+(held) keeps ``rst_n`` low until a write releases it. An access with
+trigger 4 starts ``delay`` core cycles after the ``value``-th fall of
+``rst_n``, counting the one at time zero as the first. ``rst_n`` then rises
+at the falling edge of ``clk`` that follows as many rising edges as bits
+159:144 of the record give, counted from the ``pclk`` edge where the write
+completed. The bench fails the run if that write lands while ``rst_n`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Rising edges of ``clk`` from the write to the release
+     - Time from the write to the release (ns)
+     - Block 0
+   * - 199
+     - 189.8
+     - Both writes used
+   * - 160
+     - 152.7
+     - Both writes used
+   * - 120
+     - 113.8 and 114.7
+     - Both writes used
+   * - 80
+     - 75.7 and 75.8
+     - Both writes used
+   * - 40
+     - 37.8 and 38.3
+     - Both writes used
+   * - 10
+     - 9.8 and 9.9
+     - Both writes used
+   * - 2
+     - 2.0 and 2.4
+     - Both writes used
+   * - 1
+     - 0.6 and 1.2
+     - Both writes used
+   * - 0
+     - 0.4 and 0.8
+     - Both writes used
+
+The design meets the interface's sentence down to a write that lands in the
+last cycle before ``rst_n`` rises, so the interface is unchanged. The
+crossing explains why (specification, section Configuration and status
+crossing). While the core is in reset the refresh loop stops in its wait
+state within one round, and the APB side's hold register stays as it was.
+After the release the core side waits out its 48-cycle settle and answers
+the pending request with that old hold. Only then does the APB side reload
+the hold from the registers and send it again. We read the times from a
+scratch copy of the bench that printed the crossing's strobes (the bench
+itself looks only at the ports). Over the 18 resets the first transfer came
+52 cycles after the release, the APB side reloaded the hold 68.8 to 78.0 ns
+after it, the second transfer came 87 to 96 cycles after it, and H stopped
+following P at the end of the pass, 139 cycles after it. A write that has
+landed before ``rst_n`` rises is therefore in the second transfer wherever
+it lands, with at least 43 cycles to spare. The 200 ns of a write count
+from a loop that runs, and a core reset stops it. In simulation a write
+that lands up to about 68 ns after the release still reaches block 0, but
+the interface states no outcome for a write during the pass, and no case
+depends on it.
+
+An RTL copy with the settle raised from 48 to 100 cycles fails
+``reset_core`` at the header of block 0 after the first late write (stream
+beat 1,556). A copy of the case with the held flag cleared on the first of
+these resets fails at its write, which then lands after ``rst_n`` has
+risen.
 
 The twelve runs took 14.4 s of simulation together in the bench check of
 ``signoff/jhelum_fsb_eco3_mutants.toml`` (``rtl_simulation_s``), against
@@ -1345,10 +1435,10 @@ fails two tests on a drain whose flag follows ``sk_tready`` alone.
 Not covered by the ECO 3 tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A write made late in a core reset. The specification says that any
-  write made while ``rst_n`` is low reaches block 0, but the generator
-  places such a write at least 200 cycles before ``rst_n`` rises, and no
-  case tests one closer to the release.
+* A late write in a core reset is tested on an idle link only, one write
+  to a reset. The ``pclk`` phase at the release follows from the nine
+  distances, and the reloads of the hold spread over 68.8 to 78.0 ns after
+  the release, about one ``pclk`` period.
 * A write made during the initialization pass, for which the interface
   states no outcome.
 * The core's own reset copy after a core reset alone, where the APB side
