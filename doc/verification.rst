@@ -931,17 +931,21 @@ stimulus apart from the changes below.
    * - ``backpressure``
      - A settled ``STATUS`` read before the first writer stall, which must
        show bit 3 clear. The read during the 1,500-cycle stall and the final
-       read show it set.
-     - 2,051 beats, 8,035 cycles, 0.44 s
+       read show it set. A last block of 200 beats starts its stream while
+       the writer is stalled, and ``STATUS`` is read while its last two
+       beats wait (mutants, below).
+     - 2,251 beats, 12,510 cycles, 0.65 s
    * - ``random_dense``
      - 0 is written to ``THRESHOLD_LOW`` with the seeds after the first
        beat, so blocks 1 to 15 keep release 1.2's threshold of 0 and block
        0 uses 4,096.
      - 1,066 beats, 14,905 cycles, 0.58 s
    * - ``reset_core``
-     - Eighteen core resets at the end, each held until a write has
-       landed (next section).
-     - 2,491 beats, 27,132 cycles, 1.11 s
+     - Two shortest core resets in mid-stream, a cycle apart, then
+       eighteen core resets, each held until a write has landed (next
+       section), then a threshold of ``0x3FFF`` in both heavy-hitter sets
+       (mutants, below).
+     - 3,096 beats, 32,962 cycles, 1.85 s
    * - ``reset_both``
      - ``THRESHOLD_LOW`` is read after the long APB reset and must be
        ``0x00001000``.
@@ -992,9 +996,9 @@ while ``rst_n`` is low reaches the core during the initialization pass, so
 block 0 uses it. The generator used to place such a write at least 200 core
 cycles before ``rst_n`` rises. A write may take 200 ns to reach the core and
 the pass lasts about 128 cycles, so the sentence was not obviously met for a
-later write. ``reset_core`` now ends with nine pairs of core resets on an
-idle link. Each reset is held until one write has landed, and ``rst_n``
-rises a given number of core cycles after it. The first reset of a pair
+later write. ``reset_core`` now has nine pairs of core resets on an idle
+link near its end. Each reset is held until one write has landed, and
+``rst_n`` rises a given number of core cycles after it. The first reset of a pair
 writes ``THRESHOLD_LOW`` and the second a seed (``SEED_ROW0`` to
 ``SEED_FP_HIGH`` in turn). Block 0 after each reset has flows at the new
 and at the old threshold and one byte below each, so its header and its
@@ -1017,31 +1021,31 @@ high.
      - Time from the write to the release (ns)
      - Block 0
    * - 199
-     - 189.8
+     - 189.3
      - Both writes used
    * - 160
-     - 152.7
+     - 152.2
      - Both writes used
    * - 120
-     - 113.8 and 114.7
+     - 114.2
      - Both writes used
    * - 80
-     - 75.7 and 75.8
+     - 76.2
      - Both writes used
    * - 40
-     - 37.8 and 38.3
+     - 37.8 and 38.2
      - Both writes used
    * - 10
-     - 9.8 and 9.9
+     - 9.3 and 9.4
      - Both writes used
    * - 2
-     - 2.0 and 2.4
+     - 1.5 and 1.9
      - Both writes used
    * - 1
-     - 0.6 and 1.2
+     - 0.7 and 1.1
      - Both writes used
    * - 0
-     - 0.4 and 0.8
+     - 0.3 and 0.9
      - Both writes used
 
 The design meets the interface's sentence down to a write that lands in the
@@ -1054,26 +1058,27 @@ the pending request with that old hold. Only then does the APB side reload
 the hold from the registers and send it again. We read the times from a
 scratch copy of the bench that printed the crossing's strobes (the bench
 itself looks only at the ports). Over the 18 resets the first transfer came
-52 cycles after the release, the APB side reloaded the hold 68.8 to 78.0 ns
-after it, the second transfer came 87 to 96 cycles after it, and H stopped
+52 cycles after the release, the APB side reloaded the hold 68.1 to 77.8 ns
+after it, the second transfer came 86 to 96 cycles after it, and H stopped
 following P at the end of the pass, 139 cycles after it. A write that has
 landed before ``rst_n`` rises is therefore in the second transfer wherever
 it lands, with at least 43 cycles to spare. The 200 ns of a write count
-from a loop that runs, and a core reset stops it. In simulation a write
-that lands up to about 68 ns after the release still reaches block 0, but
-the interface states no outcome for a write during the pass, and no case
-depends on it.
+from a loop that runs, and a core reset stops it. By these times a write
+that lands up to about 68 ns after the release would also reach block 0.
+We did not simulate one, since the interface states no outcome for a
+write during the pass.
 
 An RTL copy with the settle raised from 48 to 100 cycles fails
 ``reset_core`` at the header of block 0 after the first late write (stream
-beat 1,556). A copy of the case with the held flag cleared on the first of
+beat 2,334). A copy of the case with the held flag cleared on the first of
 these resets fails at its write, which then lands after ``rst_n`` has
 risen.
 
-The twelve runs took 14.4 s of simulation together in the bench check of
-``signoff/jhelum_fsb_eco3_mutants.toml`` (``rtl_simulation_s``), against
-the limit of 40 s, and 21.2 s in an earlier run while the machine was
-busier. The hold run is about half of it.
+The twelve runs took 19.5 s of simulation together in the bench check of
+``signoff/jhelum_fsb_eco3.toml`` (``rtl_simulation_s``), against the
+limit of 40 s, with the new steps of ``reset_core`` and ``backpressure``.
+Before them the figure was 14.4 s, and 21.2 s in an earlier run while the
+machine was busier. The hold run is about half of it.
 
 Between accesses the bench now leaves ``apb_pwrite`` high, ``apb_paddr``
 on ``THRESHOLD_LOW`` or ``THRESHOLD_HIGH`` and ``apb_pwdata`` at other
@@ -1300,8 +1305,57 @@ bus between accesses, and all four are caught (by ``heavy``,
 ``reset_apb`` and ``config``). We also put the 4,096-byte boundary into a
 second block of ``idle_marker``, so that both heavy-hitter sets see it.
 
-The survivors, all on lines that release 1.1 or 1.2 already had, fall in
-these groups.
+Release 1.3 then had 33 survivors that had not been analyzed one by one
+or were left unanswered, all in the drain, the top and the front. We read
+each in the mutants' netlist, where it shows which signal the change
+reaches, and ran it on the twelve runs in a bench built from that netlist.
+Five of them, and one more that had been put down to a missing case, are
+now caught by the tests below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mutant
+     - What it changes at the ports
+     - Test
+   * - ``stream_busy`` cleared on entering ``STATE_FINISH`` (seed 3 22,
+       seed 10 8)
+     - ``STATUS`` bit 1 reads 0 once the drain has issued every beat of a
+       stream, while its last beats still wait for the writer.
+     - ``backpressure``, a read during a 1,200-cycle stall on the last two
+       beats of a new block, ``0x17`` with bit 1 set.
+   * - ``advance`` without ``~out_valid`` (seed 4 29, seed 10 96)
+     - With the output register empty and ``sk_tready`` low, the next beat
+       is not loaded, so ``sk_tvalid`` waits for ``sk_tready``, which
+       AXI4-Stream forbids. Every beat is still right.
+     - ``backpressure``, a 2,500-cycle stall that starts before the next
+       stream, marked so that the bench fails it unless ``sk_tvalid`` rises
+       inside it.
+   * - ``stage_valid`` without its reset (seed 9 110)
+     - A row request issued in the cycle in which the core reset falls is
+       still in the request pipeline after the shortest reset, and a stale
+       beat of the abandoned stream is sent after the release.
+     - ``reset_core``, two shortest core resets in mid-stream one cycle
+       apart, so that one of them meets a row request.
+   * - Bit 4 of set 1's threshold stuck at 0 at the tracker (seed 10 28)
+     - A flow 1 to 16 bytes below a threshold with bit 4 set is admitted.
+     - ``reset_core`` writes ``THRESHOLD_LOW`` as ``0x3FFF`` and has a flow
+       of 16,382 and one of 16,383 bytes in a block of each set. A bit 0 to
+       13 stuck at 0 admits the first, and a bit 0 to 39 stuck at 1 refuses
+       the second, in either set.
+
+The bench's new check reads a bit of the stall records: bit 63 of a record
+of ``ready.hex`` marks a stall that spans the start of a stream, and the
+bench fails the run if ``sk_tvalid`` was never high while ``sk_tready`` was
+held low for it. The cycle count is now bits 62:32. The two resets one
+cycle apart skip the pointer check of the reset record, since the stream
+moves on during the delay.
+
+The other survivors, all on lines that release 1.1 or 1.2 already had,
+fall in these groups. For those marked equivalent the reason is a proof
+at the ports, and the rest change the ports only where the interface
+leaves the outcome open.
 
 .. list-table::
    :header-rows: 1
@@ -1320,8 +1374,12 @@ these groups.
        registers or status at one ``pclk`` edge or the next, which the
        interface allows.
    * - ``prst`` stuck at 0 (seed 9 100)
-     - The change that ``make eco1-mutant-proof`` proves equivalent on
-       release 1.2's crossing. We did not run the proof on the ECO 3 copy.
+     - Equivalent. In the netlist the stuck value reaches only the reset
+       of the acknowledge synchronizer, as in ECO 1. The proof of ``make
+       eco1-mutant-proof`` passes on the ECO 3 crossing too (run with
+       ``ECO1_SRC=build/eco3/src ECO1_DESIGN=build/eco3/design.json
+       ECO1_PROOF=build/eco3/proof``), and fails as it should with
+       ``ECO1_PROOF_RESET=1'b1``.
    * - ``status_hold`` bit 61 stuck at 0 (seed 6 15)
      - Bit 27 of ``HOLD_CYCLES``, which needs 2^27 held cycles.
    * - Hash configuration's clock gate reset stuck at 0 (seed 2 2)
@@ -1334,30 +1392,101 @@ these groups.
        only spaces the row reads, so every beat is the same and comes a
        few cycles sooner or later. ``drain_cycles`` stays far below its
        bound of 2,000.
-   * - Drain bank tokens (seed 4 16, seed 5 10, seed 7 25, seed 8 12, seed
-       10 15 and 21)
-     - The drain may read a bank before its last update of the closed
-       block has landed. That shows only if the bank still holds such an
-       update at the slot that is read first, which none of the cases
-       makes. Not answered.
    * - ``init_address`` bit 5 inverted (default 108)
      - Equivalent: the pass then steps through the addresses as x to
        (x xor 32) + 1, which visits each of the 128 once and reaches 127
        last, so it zeroes every address in the same 128 cycles.
-   * - Heavy-hitter read data bit 163 (seed 10 23) and the tracker's
-       threshold bit 4 of one set (seed 10 28)
-     - They need a byte estimate of at least 2^35, or a flow of 2,984 to
-       2,999 bytes in that set while ``backpressure``'s threshold of 3,000
-       applies, and no case has either.
-   * - The other drain survivors (default 14 and 104, seed 2 1, seed 3 22,
-       23 and 28, seed 4 22, 26 and 29, seed 5 13 and 96, seed 6 7 and 20,
-       seed 8 7, 90, 94 and 108, seed 9 8, 19 and 110, seed 10 8, 29 and
-       96), the top's (seed 4 3, seed 8 5) and the front's (seed 2 5,
-       seed 8 14)
-     - Release 1.1's stream and maintenance logic, clock gates and reset
-       pins, which ECO 3 does not change. We did not analyze them one by
-       one. The ECO 1 configuration kept these modules, so their
-       survivors were not seen before.
+   * - Heavy-hitter read data bit 163 (seed 10 23)
+     - It needs a byte estimate of at least 2^35, which no case reaches.
+   * - Drain state outside a stream: ``beat_index`` bit 0 set outside
+       ``STATE_STREAM`` (default 104), ``phase`` bit 1 set outside
+       ``STATE_TOKENS`` and ``STATE_STREAM`` (seed 4 22), ``phase`` reset to
+       ``PHASE_ROWS`` (seed 8 94), ``beat_row`` zeroed by the heavy-hitter
+       requests instead of the header (seed 8 108)
+     - Equivalent. ``phase``, ``beat_index`` and ``beat_row`` reach an
+       output only through a request, and a request issues only in
+       ``STATE_STREAM``. The drain enters that state only from
+       ``STATE_TOKENS``, which sets ``phase`` to the header, and the
+       header's request zeroes ``beat_index``. ``beat_row`` is zeroed by
+       the reset and, in the mutant, by each stream's heavy-hitter
+       requests, so it is 0 at every header either way.
+   * - A flip outside ``STATE_IDLE``: ``closed_copy`` (seed 3 23, seed 6
+       20, seed 8 7) and the block ID and count (seed 5 96, seed 8 90)
+       loaded by a flip in any state
+     - Equivalent. The dispatch sends a marker only with ``init_done`` and
+       its own ``drain_busy`` low. ``drain_busy`` is set by each marker and
+       cleared by ``drain_done``, which comes two cycles after the drain
+       has gone back to ``STATE_IDLE``, and the drain raises ``init_done``
+       as it enters that state. A flip therefore always finds the drain in
+       ``STATE_IDLE``.
+   * - Reset and initialization: ``mnt_valid`` also high in
+       ``STATE_INIT_WAIT`` (seed 2 1), ``row_paced`` without its reset
+       (seed 4 26), ``mnt_kind`` stuck at ``MNT_DRAIN`` (seed 5 13)
+     - Equivalent. The first reads slot 0 of copy 0 in banks 0 to 3 for
+       the six cycles of the wait, which the pass has already zeroed, and
+       writes zero again. The second takes ``issue_row``, which is 0 from
+       the second cycle of reset on, long before the first row request. In the third every initialization request becomes a
+       drain read, which also writes zero and forwards zero. Only the
+       rows' drain buses see the memories' start-up contents, and they are
+       zero again in the next cycle, before any request.
+   * - Unused pins and redundant bits: the reset pin of
+       ``u_cfg_load_delay`` stuck at 1 (seed 4 3), a row's source bit stuck
+       at 1 in the last request stages (seed 9 19, seed 10 29), the token
+       record cleared one cycle later (seed 10 21)
+     - Equivalent. ``u_cfg_load_delay`` has ``RESET`` 0, so its reset
+       branch is constant false. A row's drain bus is non-zero only in the
+       cycle in which the buffer writes that row's own request, so adding
+       it to every other write adds zero. The token record is cleared in
+       the first cycle of the stream instead of the last cycle of
+       ``STATE_TOKENS``, and no token can retire then, since the next
+       marker leaves the dispatch only after this stream has ended.
+   * - Output buffer entry 3: its clock gate not held open in reset (seed
+       3 28) or clocked on the falling edge (seed 6 7)
+     - They change ``sk_tdata`` only while ``sk_tvalid`` is low, when the
+       output register loads entry 3 from an empty buffer. AXI4-Stream
+       leaves the data undefined then and the interface adds nothing. The
+       falling-edge entry takes the same data half a cycle earlier, and it
+       is never read in the cycle in which it is written while the buffer
+       holds a beat.
+   * - Drain read masks: bank 1 (default 14) or bank 0 (seed 9 8) also
+       read on odd beats
+     - Every beat is the same. The extra read is of the slot that the
+       even beat has just cleared, so it returns zero into the row's OR.
+       The bank then gives the drain one issue slot in two instead of one
+       in four, which changes only how long beats are held while its row
+       is drained. The interface leaves that open ("beats can be held back
+       for short periods").
+   * - The front's flight count with lane 0 stuck at 1 (seed 2 5)
+     - An empty beat in the first hash stage reserves a buffer slot, so
+       ``desc_ready`` may fall a cycle sooner while the beat buffer is
+       filling behind a waiting marker. The interface gives no buffer
+       size, so the point at which ``desc_ready`` falls is open.
+   * - Half-cycle clocking: the hold counter (seed 8 5) and P (seed 8 14)
+       clocked on the falling edge of ``clk``
+     - The hold counter samples the link at the falling edge, where
+       ``desc_ready`` already holds the cycle's value. With inputs that
+       change at the falling edge, as the bench drives them, it counts the
+       same cycles half a cycle sooner, inside the 220 ns window of a
+       status read. P loads ``cfg_data``, the APB side's hold register,
+       which is stable around the strobe, half a cycle sooner, so H may
+       take a write one edge sooner. That moves only a write within a
+       cycle of a marker, whose order the interface leaves free.
+   * - Drain bank tokens: one bank's token ignored, bank 7 (seed 4 16) or
+       bank 0 (seed 10 15) of row 0, bank 0 of row 1 after the first block
+       (seed 8 12), and no token waited for after the first block (seed 5
+       10, seed 7 25)
+     - Every beat is the same in every run, and we could not build a case
+       that shows them. The drain would have to read a slot before an
+       update of the closed block to it has issued. A bank's queue holds at
+       most seven entries (its credits), and the drain's first read of a
+       bank of row 0 issued 10 cycles after the last token it waited for
+       had issued in its bank (12 for banks 4 to 7). A row 1 or row 2 bank is first read over
+       256 cycles after the drain starts. We built blocks that end in 4 to
+       8 beats with both lanes on one bank of row 0, the second lane on
+       the slot that the drain reads first, behind a backlog on a bank of
+       row 1, for each bank of row 0. One bank's token then came at most 3
+       cycles after the others, none of the five mutants failed, and we did
+       not keep the case. This is a measured margin, not a proof.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1419,6 +1548,32 @@ made by hand each, and ran the twelve runs on them.
    * - Hash configuration reset to 0 instead of the reset copy
      - none
      - Equivalent, see below
+   * - ``stream_busy`` cleared on entering ``STATE_FINISH``
+     - ``backpressure``
+     - ``STATUS`` ``0x1D`` during the stall on the last beats, where
+       ``0x17`` was expected
+   * - ``advance`` taken from ``sk_tready`` alone
+     - ``backpressure``
+     - ``sk_tvalid`` low through the stall before the last stream
+   * - ``stage_valid`` without its reset
+     - ``reset_core``
+     - Stream beat 1,556 (header of block 4), after the first of the two
+       shortest resets in mid-stream
+   * - Bit 4 of set 1's threshold cleared at the tracker
+     - ``reset_core``
+     - First heavy-hitter beat of the last block, the set-1 block with the
+       threshold of ``0x3FFF``
+
+The first rows were run with the cases as they stood before the late
+writes of ``reset_core`` and the steps for the mutants, and the last four
+with the final cases, on which every other run passed. The generator's
+new checks were each seen to fail on a bad input. It refuses a write
+before a core release with no held reset at that beat, a second write in
+one held reset, a held reset without the core, and a stall of 0 cycles.
+With the model's order of a late write and its core reset swapped,
+``reset_core`` stops at its check that block 0 uses the write, and with
+both flows of a ``0x3FFF`` block at 16,383 bytes, at its check that only
+one is admitted.
 
 The hash configuration H follows the pending configuration P in every
 cycle of the initialization pass (``take_pending`` is ``!init_done``), and
@@ -1437,7 +1592,7 @@ Not covered by the ECO 3 tests
 
 * A late write in a core reset is tested on an idle link only, one write
   to a reset. The ``pclk`` phase at the release follows from the nine
-  distances, and the reloads of the hold spread over 68.8 to 78.0 ns after
+  distances, and the reloads of the hold spread over 68.1 to 77.8 ns after
   the release, about one ``pclk`` period.
 * A write made during the initialization pass, for which the interface
   states no outcome.
@@ -1453,3 +1608,12 @@ Not covered by the ECO 3 tests
 * The flag is checked only in ``STATUS`` reads. A cycle that sets it
   between two reads whose windows do not hold it is seen only at the next
   read, as the flag is sticky.
+* The drain's wait for the bank tokens. No case makes a bank hold an
+  update of the closed block long enough for a drain that skips its
+  token to read the slot first, and the five token mutants survive.
+* When ``desc_ready`` falls during a drain or while the beat buffer fills
+  behind a waiting marker, and ``sk_tdata`` while ``sk_tvalid`` is low.
+  The interface leaves all three open, so the mutants that change only
+  these survive.
+* The rule that ``sk_tvalid`` must not wait for ``sk_tready`` is checked
+  only in the one stall of ``backpressure`` that is marked for it.
