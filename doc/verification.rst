@@ -1110,6 +1110,11 @@ Both benches run in Verilator from the copy's root, for example::
     verilator --binary --timing --assert --timescale 1ps/1ps \
         --top-module fsb_drain_tb -f tests/unit/fsb_drain.f -o sim
 
+The APB bench also needs ``-Wno-ZERODLY``, since Verilator 5.046 stops at
+its five delays that are not constant. With the final tests both pass (16 and 6
+tests), as do the hold counter, front and row benches, the model's
+self-test and ``python3 tests/gen_cases.py --check`` on the ECO 3 copy.
+
 The model's self-test has 51 tests, 6 of them new: the register and the
 core's copy at 4,096 bytes, admission at 4,095 and 4,096 bytes and by
 growth to 4,096, a write in the core reset reaching block 0, a write after
@@ -1209,8 +1214,8 @@ outside another kept one, so ``fsb_front``'s own logic is drawn too and its
 other children are kept one by one. We ran the default draw and
 ``--seed`` 2 to 10 with the final tests::
 
-    signoff run signoff/jhelum_fsb_eco3_mutants.toml --only mutants \
-        --out build/signoff/t13-mutants [--seed N]
+    signoff run signoff/jhelum_fsb_eco3_mutants.toml --only mutants -j 4 \
+        --out build/signoff/eco3-mutants [--seed N]
 
 .. list-table::
    :header-rows: 1
@@ -1235,16 +1240,16 @@ other children are kept one by one. We ran the default draw and
      - 80%
      - 100%
    * - seed 3
-     - 44
+     - 45
      - 1
-     - 6
-     - 83.3%
+     - 5
+     - 86.7%
      - 95%
    * - seed 4
-     - 44
+     - 45
      - 0
-     - 6
-     - 83.3%
+     - 5
+     - 86.7%
      - 95%
    * - seed 5
      - 42
@@ -1271,21 +1276,26 @@ other children are kept one by one. We ran the default draw and
      - 80%
      - 80%
    * - seed 9
-     - 44
+     - 45
      - 5
-     - 6
+     - 5
      - 90%
-     - 85%
+     - 90%
    * - seed 10
-     - 41
+     - 44
      - 1
-     - 9
-     - 76.7%
-     - 90%
+     - 6
+     - 83.3%
+     - 95%
 
-The control bar was met in every draw, the bar over all modules in four
-of the ten. The draw follows each expression's text, and the new logic is
-a handful of expressions among the drain's and the front's, so only three
+The control bar was met in every draw, the bar over all modules in six of
+the ten. Before the tests for the survivors (below) it was met in four:
+seeds 3 and 4 rose from 83.3% to 86.7%, seed 10 from 76.7% to 83.3% (and
+from 90% to 95% in control logic), and seed 9's control figure from 85% to
+90%. The other draws are unchanged.
+
+The draw follows each expression's text, and the new logic is a handful of
+expressions among the drain's and the front's, so only three
 of the 514 mutants fell on lines that ECO 3 adds or changes: the flag's
 set value stuck at 0 and ``!sk_tready`` stuck at 0 (seed 6, caught by
 ``backpressure``) and ``!sk_tready`` inverted (seed 9, caught by
@@ -1566,7 +1576,8 @@ made by hand each, and ran the twelve runs on them.
 
 The first rows were run with the cases as they stood before the late
 writes of ``reset_core`` and the steps for the mutants, and the last four
-with the final cases, on which every other run passed. The generator's
+with the final cases, on which every other run passed. With the final
+cases all twelve runs still fail on release 1.2's RTL. The generator's
 new checks were each seen to fail on a bad input. It refuses a write
 before a core release with no held reset at that beat, a second write in
 one held reset, a held reset without the core, and a stall of 0 cycles.
