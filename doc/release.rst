@@ -49,6 +49,14 @@ resized, and ECO 3 changed no cell and rerouted 56 nets. Setup at SS is
 written from ECO 3's database; the integration notes say how they differ
 from release 1.2's and map the spares for the next metal-only change.
 
+Checks added after the release change no database. The four-state reset
+check now also runs the routed netlists, and passed on all four (run r30).
+ECO 3's own checks read its reset nets back on the routed extraction (run
+r32). ECO 3's tests now write the threshold or a seed down to the last core
+cycle before ``rst_n`` rises, and block 0 used every such write, as the
+interface says. They also answer six mutant survivors of the drain that
+had no test (*Verification*, section ECO 3 tests).
+
 Release 1.2
 -----------
 

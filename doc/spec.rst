@@ -1186,4 +1186,7 @@ on the change's database before its sign-off.
   23 ps, and the hand-off views missed the port's budget by 1.0 ps at SS
   (run r26). That net has 48.3 ps at its loads on the estimate; the flag
   now reads ``net76925`` (465 ps), and the views meet every budget (run
-  r27). The threshold bits' two reset nets keep their choice.
+  r27). The threshold bits' two reset nets keep their choice. Read back on
+  the routed extraction of release 1.3 (``make eco3-reset-slack``, run
+  r32), the three chosen nets keep 9,001.7, 226.2 and 363.7 ps at their
+  worst loads, and ``net67511`` 36.5 ps.

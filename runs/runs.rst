@@ -318,3 +318,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r30_fourstate_layout.rst``
+   * - r32
+     - ``48c7348``
+     - ECO 3's reset nets read back on release 1.3's routed extraction (own check, no database changed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r32_eco3_reset_slack.rst``

@@ -178,7 +178,12 @@ wire length among them, stay run r26's and lie within 2% of run r28's).
 
 Closed: every check of the sign-off command in both modes at all three
 corners, under the release bars, for release 1.1, release 1.2, ECO 2 and
-ECO 3 (release 1.3); the spares of ECO 2 with no start cell moved, removed
+ECO 3 (release 1.3); the four-state reset check on the routed netlists of
+all four (run r30); ECO 3's reset nets read back on the routed extraction,
+each with at least 226 ps at its loads against the 60 ps that the edit's
+rule asks on the placement estimate (run r32); a write made in the last
+core cycle before `rst_n` rises, which reaches block 0 as the interface
+says (*Verification*, section ECO 3 tests); the spares of ECO 2 with no start cell moved, removed
 or resized, and the stall flag and threshold change of ECO 3 in metal alone
 with no cell changed and every other wire held; the
 `HOLD_CYCLES` change as an engineering change with no start cell moved; the
@@ -207,12 +212,13 @@ Open, with their figures and reasons in `signoff/pending` and the records:
 - The held routing treats the clock trunks' non-default spacing as plain
   shapes; sign-off notes nets with a non-default rule held to the LEF's
   spacing.
-- ECO 3's reset rule judges a reset net's slack on the placement estimate
-  (60 ps at its loads), not on extracted parasitics.
-- A write during the core reset is tested only when it lands 200 cycles or
-  more before `rst_n` rises. ECO 3's focused mutant configuration misses
-  the all-modules bar in 6 of 10 draws, every survivor on release 1.1's or
-  1.2's logic.
+- ECO 3's focused mutant configuration misses the all-modules bar (85%)
+  in 4 of 10 draws (seeds 2, 5, 8 and 10), every survivor on release 1.1's
+  or 1.2's logic. Six survivors of the drain got tests; 22 others are
+  argued equivalent at the ports by hand, not by a proof tool; five on
+  the drain's bank tokens are not answered (a measured margin of 10 to 12
+  cycles, not a proof). The list is in *Verification*, section ECO 3
+  tests.
 
 - The front's unit bench fails at seed 3 on release 1.1's files. Run r18
   found a bench fault, not an RTL one; the change's test patch adds the
