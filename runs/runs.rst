@@ -318,6 +318,16 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r30_fourstate_layout.rst``
+   * - r31
+     - ``7a57353``
+     - ECO 3's whole record from release 1.3's build (``--record``, SIGNOFF PASS, 29 checks)
+     - +13.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 20,267
+     - ``r31_eco3_record.rst``
    * - r32
      - ``48c7348``
      - ECO 3's reset nets read back on release 1.3's routed extraction (own check, no database changed)
@@ -328,3 +338,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r32_eco3_reset_slack.rst``
+   * - r33
+     - ``1856ee2``
+     - ECO 3's new tests on release 1.3 (function checks and gatesim, PARTIAL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r33_eco3_tests.rst``

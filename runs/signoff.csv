@@ -62,4 +62,4 @@ jhelum_fsb_eco3,power_mw,292.867
 jhelum_fsb_eco3,setup_slack_ns,0.013752
 jhelum_fsb_eco3,synth_cells,107925
 jhelum_fsb_eco3,timed_endpoints,139330
-jhelum_fsb_eco3,wire_length_um,1.21539e+06
+jhelum_fsb_eco3,wire_length_um,1.21544e+06

@@ -170,9 +170,11 @@ r24 and r26 wrote ECO 2's and ECO 3's rows, and run r28 met the rows of all
 four configurations. The sign-off command writes the record only in a run
 of its own, never under the release bars: run r22 renewed the change's rows
 from release 1.2's build of run r21 with `--record`, and wrote the same file
-byte for byte; run r29 renewed ECO 3's timing and power rows from release
-1.3's build of run r28 with `--record --only slack,power` (its other rows,
-wire length among them, stay run r26's and lie within 2% of run r28's).
+byte for byte; run r31 renewed all of ECO 3's rows from release 1.3's
+build of run r28 with a whole `--record` run (`SIGNOFF PASS`, 29 checks),
+which changed only the wire length from run r26's and run r29's file.
+Run r33 judged the tests added after release 1.3 on the same database
+(function checks and gate-level simulation).
 
 ## What is closed and what is open
 
