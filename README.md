@@ -197,9 +197,9 @@ and Liberty.
 
 Open, with their figures and reasons in `signoff/pending` and the records:
 
-- CI (`make ci`) now runs ECO 2 and ECO 3 through their routing and ECO 3's
-  function checks, and takes longer than the 30-minute aim (see Building
-  and testing).
+- CI (`make ci`) takes 33 minutes from a fresh clone, 3 minutes over the
+  30-minute aim, with its sign-off runs beside the layout; the layout of
+  the four databases is the longest path (see Building and testing).
 - ECO 2's goals (532 cells, 300 nets) are twice an estimate revised after a
   trial route and before its first sign-off run; the plan's own estimate
   (232 cells, 55 nets) was missed on nets by 2.7 times (151), since the
@@ -280,10 +280,15 @@ design, bench, mutants and coverage on the copy with both sets of patches).
 Every goal of the locked limits is judged in the first function run: the
 throughput and drain goals from the bench's figures, and the die-area goal
 from the placement check of the routed DEF (`build/layout/6_route.def`).
-`.ci/run` (with an empty HOME, from a fresh clone) passed at commit `8ee2020`
-in 44 minutes (2,661 s). That is
-over the 30-minute aim, because ECO 2 and ECO 3 need release 1.2's whole
-database (its port and finish stages too) and ECO 3's function checks. CI
+The three netlists are synthesized first. The sign-off runs then go in
+the background beside the layout, each on 6 cores (ECO 1's and ECO 3's
+function checks at once, release 1.1's function checks and early sign-off
+once its routing is done), and print their logs when they end.
+`.ci/run` (with an empty HOME, from a fresh clone) passed at commit
+`2d2b156` in 33 minutes (1,994 s), against 44 minutes at `8ee2020` when
+every step ran in turn. That is still over the 30-minute aim, because ECO 2
+and ECO 3 need release 1.2's whole database (its port and finish stages
+too), so the layout runs through four databases one after another. CI
 leaves to `make signoff` the sign-off runs of every configuration beyond
 these function checks, ECO 2's and ECO 3's frozen checks and goals, and the
 changes' own checks after routing (views, port budgets, equivalence,
