@@ -40,6 +40,14 @@ r28 (commit ``7a57353``, final DEF sha256 ``fa3df3f6...``) at commit
      - 363.7
      - ``u_drain._06389_/A``
 
+``make eco3-checks THREADS=8 LAYOUT_THREADS=8`` at commit ``748d55d``, on
+the working build with the same final DEF, repeated the check through make
+with the same three figures. Every other own check of ECO 3 passed in that
+run too (11.5 minutes): Vt, keep-out, equivalence, the four-state runs of
+the RTL, the synthesized netlist and the routed netlist, scan shift, the
+floorplan and spare rules, the stage check, the focused mutants (17 of 17
+items) and the port budgets of the views.
+
 Every net keeps the 60 ps bar by a wide margin. The estimates in the edit
 come before each new pin was joined, and ``net71502`` took two of them, so
 its figure fell most.
