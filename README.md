@@ -221,6 +221,9 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   the drain's bank tokens are not answered (a measured margin of 10 to 12
   cycles, not a proof). The list is in *Verification*, section ECO 3
   tests.
+- The ECO 3 tests added after release 1.3 were judged by the function
+  checks and gate-level simulation on release 1.3's netlists (run r33),
+  not by a whole sign-off run.
 
 - The front's unit bench fails at seed 3 on release 1.1's files. Run r18
   found a bench fault, not an RTL one; the change's test patch adds the
