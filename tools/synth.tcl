@@ -34,7 +34,8 @@ if {[llength [setting SYNTH_RESETS]]} {
 set_keep_hierarchy -all -across
 
 read_rtl -top $top {*}[setting SYNTH_FILES]
-read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
+# An SDC may source files from these folders besides its own.
+read_sdc {*}[concat {*}[lmap folder [setting SYNTH_SDC_DIR] {list -read_dir $folder}]] [setting SYNTH_SDC]
 
 # The inner stages guide the equivalence checker and leave the netlist as it is.
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {

@@ -53,6 +53,8 @@ SYNTH_LEAK_PRICE ?= 1.0
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_SDC ?= constraints/$(TOP).func.sdc
 SYNTH_SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+# folders that the SDC may source from, besides its own
+SYNTH_SDC_DIR ?= /opt/signoff
 
 # inner stages that guide eqcheck (tools/eqcheck.mk); the netlist is the same without them
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
@@ -62,7 +64,7 @@ SYNTH_CMD = test -n '$(TOP)' || { echo 'no top module: $(DESIGN) is missing or h
   SYNTH_TOP='$(TOP)' SYNTH_FILES='$(DESIGN_FILES)' SYNTH_RESETS='$(RESETS)' \
   SYNTH_LIBS='$(strip $(SYNTH_LIBS))' SYNTH_LEFS='$(strip $(SYNTH_LEFS))' \
   SYNTH_RC='$(PLATFORM)/setRC.tcl' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-  SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
   SYNTH_OUT='$(SYNTH_DIR)' SYNTH_STAGES='$(SYNTH_STAGES)' SYNTH_THREADS='$(THREADS)' \
   $(TIME) -f 'synthesis: %e s, %M KB' -o $(SYNTH_DIR)/$(TOP).time.txt \
   $(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/$(TOP).synth.log 2>&1 || \
