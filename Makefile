@@ -20,6 +20,7 @@ include eco/eco1_signoff.mk
 include eco/eco_route.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include flow/1100mhz/grade.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:

@@ -26,16 +26,22 @@ backend_stage = mkdir -p $(LAYOUT)/logs && echo 'layout: $(1)' && \
     { tail -30 $(LAYOUT)/logs/$(1).log; exit 1; } ; } && \
   echo "$(1): `cat $(LAYOUT)/logs/$(1).log.time`"
 
+# stage scripts, as in flow/flow.mk
+CTS_SCRIPT ?= flow/cts.tcl
+ROUTE_SCRIPT ?= flow/route.tcl
+FINISH_SCRIPT ?= flow/finish.tcl
+ECO_SCRIPT ?= flow/eco.tcl
+
 keepout_check = $(PYTHON) scripts/check_keepout.py --def $(1)
 
 # Each stamp hashes the stamp of the stage before, the scripts and settings
 # that the stage reads and its command, as the placement stages do.
 
 # clock tree and repair at both corners
-CTS_CMD = $(call backend_stage,cts,flow/cts.tcl)
+CTS_CMD = $(call backend_stage,cts,$(CTS_SCRIPT))
 
 $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_STAMPS)/place.sha FORCE
-	@$(call content_stamp,$@,$< flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	@$(call content_stamp,$@,$< flow/cts.tcl flow/scan_restitch.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES) $(call grade_files,flow/cts.tcl,$(CTS_SCRIPT)),\
 	  $(call layout_settings,flow floorplan scan) $(call backend_settings,corners cts) $(CTS_CMD))
 
 $(LAYOUT)/5_cts.odb: $(LAYOUT_STAMPS)/cts.sha $(LAYOUT)/4_place.odb
@@ -43,10 +49,10 @@ $(LAYOUT)/5_cts.odb: $(LAYOUT_STAMPS)/cts.sha $(LAYOUT)/4_place.odb
 	@cat $(LAYOUT)/reports/cts_summary.txt $(LAYOUT)/reports/cts_hold_buffers.txt
 
 # global and detailed routing
-ROUTE_CMD = $(call backend_stage,route,flow/route.tcl)
+ROUTE_CMD = $(call backend_stage,route,$(ROUTE_SCRIPT))
 
 $(LAYOUT_STAMPS)/route.sha: $(LAYOUT_STAMPS)/cts.sha FORCE
-	@$(call content_stamp,$@,$< flow/route.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	@$(call content_stamp,$@,$< flow/route.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES) $(call grade_files,flow/route.tcl,$(ROUTE_SCRIPT)),\
 	  $(call layout_settings,flow floorplan scan) $(call backend_settings,corners cts route) $(ROUTE_CMD))
 
 $(LAYOUT)/6_route.odb: $(LAYOUT_STAMPS)/route.sha $(LAYOUT)/5_cts.odb
@@ -57,7 +63,7 @@ $(LAYOUT)/6_route.odb: $(LAYOUT_STAMPS)/route.sha $(LAYOUT)/5_cts.odb
 # fill cells and the GDS
 # The merge fails on a cell without layout unless the settings allow it,
 # and on a via that the reader could not find in the LEF.
-FINISH_CMD = $(call backend_stage,finish,flow/finish.tcl)
+FINISH_CMD = $(call backend_stage,finish,$(FINISH_SCRIPT))
 GDS_LEFS = $(addprefix $(PLATFORM)/lef/,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]))
 GDS_CELLS = $(addprefix $(PLATFORM)/gds/,$(call layout_value,$$finish(gds_cells)))
 GDS_EMPTY = $(call layout_value,$$finish(gds_empty))
@@ -67,7 +73,7 @@ gds_merge = $(call gds_merge_run,-rd def_file='$(1)' -rd lyt='$(PLATFORM)/KLayou
   if grep -q 'Invalid via' $(3); then grep -m 5 'Invalid via' $(3); rm -f $(2); exit 1; fi
 
 $(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_STAMPS)/route.sha FORCE
-	@$(call content_stamp,$@,$< flow/finish.tcl flow/merge_gds.py $(BACKEND_TCL),\
+	@$(call content_stamp,$@,$< flow/finish.tcl flow/merge_gds.py $(BACKEND_TCL) $(call grade_files,flow/finish.tcl,$(FINISH_SCRIPT)),\
 	  $(call layout_settings,flow floorplan scan pdn) $(call backend_settings,finish) $(FINISH_CMD) $(call gds_merge,D,G,L))
 
 $(LAYOUT)/7_finish.odb: $(LAYOUT_STAMPS)/finish.sha $(LAYOUT)/6_route.odb
@@ -78,10 +84,10 @@ $(LAYOUT)/7_finish.gds: $(LAYOUT)/7_finish.odb
 	@tail -1 $(LAYOUT)/logs/merge_gds.log
 
 # engineering change, or the finished database copied through
-ECO_CMD = $(call backend_stage,eco,flow/eco.tcl)
+ECO_CMD = $(call backend_stage,eco,$(ECO_SCRIPT))
 
 $(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_STAMPS)/finish.sha FORCE
-	@$(call content_stamp,$@,$< flow/eco.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES),\
+	@$(call content_stamp,$@,$< flow/eco.tcl $(BACKEND_TCL) $(LAYOUT_SDC_FILES) $(call grade_files,flow/eco.tcl,$(ECO_SCRIPT)),\
 	  $(call layout_settings,flow floorplan scan pdn) $(call backend_settings,corners cts route finish eco) $(ECO_CMD))
 
 $(LAYOUT)/8_eco.odb: $(LAYOUT_STAMPS)/eco.sha $(LAYOUT)/7_finish.odb

@@ -30,42 +30,53 @@ layout_stage = mkdir -p $(LAYOUT)/logs && echo 'layout: $(1)' && \
 # only when that hash changes, and every later stage with it.
 layout_settings = $(shell tclsh flow/settings.tcl $(1))
 
+# Stage scripts. A grade of its own gives a script of its own for a stage
+# whose settings differ, which reads the project's stage script with the
+# grade's settings on top; LAYOUT_GRADE_FILES are the files that such
+# scripts share. Both are hashed into the stamps beside the project's script.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+SCAN_SCRIPT ?= flow/scan_swap.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
+PLACE_SCRIPT ?= flow/place.tcl
+LAYOUT_GRADE_FILES ?=
+grade_files = $(filter-out $(1),$(2)) $(LAYOUT_GRADE_FILES)
+
 # floorplan
-FLOORPLAN_CMD = $(call layout_stage,floorplan,flow/floorplan.tcl)
+FLOORPLAN_CMD = $(call layout_stage,floorplan,$(FLOORPLAN_SCRIPT))
 
 $(LAYOUT_STAMPS)/floorplan.sha: $(STAMPS)/platform.sha FORCE | $(LAYOUT_NETLIST)
-	@$(call content_stamp,$@,$< $(LAYOUT_NETLIST) flow/floorplan.tcl flow/common.tcl,\
+	@$(call content_stamp,$@,$< $(LAYOUT_NETLIST) flow/floorplan.tcl flow/common.tcl $(call grade_files,flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)),\
 	  $(call layout_settings,flow floorplan scan) $(FLOORPLAN_CMD))
 
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha | $(PLATFORM)/MANIFEST.txt
 	@$(FLOORPLAN_CMD)
 
 # scan swap
-SCAN_CMD = $(call layout_stage,scan,flow/scan_swap.tcl)
+SCAN_CMD = $(call layout_stage,scan,$(SCAN_SCRIPT))
 
 $(LAYOUT_STAMPS)/scan.sha: $(LAYOUT_STAMPS)/floorplan.sha FORCE
-	@$(call content_stamp,$@,$< flow/scan_swap.tcl flow/common.tcl,\
+	@$(call content_stamp,$@,$< flow/scan_swap.tcl flow/common.tcl $(call grade_files,flow/scan_swap.tcl,$(SCAN_SCRIPT)),\
 	  $(call layout_settings,flow scan) $(SCAN_CMD))
 
 $(LAYOUT)/2_scan.odb: $(LAYOUT_STAMPS)/scan.sha $(LAYOUT)/1_floorplan.odb
 	@$(SCAN_CMD)
 
 # taps and power grid
-PDN_CMD = $(call layout_stage,pdn,flow/pdn.tcl)
+PDN_CMD = $(call layout_stage,pdn,$(PDN_SCRIPT))
 
 $(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_STAMPS)/scan.sha FORCE
-	@$(call content_stamp,$@,$< flow/pdn.tcl flow/common.tcl,\
+	@$(call content_stamp,$@,$< flow/pdn.tcl flow/common.tcl $(call grade_files,flow/pdn.tcl,$(PDN_SCRIPT)),\
 	  $(call layout_settings,flow floorplan pdn) $(PDN_CMD))
 
 $(LAYOUT)/3_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha $(LAYOUT)/2_scan.odb
 	@$(PDN_CMD)
 
 # placement, scan stitching and repair
-PLACE_CMD = $(call layout_stage,place,flow/place.tcl)
+PLACE_CMD = $(call layout_stage,place,$(PLACE_SCRIPT))
 
 $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_STAMPS)/pdn.sha FORCE
 	@$(call content_stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl flow/netlist_procs.tcl flow/common.tcl flow/backend_common.tcl \
-	  flow/backend_settings.tcl $(LAYOUT_SDC_FILES),$(call layout_settings,flow floorplan scan pdn place) $(PLACE_CMD))
+	  flow/backend_settings.tcl $(LAYOUT_SDC_FILES) $(call grade_files,flow/place.tcl,$(PLACE_SCRIPT)),$(call layout_settings,flow floorplan scan pdn place) $(PLACE_CMD))
 
 $(LAYOUT)/4_place.odb: $(LAYOUT_STAMPS)/place.sha $(LAYOUT)/3_pdn.odb
 	@$(PLACE_CMD)

@@ -1,0 +1,83 @@
+# The 1.10 GHz grade of release 1.3: release 1.3's function (the copy with
+# release 1.2's and ECO 3's patches) built as a new implementation with the
+# project's flow, in a build folder of its own. Each stage whose settings
+# differ from the 1.05 GHz part's has a script of its own in flow/1100mhz,
+# which reads the project's stage script with those settings on top.
+
+include flow/1100mhz/synthesis.mk
+
+GRADE ?= $(BUILD)/grade
+GRADE_NAME = grade
+GRADE_SRC = $(GRADE)/src
+GRADE_DESIGN = $(GRADE)/design.json
+GRADE_STAMPS = $(GRADE)/stamps
+GRADE_SYNTH = $(GRADE)/synth
+GRADE_LAYOUT = $(GRADE)/layout
+GRADE_VIEWS = $(GRADE)/views
+GRADE_CHECKS = $(GRADE)/checks
+GRADE_PERIOD_NS = 0.909
+GRADE_RELEASE = Jhelum-FSB 1.4 at 1.10 GHz
+GRADE_CONFIG = signoff/$(TOP)_1100mhz.toml
+# The grade's own thread count: its databases repeat exactly at this count.
+GRADE_THREADS ?= 8
+
+# release 1.3's patches, then any of the grade's own
+GRADE_PATCHES = $(ECO3_PATCHES) $(wildcard eco/grade_1100mhz_*.patch)
+GRADE_SDC = constraints/1100mhz/$(TOP).func.sdc
+GRADE_SDC_FILES = $(wildcard constraints/1100mhz/*.sdc) constraints/$(TOP).boundary.sdc constraints/$(TOP).budgets.sdc \
+  /opt/signoff/sdc.tcl
+
+# stage scripts with the grade's settings
+GRADE_STAGES = $(notdir $(basename $(filter-out flow/1100mhz/grade.tcl flow/1100mhz/spares.tcl,$(wildcard flow/1100mhz/*.tcl))))
+GRADE_STAGE_VARS = $(foreach stage,$(GRADE_STAGES),$(shell echo $(stage) | tr a-z A-Z)_SCRIPT=flow/1100mhz/$(stage).tcl)
+GRADE_FILES = flow/1100mhz/grade.tcl $(wildcard flow/1100mhz/spares.tcl)
+
+.PHONY: grade grade-src grade-synth grade-place grade-route grade-views grade-picture
+
+grade-src: $(GRADE_DESIGN)
+
+$(GRADE_STAMPS)/src.sha: FORCE
+	@$(call content_stamp,$@,$(GRADE_PATCHES) $(ECO1_FROZEN) scripts/eco_design.py scripts/grade_design.py scripts/eco_apply.sh,\
+	  grade sources $(GRADE_PERIOD_NS) $(GRADE_SDC))
+
+$(GRADE_DESIGN): $(GRADE_STAMPS)/src.sha
+	@echo 'grade: patched copy in $(GRADE_SRC)'
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	@cp -r rtl tb tests model design.json $(GRADE_SRC)/
+	@find $(GRADE_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@sh scripts/eco_apply.sh grade $(GRADE_SRC) $(GRADE_PATCHES) || { rm -rf $(GRADE_SRC); exit 1; }
+	@$(PYTHON) scripts/eco_design.py $(GRADE_SRC)/design.json --root $(GRADE_SRC) --out $@.copy
+	@$(PYTHON) scripts/grade_design.py $@.copy --clock clk=$(GRADE_PERIOD_NS) \
+	  --sdc $(GRADE_SDC) --out $@ && rm $@.copy
+
+# $(call grade_make,TARGETS): the project's rules on the grade's copy,
+# constraints, settings and folders
+grade_make = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_SYNTH) STAMPS=$(GRADE_STAMPS) \
+  LAYOUT=$(GRADE_LAYOUT) VIEWS=$(GRADE_VIEWS) CHECKS_DIR=$(GRADE_CHECKS) EQUIV_DIR=$(GRADE_CHECKS)/equiv \
+  RELEASE='$(GRADE_RELEASE)' THREADS=$(GRADE_THREADS) LAYOUT_THREADS=$(GRADE_THREADS) \
+  SYNTH_SDC_FILES='$(GRADE_SDC_FILES)' LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SDC_FILES='$(GRADE_SDC_FILES)' \
+  $(GRADE_SYNTH_VARS) $(GRADE_STAGE_VARS) LAYOUT_GRADE_FILES='$(GRADE_FILES)' \
+  $(foreach model,$(CHANGE_MODELS),$(model)=$(GRADE_SRC)/$($(model)_PATH)) $(1)
+
+grade-synth: $(GRADE_DESIGN)
+	@$(call grade_make,synth)
+
+grade-place: $(GRADE_DESIGN)
+	@$(call grade_make,place)
+
+grade-route: $(GRADE_DESIGN)
+	@$(call grade_make,route)
+
+grade: $(GRADE_DESIGN)
+	@$(call grade_make,eco $(GRADE_LAYOUT)/7_finish.gds)
+
+grade-views: $(GRADE_DESIGN)
+	@$(call grade_make,views)
+	@$(PYTHON) scripts/check_port_budgets.py $(GRADE_VIEWS)/work --out $(GRADE_VIEWS)/reports/port_budgets.txt
+
+grade-picture: $(GRADE_DESIGN)
+	@$(call grade_make,route-picture)
+
+# any other rule of the project on the grade: make grade-run RULES='vt-report equiv'
+grade-run: $(GRADE_DESIGN)
+	@$(call grade_make,$(RULES))
