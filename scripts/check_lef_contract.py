@@ -69,6 +69,8 @@ class Tokens:
             words.append(word)
 
     def unknown(self, where):
+        if self.peek() is None:
+            return LefError(f"{self.path}: unexpected end of file in {where}")
         return LefError(f"{self.path}: {self.line()}: unknown statement {self.peek()} in {where}")
 
 
