@@ -238,6 +238,9 @@ def compare(contract, judged):
     ours, theirs = contract["macros"][0], judged["macros"][0]
     if ours["name"] != theirs["name"]:
         differences.append(f"MACRO name: contract {ours['name']}, judged {theirs['name']}")
+    # A macro without ORIGIN has its origin at 0 0, so the two are the same.
+    for macro in (ours, theirs):
+        macro.setdefault("ORIGIN", value(["0", "0"]))
     for key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY"):
         if ours.get(key) != theirs.get(key):
             differences.append(f"{key}: contract {text(ours.get(key))}, judged {text(theirs.get(key))}")
@@ -289,10 +292,11 @@ def main():
         lines[1] += f" (sha256 {digest(args.lef)})"
         differences, shapes = compare(contract, judged)
         pins = len(contract["macros"][0]["pins"])
-        judged_shapes = sum(len(port) for pin in judged["macros"][0]["pins"].values() for port in pin["ports"])
+        counts = [sum(len(port) for pin in lef["macros"][0]["pins"].values() for port in pin["ports"])
+                  for lef in (contract, judged)]
         ours, theirs = obs_summary(contract), obs_summary(judged)
         lines += [f"pins compared: {pins} in the contract, {len(judged['macros'][0]['pins'])} judged",
-                  f"shapes compared: {shapes} in the contract's pins, {judged_shapes} judged",
+                  f"shapes compared: {shapes} (pin shapes: {counts[0]} in the contract, {counts[1]} judged)",
                   f"OBS, not compared (rectangles by layer): contract {ours}; judged "
                   + ("the same" if ours == theirs else theirs),
                   f"differences: {len(differences)}"]

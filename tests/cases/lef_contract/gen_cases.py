@@ -29,6 +29,8 @@ CASES = [
      [("  PIN sk_tready\n    DIRECTION INPUT ;", "  PIN sk_tready\n    DIRECTION OUTPUT ;")]),
     ("size_changed", 1, "SIZE: contract 268.272 BY 167.67, judged 268.272 BY 167.886",
      [("SIZE 268.272 BY 167.67 ;", "SIZE 268.272 BY 167.886 ;")]),
+    ("origin_moved", 1, "ORIGIN: contract 0 0, judged 0 0.5",
+     [("  CLASS BLOCK ;", "  CLASS BLOCK ;\n  ORIGIN 0 0.5 ;")]),
     ("obs_changed", 0, "judged LVTN 1, LVTP 1, RVTN 1, RVTP 1, M1 1,",
      [("    LAYER M1 ;\n     RECT  0 0 268.272 167.67 ;\n     RECT  238.272 0 268.272 30 ;",
        "    LAYER M1 ;\n     RECT  0 0 268.272 167.67 ;")]),
