@@ -1628,3 +1628,151 @@ Not covered by the ECO 3 tests
   these survive.
 * The rule that ``sk_tvalid`` must not wait for ``sk_tready`` is checked
   only in the one stall of ``backpressure`` that is marked for it.
+
+Pin contract
+------------
+
+The 1.10 GHz grade is a new implementation of the block that the chip
+takes in release 1.3's place, through release 1.3's abstract. Its own LEF
+must therefore give exactly the same die and pins: 698 signal pins (580 on
+M4 at the west and east edges, 118 on M5 at the north edge) and the supply
+pins, whose shapes are the straps that the chip's grid joins (``VDD`` 15 on
+M8 and 24 on M9, ``VSS`` 16 and 25). Release 1.3's LEF, written by the
+views flow in run r28, is kept byte for byte in ``contract/`` with its
+sha256, so the check needs no 1.05 GHz build.
+
+::
+
+    make check-lef-contract LEF_CONTRACT_LEF=build/views/jhelum_fsb.lef
+
+The target verifies the contract's digest and then runs
+``scripts/check_lef_contract.py``, which parses both files in full and
+writes its report to ``build/checks/lef_contract.txt`` (or
+``LEF_CONTRACT_REPORT``). It fails on any difference, and also when
+``LEF_CONTRACT_LEF`` is unset, when a file is missing or when either file
+holds a statement that the parser does not know.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Compared
+   * - Library
+     - ``BUSBITCHARS``, ``DIVIDERCHAR`` and the database units, because they
+       change how a pin name or a coordinate reads
+   * - Macro
+     - Name, ``CLASS``, ``FOREIGN``, ``ORIGIN`` (none is taken as 0 0, as
+       LEF defines it), ``SIZE`` and ``SYMMETRY``
+   * - Each pin
+     - Present in both, ``DIRECTION``, ``USE``, ``SHAPE`` and the number of
+       ``PORT`` blocks
+   * - Each pin shape
+     - Layer and rectangle exactly, as decimal numbers in microns with no
+       tolerance. The shapes of a pin's ports are compared as one set, so
+       the order of pins and shapes in the file does not matter
+
+A missing and an added shape of one pin are reported as one line where
+they pair up (moved, with the offset, resized or re-layered). The obstructions
+are left out, because they come from the grade's own routing and the chip
+reads them only as blockage. The report gives one line of ``OBS``
+rectangles by layer for information. It is worth reading, since an ``OBS``
+on M8 or M9 would keep the chip's grid off the straps and the check does
+not fail on it. The keep-out itself is held on the grade's DEF by the
+keep-out and floorplan checks. ``VERSION`` is not compared. A statement
+that the contract does not use, such as antenna data, is an error.
+
+``make check-lef-contract-cases`` runs
+``tests/cases/lef_contract/gen_cases.py``, which writes 16 copies of the
+contract with one change each into ``build/checks/lef_contract_cases/``
+(the copies are 113 KB each, so they are not committed), and passes only
+if every case ends with its exit code and its report holds the line below.
+One track is 0.048 um on M4 and 0.08 um on M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 8 42
+
+   * - Case
+     - Change
+     - Exit
+     - Report line
+   * - ``unchanged``
+     - none
+     - 0
+     - ``result: PASS``, 700 pins and 778 shapes compared
+   * - ``pin_moved``
+     - ``desc_block_id[0]`` one track north
+     - 1
+     - ``shape M4 0 74.208 0.084 74.232 moved by (0, 0.048)``
+   * - ``strap_moved``
+     - a ``VDD`` M8 strap one track north
+     - 1
+     - ``shape M8 7.242 7.76 261.586 9.36 moved by (0, 0.08)``
+   * - ``strap_removed``
+     - a ``VSS`` M9 strap deleted
+     - 1
+     - ``shape M9 14.564 2.151 16.164 165.96 missing``
+   * - ``pin_removed``
+     - ``sk_tlast`` deleted
+     - 1
+     - ``pin sk_tlast: missing``
+   * - ``pin_added``
+     - copy of ``desc_valid`` named ``desc_spare``
+     - 1
+     - ``pin desc_spare: added``
+   * - ``pin_relayered``
+     - ``sk_tready`` on M6
+     - 1
+     - ``re-layered, now M6``
+   * - ``pin_resized``
+     - ``desc_valid`` 0.168 um deep
+     - 1
+     - ``resized, now M4 0 124.512 0.168 124.536``
+   * - ``direction_changed``
+     - ``sk_tready`` an output
+     - 1
+     - ``DIRECTION contract INPUT, judged OUTPUT``
+   * - ``size_changed``
+     - die 167.886 um high
+     - 1
+     - ``SIZE: contract 268.272 BY 167.67, judged 268.272 BY 167.886``
+   * - ``origin_moved``
+     - ``ORIGIN 0 0.5`` added
+     - 1
+     - ``ORIGIN: contract 0 0, judged 0 0.5``
+   * - ``obs_changed``
+     - keep-out rectangle on M1 deleted
+     - 0
+     - ``M1 1`` on the ``OBS`` line, no difference
+   * - ``unknown_in_pin``
+     - ``ANTENNAGATEAREA`` in ``desc_valid``
+     - 2
+     - ``unknown statement ANTENNAGATEAREA in PIN desc_valid``
+   * - ``unknown_in_macro``
+     - ``SITE`` in the macro
+     - 2
+     - ``unknown statement SITE in MACRO jhelum_fsb``
+   * - ``truncated``
+     - second half of the file cut off
+     - 2
+     - ``unexpected end of file``
+   * - ``missing``
+     - no file
+     - 2
+     - ``cannot read``
+
+Each failing case gives exactly one difference. The target was seen to
+fail once: the check first named the end of the truncated file as an
+unknown statement, which did not match the expected line.
+
+We also ran the check on the earlier releases' abstracts in a build of
+release 1.3. Release 1.2's LEF (``build/eco1/views/jhelum_fsb.lef``, sha256
+``3d2b0831...1743c``) passes, with 700 pins and 778 shapes compared and the
+same ``OBS``. It differs from the contract only in order, as its supply pins
+come last, and a sorted comparison of the two files' pin lines agrees.
+ECO 2's LEF is byte for byte the contract. ``make release`` does not write
+release 1.1's views, so no LEF of release 1.1 was checked. Its final DEF
+has the same ``PINS`` section and the same M8 and M9 stripes as release
+1.2's, byte for byte, which we read as the same pins, though that was not
+judged by this check.
