@@ -21,6 +21,7 @@ include eco/eco_route.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include flow/1100mhz/grade.mk
+include flow/lef_contract.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:
