@@ -60,7 +60,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 
-.PHONY: ci ci-synth ci-function ci-layout ci-early model signoff release vt-report cell-origins worst-paths
+.PHONY: ci ci-synth ci-function ci-layout ci-early model signoff signoff-1050mhz release vt-report cell-origins worst-paths
 
 # The README's test command: the layout through detailed routing with its
 # stage checks, the function checks, the early sign-off of the placed
@@ -142,11 +142,12 @@ $(PATHS_DIR)/%.tsv: FORCE
 	  openroad -no_splash -threads 2 -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || \
 	  { tail -5 $(PATHS_DIR)/$*.log; rm -f $@; exit 1; }
 
-# The whole sign-off from a clean checkout: release 1.1's layout to GDS with
-# its change stage, the sign-off command and our own checks on it, then ECO 1
-# on that database with its own configuration and the same own checks. Every
-# step runs even when an earlier one fails, and the target fails if any did.
-signoff: eco $(VIEWS)/$(TOP).gds
+# The whole sign-off of the 1.05 GHz part from a clean checkout: release
+# 1.1's layout to GDS with its change stage, the sign-off command and our own
+# checks on it, then ECO 1, ECO 2 and ECO 3, each on the database before it,
+# with its own configuration and the same own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+signoff-1050mhz: eco $(VIEWS)/$(TOP).gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in vt-report check-floorplan check-keepout equiv fourstate scan-shift; do \
@@ -158,11 +159,25 @@ signoff: eco $(VIEWS)/$(TOP).gds
 	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	exit $$status
 
-# Release, from a clean checkout: the sign-off above under the release bars,
-# where an open item fails, then the hand-off views of ECO 3 (release 1.3)
-# with their manifest and the picture of the routed block with its spares.
+# All five configurations: the 1.05 GHz part as above and the 1.10 GHz
+# grade. The grade's synthesis and layout run beside the 1.05 GHz chain,
+# but each whole sign-off run needs about 36 GB, so the grade's starts only
+# after the last of the 1.05 GHz part's has ended.
+signoff:
+	@mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory grade-gds > $(CI_LOGS)/grade-layout.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-1050mhz || status=1; \
+	wait $$grade || { status=1; tail -30 $(CI_LOGS)/grade-layout.log; }; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	exit $$status
+
+# Release of the 1.05 GHz part, from a clean checkout: its sign-off above
+# under the release bars, where an open item fails, then the hand-off views
+# of ECO 3 (release 1.3) with their manifest and the picture of the routed
+# block with its spares. The grade has a release run of its own
+# (grade-release), since both together no longer fit a session.
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory signoff-1050mhz SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory eco3-views eco3-route-picture || status=1; \
 	exit $$status

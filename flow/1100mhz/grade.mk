@@ -81,3 +81,68 @@ grade-picture: $(GRADE_DESIGN)
 # any other rule of the project on the grade: make grade-run RULES='vt-report equiv'
 grade-run: $(GRADE_DESIGN)
 	@$(call grade_make,$(RULES))
+
+# Sign-off and own checks of the grade
+GRADE_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_1100mhz
+GRADE_POWER_BAR = 35.5
+GRADE_CI_LOGS = $(SIGNOFF_OUT)/ci-logs
+
+.PHONY: grade-gds grade-checks grade-power grade-signoff grade-release grade-ci grade-early
+
+grade-gds: $(GRADE_DESIGN)
+	@$(call grade_make,eco $(GRADE_VIEWS)/$(TOP).gds)
+
+# The checks that release 1.1 has on its own database, on the grade's:
+# Vt by instance, keep-out, equivalence with the grade's RTL, four-state
+# runs, the scan shift through every chain, the floorplan and scan rules,
+# the spare rule, the routing stage's checks, the views with their port
+# budgets and output slew, the pin contract and every unit bench on the
+# grade's copy. Logic power needs a whole sign-off run and is judged by
+# grade-signoff. Every check runs, and the target fails if any did.
+grade-checks: $(GRADE_DESIGN)
+	@status=0; \
+	for check in vt-report check-keepout equiv fourstate scan-shift; do $(call grade_make,$$check) || status=1; done; \
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_LAYOUT)/8_eco.def --start-def $(GRADE_LAYOUT)/2_scan.def \
+	  --platform $(PLATFORM) --chains $(GRADE_LAYOUT)/scan_chains_tree.txt || status=1; \
+	$(MAKE) --no-print-directory grade-spare-check || status=1; \
+	$(PYTHON) scripts/check_stage.py $(GRADE_LAYOUT)/reports/route_summary.txt || status=1; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	$(MAKE) --no-print-directory check-lef-contract LEF_CONTRACT_LEF=$(GRADE_VIEWS)/$(TOP).lef || status=1; \
+	$(MAKE) --no-print-directory unit-benches UNIT_SRC=$(GRADE_SRC) || status=1; \
+	exit $$status
+
+grade-power:
+	@$(PYTHON) scripts/check_logic_power.py $(GRADE_SIGNOFF)/report.json --max $(GRADE_POWER_BAR) \
+	  --out $(GRADE_CHECKS)/logic_power.txt
+
+grade-signoff: grade-gds
+	@status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory grade-power || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# Release 1.4's run of the grade, from a clean checkout: the grade alone
+# under the release bars, its views with their manifest and its picture
+grade-release:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory grade-views grade-picture || status=1; \
+	exit $$status
+
+# CI: the grade through detailed routing with the stage checks, the spare
+# rule on the routed DEF, the early sign-off of the placed design and every
+# unit bench on the grade's copy
+grade-early: $(GRADE_DESIGN)
+	@$(call grade_make,place)
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_CORES) --early $(GRADE_LAYOUT)/4_place.def --out $(SIGNOFF_OUT)/ci-grade-early
+
+grade-ci: $(GRADE_DESIGN)
+	@status=0; \
+	$(call grade_make,route) || status=1; \
+	$(PYTHON) scripts/check_stage.py $(GRADE_LAYOUT)/reports/route_summary.txt || status=1; \
+	$(call keepout_check,$(GRADE_LAYOUT)/6_route.def) || status=1; \
+	$(MAKE) --no-print-directory grade-spare-check || status=1; \
+	$(MAKE) --no-print-directory grade-early || status=1; \
+	$(MAKE) --no-print-directory unit-benches UNIT_SRC=$(GRADE_SRC) || status=1; \
+	exit $$status
