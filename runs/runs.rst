@@ -348,3 +348,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r33_eco3_tests.rst``
+   * - r34
+     - ``fed80bc``
+     - release 1.3's final database timed at the 1.10 GHz grade (own script, no database changed)
+     - -29.8
+     - -10.72
+     - +9.0
+     - -
+     - -
+     - -
+     - ``r34_grade_start_timing.rst``
