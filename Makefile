@@ -22,6 +22,7 @@ include eco/eco2.mk
 include eco/eco3.mk
 include flow/1100mhz/grade.mk
 include flow/lef_contract.mk
+include flow/grade_start.mk
 
 .PHONY: all platform synth clean FORCE
 .DELETE_ON_ERROR:
@@ -67,7 +68,9 @@ CI_FUNCTION ?= lock,design,bench,placement,goals,mutants,coverage
 # design, the equivalence of the last netlist, the four-state reset runs and
 # the scan shift through every chain; then ECO 1, ECO 2 and ECO 3 through
 # their routing with their stage checks, and the function checks of ECO 1's
-# and ECO 3's configurations.
+# and ECO 3's configurations. Beside all that, the 1.10 GHz grade through
+# detailed routing with its stage checks and early sign-off, and every unit
+# bench on the grade's copy (grade-ci).
 #
 # The three netlists are synthesized first, one after another. The sign-off
 # runs then go in the background beside the layout: the changes' function
@@ -81,6 +84,7 @@ SIGNOFF_CORES ?=
 ci:
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-synth || exit 1; \
+	$(MAKE) --no-print-directory grade-ci SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory eco1-ci-function eco3-ci-function SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
 	  > $(CI_LOGS)/changes.log 2>&1 & changes=$$!; \
 	release=; \
@@ -97,6 +101,8 @@ ci:
 	  wait $$release || status=1; \
 	  echo '--- function checks and early sign-off of release 1.1'; cat $(CI_LOGS)/release.log; \
 	fi; \
+	wait $$grade || status=1; \
+	echo '--- the 1.10 GHz grade through routing, its early sign-off and the unit benches'; cat $(CI_LOGS)/grade.log; \
 	test $$status = 0 && echo 'CI PASS' || { echo 'CI FAIL'; exit 1; }
 
 ci-synth: $(SYNTH_DIR)/$(TOP).synth.v $(ECO1_SYNTH)/$(TOP).synth.v $(ECO3_SYNTH)/$(TOP).synth.v
