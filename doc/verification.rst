@@ -1121,6 +1121,99 @@ growth to 4,096, a write in the core reset reaching block 0, a write after
 the pass waiting for a marker, the APB reset restoring 4,096, and the
 status words with bits 3 and 4.
 
+Running every unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-benches`` runs every unit bench of the ECO 3 copy, which is
+the source of release 1.3 and of the 1.10 GHz grade. It makes the copy
+first, takes each ``tests/unit/*_tb.sv`` of the copy as a bench, and
+compiles it with the copy's ``rtl/`` in the simulator, which starts from X
+(*Tools*, section Simulation checks). ``UNIT_SRC=DIR`` runs the benches of
+another copy instead. The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Bench
+     - Unit
+     - Runs
+     - Pass line
+   * - ``fsb_apb_tb``
+     - ``fsb_apb_regs``, ``fsb_config_cdc``
+     - one
+     - ``fsb_apb_tb: 16 passed, 0 failed``
+   * - ``fsb_drain_tb``
+     - ``fsb_drain``
+     - one
+     - ``fsb_drain_tb: 6 passed, 0 failed``
+   * - ``fsb_estimate_join_tb``
+     - ``fsb_estimate_join``
+     - one
+     - ``fsb_estimate_join_tb: 1 passed, 0 failed``
+   * - ``fsb_front_tb``
+     - ``fsb_front``
+     - seeds 1 to 3, and the CRC vectors
+     - ``8 passed, 0 failed``
+   * - ``fsb_hh_tracker_tb``
+     - ``fsb_hh_tracker``
+     - one
+     - ``fsb_hh_tracker_tb: 1 passed, 0 failed``
+   * - ``fsb_hold_counter_tb``
+     - ``fsb_hold_counter`` at ``WIDTH`` 4 and 6
+     - seeds 1 to 3
+     - ``fsb_hold_counter_tb: 6 passed, 0 failed``
+   * - ``fsb_merger_tb``
+     - ``fsb_merger``
+     - one
+     - ``fsb_merger_tb: 1 passed, 0 failed``
+   * - ``fsb_row_tb``
+     - ``fsb_row``
+     - seeds 1 to 4
+     - ``10 passed, 0 failed``
+
+The seeds are those of the run scripts, and the benches without a seed run
+once. Both widths of the hold counter are instances of one bench, so each
+of its runs must also report wraps at ``WIDTH`` 4 and 6. The CRC vectors
+run writes the include again with ``tests/unit/fsb_front_crc_vectors.py``
+and compares it with the committed one.
+
+Note that a seed does not draw the same stimulus here as in the scripts'
+Verilator runs. Release 1.1's front bench, which fails at seed 3 in its
+script (run r18), passes all three seeds in this target
+(``UNIT_SRC`` set to the project root), where its APB and drain benches
+fail only on the pinned counts below (10 and 5 tests).
+
+A run passes when the simulator exits with 0, the log holds the bench's
+pass line exactly, and no line starts with ``FAIL``, ``MISS``, ``ERROR`` or
+``FATAL`` or reports a compile error or a time-out. Each run is stopped
+after 120 s (``UNIT_TIMEOUT``). The counts in the pass lines are fixed, so
+a bench that loses a test fails, and a bench file with no entry in the
+target fails as having no known way to run. A new bench therefore needs its
+runs and pass line before the target passes again.
+
+Each run leaves its log in ``build/unit/BENCH/RUN.log`` (for example
+``build/unit/fsb_row/seed2.log``), and the table of bench, run, result and
+time goes to ``build/unit/summary.txt``. Every run is independent, so
+``make -j4 unit-benches`` runs four at a time. On the ECO 3 copy all 16
+runs passed in 11 to 12 s one after another and in 5 to 6 s with four
+jobs. About 2 s of either is make reading the build files twice, and the
+longest run is the tracker's at 1.4 s.
+
+To see the target fail, we inverted the stall condition of the drain in a
+scratch copy (``out_valid && sk_tready`` for ``out_valid && !sk_tready``)
+and ran ``make unit-benches UNIT_SRC=COPY``. The drain bench alone
+failed, and the target with it::
+
+    fsb_drain          default        FAIL     0.2 s  exit 1, MISS 161840: writer_stalled 1, expected 0, no pass line
+    unit-benches: 15 passed, 1 failed
+
+A copy with an extra bench file failed as ``no known way to run``, a
+syntax error in ``fsb_estimate_join.sv`` failed that bench at compile, a
+changed line of the CRC include failed the vectors run, an ``ERROR`` line
+printed just before a correct pass line failed the hold counter's runs,
+and a bound of 1 s failed the tracker and two row runs as time-outs.
+
 Expectations changed from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
