@@ -108,7 +108,7 @@ grade-checks: $(GRADE_DESIGN)
 	$(PYTHON) scripts/check_stage.py $(GRADE_LAYOUT)/reports/route_summary.txt || status=1; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	$(MAKE) --no-print-directory check-lef-contract LEF_CONTRACT_LEF=$(GRADE_VIEWS)/$(TOP).lef || status=1; \
-	$(MAKE) --no-print-directory unit-benches UNIT_SRC=$(GRADE_SRC) || status=1; \
+	$(MAKE) --no-print-directory -j 4 unit-benches UNIT_SRC=$(GRADE_SRC) UNIT_DIR=$(GRADE)/unit || status=1; \
 	exit $$status
 
 grade-power:
@@ -144,5 +144,5 @@ grade-ci: $(GRADE_DESIGN)
 	$(call keepout_check,$(GRADE_LAYOUT)/6_route.def) || status=1; \
 	$(MAKE) --no-print-directory grade-spare-check || status=1; \
 	$(MAKE) --no-print-directory grade-early || status=1; \
-	$(MAKE) --no-print-directory unit-benches UNIT_SRC=$(GRADE_SRC) || status=1; \
+	$(MAKE) --no-print-directory -j 4 unit-benches UNIT_SRC=$(GRADE_SRC) UNIT_DIR=$(GRADE)/unit || status=1; \
 	exit $$status
