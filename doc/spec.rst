@@ -1190,3 +1190,218 @@ on the change's database before its sign-off.
   the routed extraction of release 1.3 (``make eco3-reset-slack``, run
   r32), the three chosen nets keep 9,001.7, 226.2 and 363.7 ps at their
   worst loads, and ``net67511`` 36.5 ps.
+
+1.10 GHz grade (release 1.4)
+----------------------------
+
+Release 1.4 adds a faster part beside release 1.3 for the top bin of the
+800 GbE card. The grade has release 1.3's function (the copy of ``rtl/``
+with release 1.2's and ECO 3's patches, as ``make eco3-src`` makes it) and
+closes at 1.10 GHz, a core period of 909 ps, at SS, 0.63 V, 100 C with 5%
+OCV. It is a new implementation, built by the project's flow from
+synthesis to GDS in ``build/grade``, and it drops into the same place on
+the chip as release 1.3, which stays exactly as it is. Both parts can be
+taken from one abstract.
+
+Budgets at 1.10 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The chip's side of every port path keeps its time: the parser's and the
+writer's outputs and the wires across the chip are no faster in the top
+bin. The block's share of a path on ``clk`` is the period less the
+external delay and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - External delay
+     - Block's share at 952 ps
+     - Block's share at 909 ps
+   * - ``desc_*`` (``clk``)
+     - 380 ps
+     - 542 ps
+     - 499 ps
+   * - ``sk_*`` (``clk``)
+     - 475 ps
+     - 447 ps
+     - 404 ps
+   * - ``apb_*`` (``pclk``, 10 ns)
+     - 4.5 ns
+     - 5.47 ns
+     - 5.47 ns (unchanged)
+   * - ``scan_in[0:14]``, ``scan_out[0:14]`` in ``func``
+     - 40% of the period
+     - 541.2 ps
+     - 515.4 ps (363.6 ps outside)
+   * - every port in ``shift`` (10 ns)
+     - as in ``func``, or 40% for scan
+     - unchanged
+     - unchanged
+
+The reset and crossing bounds are one core period (the reasons are in
+section Configuration and status crossing), so they are 909 ps in the
+grade's constraints. The grade's SDC files are ``constraints/1100mhz``.
+They set the period and source the 1.05 GHz part's files for drivers,
+loads, derates and port delays, so a port's external delay is written
+once for both parts.
+
+Release 1.3 at 909 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from release 1.3's final database timed with the grade's
+constraints on sign-off's own extraction (run r34). Setup at SS misses by
+29.8 ps, on 1,308 endpoints with 10.72 ns of TNS. Hold at FF (+9.0 ps)
+and the ``shift`` mode pass unchanged. No failing endpoint is an SRAM pin
+or an output port, and wires carry under 12% of the delay of each class's
+worst path, so the misses come from logic depth and not from distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst
+     - TNS
+     - Worst path
+   * - ``sk_tready`` cone (drain read count, output data)
+     - 107
+     - -29.8 ps
+     - -1.05 ns
+     - 9 cells from the port, 404 ps of budget
+   * - bank update loop
+     - 868
+     - -22.2 ps
+     - -6.64 ns
+     - 16 cells
+   * - completion read-out (crossbar results)
+     - 82
+     - -24.4 ps
+     - -0.58 ns
+     - 13 cells
+   * - hash stages
+     - 60
+     - -23.7 ps
+     - -0.54 ns
+     - 14 cells
+   * - merger and its pop
+     - 82
+     - -23.2 ps
+     - -0.73 ns
+     - 12 to 14 cells
+   * - tracker ``order`` registers
+     - 59
+     - -22.4 ps
+     - -0.85 ns
+     - 23 cells
+   * - reset fan-out, bank queue, estimate join, front buffer, drain
+     - 50
+     - -19.9 ps
+     - -0.33 ns
+     - 10 to 13 cells
+
+Where each class closes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's netlist was mapped for 952 ps, and its repairs stopped once
+each path had the flow's margins, so every class above misses by about
+the 43 ps that the period lost, less the margin that it had. The first
+measure is therefore the same for every class: synthesis of the grade's
+copy at 909 ps, with the port budgets of the table above, followed by the
+project's repairs (sizing and LVT where a path needs it) at the grade's
+clock. The release 1.3 flow took its own netlist from -370 ps at the tree
+to +27.4 ps on the routed extraction, and the same repairs have more to
+work with on a netlist that synthesis mapped for the shorter period. We
+expect this alone to close every class, with the tracker's ``order``
+registers (23 cells, the deepest) and the bank update loop the last to
+close.
+
+The other means, in the order in which they would be taken if a class
+still missed at placement or global routing:
+
+- LVT and sizing beyond the repair's own choice, on the cells of the named
+  class only (for the ``sk_tready`` cone, the port buffer and the first
+  three gates of the drain's read count).
+- Placement: the drain's output logic beside the ``sk_tready`` pin on the
+  east edge, and the tracker with the merger in the east column, as the
+  placement seeds already do. No macro move is planned, since no failing
+  path touches an SRAM.
+- Useful skew on the capture side of the tracker's ``order`` registers,
+  which launch nothing critical.
+- Pipelining in the RTL, last. The bank update loop must stay in one cycle
+  (section Bank update pipeline), and the locked unit benches check every
+  latency, so only the tracker's ``order`` compare or the crossbars'
+  result selection could take a stage, and either would change a latency
+  that a locked bench checks. None is planned.
+
+Where ``sk_tready`` is registered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sk_tready`` is not registered at the port. Its input buffer drives the
+drain's output stage: the read count (3 bits), ``out_valid``,
+``out_last``, ``last_accepted`` and, through the output data enables, the
+256 ``out_data`` registers, 263 register pins behind 864 cells, all in
+``u_drain`` beside the east edge. In the grade the writer stall flag
+(``u_drain.writer_stalled``) is part of the RTL and is synthesized with
+the drain, so it loads the cone like any other register of the drain. The
+delay cells that ECO 2 hung on the port's net for ECO 3 are not built. The
+port's budget inside the block is 404 ps, and release 1.3 left the cone
++5.6 ps under its hand-off views at 952 ps, so this cone needs the full
+43 ps from synthesis and repair.
+
+Threshold voltage and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the same bars on Vt as every release: no SLVT cell, and at
+least 30% of the logic instances in RVT. Release 1.3 has 92.25% RVT. We
+plan for the grade to stay above 85% RVT, so that LVT cells can be spent
+where the repairs need them.
+
+Logic power on the workload (total less the SRAMs) was 33.89 mW in release
+1.3, against the 33.9 mW bar. The grade's bar is 35.5 mW, release 1.3's
+figure scaled to 1.10 GHz, so the energy per descriptor stays the same. A
+bar from release 1.0's figure would give back release 1.1's cut. Dynamic
+power scales with the clock to 35.50 mW, which leaves nothing for more
+leakage or more cells. The grade must therefore win back at the ECO
+stage's recovery (sizing down and LVT to RVT where slack allows) whatever
+the shorter period adds in LVT cells and repair buffers. LVT leakage at TT
+is about ten times RVT's for the same cell, so each thousand LVT cells
+cost in the order of 0.1 mW. The power figure comes from the whole
+sign-off run of the grade, and ``make grade-signoff`` judges it against
+35.5 mW.
+
+Spares
+~~~~~~
+
+The grade is a new base, so it carries spare cells for later metal-only
+changes, to ECO 2's plan: the same groups, kinds and counts, found by
+query at the same logic, with the same rules for ties, clocks and scan
+(section ECO 2: spare cells). The flow puts them in after placement and
+before the clock tree, so the spare flops are sinks of their clock trees
+like any register. They stay out of the scan chains with every input tied
+low. The two delay cells that ECO 2 hung on the ``sk_tready`` net are left
+out, since the stall flag that they served is in the RTL and their load
+cost the cone 3.8 ps in ECO 2. The spare rule check (every scan flop out
+of a chain is a spare tied low on D, SI and SE) runs on the grade.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's die (268.272 by 167.670 um), keep-out, pins
+(names, edges, positions and layers) and the M8 and M9 straps, which are
+the supply pins of the abstract. Signals stay on M1 to M7. The chip can
+then take either part from the same abstract. Release 1.3's hand-off LEF
+is committed as the pin contract (``contract/``), and ``make
+check-lef-contract`` holds the grade's LEF to it shape by shape, supplies
+included. Everything else inside the outline may change where a path or a
+congestion map gives the reason. The plan changes nothing there.
+
+Flow and settings
+~~~~~~~~~~~~~~~~~
+
+The grade runs the project's flow with its own constraints and settings in
+``build/grade``, at its own pinned thread count (8). A stage whose settings
+differ from release 1.3's has a script of its own in ``flow/1100mhz``,
+which gives those settings with their reasons and then runs the project's
+stage script. The 1.05 GHz part's scripts and settings stay as they are,
+so its databases and their digests do not change.
