@@ -26,7 +26,8 @@ All ports are on the core clock ``clk`` except the APB group, which is on
      - in
      - 1
      - north
-     - Core clock, 1.05 GHz (0.952 ns)
+     - Core clock, 1.05 GHz (0.952 ns) in release 1.3, 1.10 GHz (0.909 ns)
+       in the 1.10 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -458,13 +459,14 @@ offered throughout. The parser sees such cycles when two descriptors of a
 beat collide in one bank, when a marker waits for the previous stream and
 the beat buffer fills behind it, and when the storage writer holds
 ``sk_tready`` low long enough to back the block up. The count wraps modulo
-2^32 (after 4.09 s of continuous holding at 1.05 GHz), as
+2^32 (after 4.09 s of continuous holding at 1.05 GHz, 3.90 s at 1.10 GHz), as
 ``BLOCKS_CLOSED`` does, so software takes the difference of two reads,
 modulo 2^32. Only a core reset clears it. An APB reset alone leaves the
 count running in the core and shows it again after the first transfer.
 
-A difference is valid only between two reads that are less than 4.09 s
-apart and have no reset between them. A core reset restarts the count, so
+A difference is valid only between two reads that are less than 2^32
+cycles of ``clk`` apart (3.90 s on either part) and have no reset between
+them. A core reset restarts the count, so
 software that resets the core takes a new first read afterwards. After an
 APB reset the status registers read 0 until the first transfer, so software
 reads ``STATUS`` first and uses ``HOLD_CYCLES`` only once bit 2 has read 1
@@ -522,6 +524,18 @@ release 1.3 block with no stream running and no stall reads ``STATUS`` as
 ``0x15``, where release 1.2 reads ``0x05``. The reset value of ``THRESHOLD_LOW`` also tells the
 releases apart after an APB reset, but only until software writes it. Every
 other register and the stream format are unchanged.
+
+Release 1.4 adds a 1.10 GHz grade of release 1.3. Its registers, reset
+values, stream format and port budgets in time are release 1.3's, so the
+block itself cannot tell software which grade it is, and ``STATUS`` reads
+``0x15`` on both. The system must know the grade from outside the block
+(for example the card's bin). Everything that the interface states in
+cycles of ``clk`` holds on both grades, and takes less time on the faster
+one: the drain's 2,000 cycles are 2.10 us at 1.05 GHz and 1.82 us at 1.10
+GHz, and ``HOLD_CYCLES`` wraps after 4.09 s and 3.90 s. Software that
+polls ``HOLD_CYCLES`` must read it less than 3.90 s apart to serve both
+grades. Bounds written in ns (a configuration write reaches the core
+within 200 ns of its access phase) hold on both.
 
 Resets
 ------

@@ -1239,12 +1239,46 @@ external delay and the 30 ps setup uncertainty.
      - unchanged
      - unchanged
 
-The reset and crossing bounds are one core period (the reasons are in
-section Configuration and status crossing), so they are 909 ps in the
-grade's constraints. The grade's SDC files are ``constraints/1100mhz``.
-They set the period and source the 1.05 GHz part's files for drivers,
-loads, derates and port delays, so a port's external delay is written
-once for both parts.
+The raw resets reach only the clear pins of their two-flop synchronizers,
+and one core period bounds that wire, so that assertion reaches both flops
+within a cycle of either clock and the release skew stays far inside the
+synchronizer's settling time. Across the configuration and status
+crossing, a held word is stable for at least two cycles of the receiving
+clock before it is loaded, and one core period bounds the skew between its
+bits and the toggle that qualifies them. Both bounds follow the core
+period, so they are 909 ps in the grade. The synchronizers lose the same
+43 ps of resolution time, from about 850 ps to about 807 ps at SS. The
+kit's Liberty gives no resolution time constant, so no MTBF figure is
+computed for either part.
+
+The grade's SDC files are in ``constraints/1100mhz``. Each constraint
+comes from one file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Source
+     - Value in the grade
+   * - core period, uncertainty, clock groups, case analysis by mode
+     - the grade's mode files
+     - 909 ps, setup 30 ps, hold 8 ps
+   * - reset and crossing bounds
+     - the grade's own ``async`` file
+     - 909 ps
+   * - drivers, loads, output transition (80 ps), OCV derates
+     - the 1.05 GHz part's ``boundary`` file
+     - unchanged
+   * - descriptor, stream and APB port delays
+     - the 1.05 GHz part's ``budgets`` file, as literals
+     - unchanged (380 ps, 475 ps, 4.5 ns)
+   * - scan port delays
+     - the same file, 40% of the mode's period
+     - 363.6 ps on ``clk`` in ``func``
+
+A port's external delay is thus written once for both parts. The shared
+files are hashed into every stamp of the 1.05 GHz part's build, so a change
+to them would show at once as a rebuilt release 1.3 with other digests.
 
 Release 1.3 at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1320,19 +1354,36 @@ The other means, in the order in which they would be taken if a class
 still missed at placement or global routing:
 
 - LVT and sizing beyond the repair's own choice, on the cells of the named
-  class only (for the ``sk_tready`` cone, the port buffer and the first
-  three gates of the drain's read count).
+  class only (for the ``sk_tready`` cone, the first three gates of the
+  drain's read count). Port buffers are kept from repair as in release
+  1.3, so the pin's load on the writer does not change.
 - Placement: the drain's output logic beside the ``sk_tready`` pin on the
   east edge, and the tracker with the merger in the east column, as the
   placement seeds already do. No macro move is planned, since no failing
   path touches an SRAM.
-- Useful skew on the capture side of the tracker's ``order`` registers,
-  which launch nothing critical.
-- Pipelining in the RTL, last. The bank update loop must stay in one cycle
-  (section Bank update pipeline), and the locked unit benches check every
-  latency, so only the tracker's ``order`` compare or the crossbars'
-  result selection could take a stage, and either would change a latency
-  that a locked bench checks. None is planned.
+- Useful skew, only on registers shown to launch into no failing path.
+  The tracker's ``order`` registers are read again by the next beat's
+  decision, so skew on them would be taken back from their own launch
+  paths, and they are not candidates.
+- A change in the RTL, last, as a patch of the grade's own. The bank
+  update loop must stay in one cycle (section Bank update pipeline), and
+  the locked unit benches check every latency, so only a change that keeps
+  every latency is allowed. For the bank loop that means selecting the
+  forwarded word from the issue addresses a cycle early, and for the
+  tracker computing the estimate compares before the order update. None
+  is planned. The rule is that a patch is written only if a class still
+  misses after the tree on the grade's own netlist, with its path report.
+
+Port paths are judged twice. Sign-off times them with the project's
+constraints, which count the port budgets from the tree's mean arrival
+and give common-path credit. The hand-off views time them as the chip
+will, from each corner's hand-off SDC without that credit, and the views'
+port report must show every port at or above zero at SS, TT and FF. In
+release 1.3 the two differed by up to 8 ps on ``sk_tvalid``. The grade's
+ECO stage recovers cells only where the project's view keeps 8 ps, which
+covers that gap. If a port still misses under the hand-off SDC, the grade
+takes a port stage on its routed database, as release 1.2's ECO did, which
+times each port in hand-off form and mends it in place.
 
 Where ``sk_tready`` is registered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1345,30 +1396,39 @@ drain's output stage: the read count (3 bits), ``out_valid``,
 (``u_drain.writer_stalled``) is part of the RTL and is synthesized with
 the drain, so it loads the cone like any other register of the drain. The
 delay cells that ECO 2 hung on the port's net for ECO 3 are not built. The
-port's budget inside the block is 404 ps, and release 1.3 left the cone
-+5.6 ps under its hand-off views at 952 ps, so this cone needs the full
-43 ps from synthesis and repair.
+port's budget inside the block is 404 ps. At 909 ps release 1.3's cone
+misses by 29.8 ps with the project's constraints and by about 37 ps under
+its hand-off views, so synthesis and repair must find that much and the
+8 ps guard of the ECO stage on top. The flag's own path from the port is
+short (two gates in ECO 3, which needed 50 ps of hold delay at FF there).
+Hold cells for it must go on the flag's side of the drain's logic, never
+on the port's net, where their load would cost the whole cone setup as
+ECO 2's tap did.
 
 Threshold voltage and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade has the same bars on Vt as every release: no SLVT cell, and at
-least 30% of the logic instances in RVT. Release 1.3 has 92.25% RVT. We
-plan for the grade to stay above 85% RVT, so that LVT cells can be spent
-where the repairs need them.
+least 30% of the logic instances in RVT. Release 1.3 has 92.25% RVT
+(9,600 LVT cells). The real limit on LVT is power.
 
 Logic power on the workload (total less the SRAMs) was 33.89 mW in release
 1.3, against the 33.9 mW bar. The grade's bar is 35.5 mW, release 1.3's
 figure scaled to 1.10 GHz, so the energy per descriptor stays the same. A
-bar from release 1.0's figure would give back release 1.1's cut. Dynamic
-power scales with the clock to 35.50 mW, which leaves nothing for more
-leakage or more cells. The grade must therefore win back at the ECO
-stage's recovery (sizing down and LVT to RVT where slack allows) whatever
-the shorter period adds in LVT cells and repair buffers. LVT leakage at TT
-is about ten times RVT's for the same cell, so each thousand LVT cells
-cost in the order of 0.1 mW. The power figure comes from the whole
-sign-off run of the grade, and ``make grade-signoff`` judges it against
-35.5 mW.
+bar from release 1.0's figure would give back release 1.1's cut. Leakage
+does not scale with the clock. Release 1.3 leaks 3.13 mW at TT, SRAMs
+included, so at most 30.76 mW of its logic power is dynamic, and that part
+scaled by 952/909 gives 32.21 mW. With release 1.3's leakage unchanged the
+grade would read 35.35 mW, which leaves about 0.15 mW for more leakage and
+more cells. LVT leakage at TT is about ten times RVT's for the same cell,
+so each thousand more LVT cells costs in the order of 0.1 mW, and the
+grade can afford about a thousand more LVT cells than release 1.3 (about
+91% RVT) before repair buffers are counted. The ECO stage's recovery
+(sizing down, then LVT to RVT where slack allows) must win back the rest.
+Sign-off's power check simulates the workload at the signed-off period, so
+the activity is the grade's own. The figure comes from the whole sign-off
+run of the grade, which judges it as a goal against 35.5 mW, and the Vt
+split is read at every stage of the flow.
 
 Spares
 ~~~~~~
@@ -1381,8 +1441,11 @@ before the clock tree, so the spare flops are sinks of their clock trees
 like any register. They stay out of the scan chains with every input tied
 low. The two delay cells that ECO 2 hung on the ``sk_tready`` net are left
 out, since the stall flag that they served is in the RTL and their load
-cost the cone 3.8 ps in ECO 2. The spare rule check (every scan flop out
-of a chain is a spare tied low on D, SI and SE) runs on the grade.
+cost the cone 3.8 ps in ECO 2. The spares go in after the first scan
+stitch and the ``scan_en`` tree, so neither takes them, and the stitch in
+clock tree order after the tree must leave them out too. The spare rule
+check (every scan flop out of a chain is a spare tied low on D, SI and SE)
+runs on the grade.
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1394,7 +1457,17 @@ then take either part from the same abstract. Release 1.3's hand-off LEF
 is committed as the pin contract (``contract/``), and ``make
 check-lef-contract`` holds the grade's LEF to it shape by shape, supplies
 included. Everything else inside the outline may change where a path or a
-congestion map gives the reason. The plan changes nothing there.
+congestion map gives the reason. The plan changes nothing there. The
+grade's first netlist starts at the same 61% placed utilization as
+release 1.3's, so the outline has the same room. Release 1.3 reads 1.11%
+of static drop at 292.9 mW. The grade's power is about 5% higher, which
+gives about 1.2% against the 3% bar, so the grid below M8 needs no change.
+
+The shapes of the abstract are common to both parts, but its timing is
+not. The grade has its own clock tree and port cells, so its insertion
+delay, its Liberty arcs and its pin capacitances are its own. The chip
+must time whichever part it takes with that part's views, and the
+integration notes give both parts' clock latencies side by side.
 
 Flow and settings
 ~~~~~~~~~~~~~~~~~
