@@ -16,6 +16,13 @@ gds = "build/grade/views/jhelum_fsb.gds"
 figure = "hold_slack_func_FF_ns"
 min = 0.005
 
+# Logic power on the workload, total less the SRAMs: release 1.3's 33.89 mW
+# at 1.10 GHz, the same energy per descriptor
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 35.5
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.sv"]
