@@ -394,3 +394,213 @@ run has not been made yet says so.
      - The estimate was corrected before the first run of ECO 2, with the
        goals at twice it.
      - ECO 2's frozen check and goals
+
+1.10 GHz grade (release 1.4)
+----------------------------
+
+The review of release 1.3 left four findings that bear on the grade (rows
+L1 to L4), and a review of the request for the grade found six faults,
+which were fixed in the request before it was accepted (rows N1 to N6).
+The plan, the specification's section on the grade, then went to a
+reviewer who had no part in it and saw only the specification, the
+interface and the request (rows G1 to G10). The plan was changed where it
+failed. A row whose test or run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Under release 1.3's hand-off views the worst register path has +1.3
+       ps at SS (no common-path credit) and ``sk_tready`` +5.6 ps. The
+       grade takes 43 ps from both, so a plan that does not know where
+       that input is registered cannot close it.
+     - serious
+     - The plan names the cone (the drain's output stage, 263 register
+       pins behind 864 cells) and closes it by synthesis at 909 ps and
+       repair, with the hand-off views as the judge.
+     - Run r34 (the cone at 909 ps); the grade's views' port report at SS,
+       TT and FF (``make grade-views``)
+   * - L2
+     - Logic power of release 1.3 is 33.89 mW against its 33.9 mW bar, an
+       estimate, so any later change to the 1.05 GHz part breaks it.
+     - moderate
+     - The 1.05 GHz part does not change. The grade has its own bar of
+       35.5 mW, release 1.3's figure at 1.10 GHz.
+     - Release 1.4's run of the 1.05 GHz part (same digests); the grade's
+       logic power goal in its sign-off
+   * - L3
+     - CI takes 33 minutes from a fresh clone, over the 30-minute aim, and
+       the grade adds a flow to it.
+     - minor
+     - The grade's flow runs beside the rest in CI. What it costs is
+       measured and written in the README.
+     - CI from a fresh clone (the README's CI figure)
+   * - L4
+     - The focused mutants of ECO 3 miss the all-modules bar in 4 of 10
+       draws, with five drain survivors answered by a measured margin,
+       not a test.
+     - minor
+     - None here: the tests are locked for the grade, so the survivors
+       stay listed.
+     - The README's open items
+   * - N1
+     - Two whole sign-off runs side by side need about 72 GB on a machine
+       of 47 GB, and the 1.05 GHz part's databases change at another
+       thread count.
+     - serious
+     - ``make signoff`` runs the whole sign-off runs one after another and
+       only the grade's layout beside the 1.05 GHz chain. The 1.05 GHz
+       part keeps 8 threads, and the grade pins its own count (8).
+     - The release runs' peak memory in their records
+   * - N2
+     - One release run of five configurations takes about 340 minutes,
+       over a session's working time.
+     - serious
+     - Release 1.4 is made by two release runs at one commit: ``make
+       release`` for the 1.05 GHz part and ``make grade-release`` for the
+       grade.
+     - The two release runs and their times (not yet run)
+   * - N3
+     - A moved M8 or M9 strap breaks the drop-in abstract, because the
+       straps are its supply pins.
+     - serious
+     - The pin contract check compares every pin shape, supplies
+       included, with release 1.3's LEF.
+     - ``make check-lef-contract`` on the grade's LEF, and its failing
+       cases (``make check-lef-contract-cases``, a moved pin and a moved
+       strap among them)
+   * - N4
+     - ECO 2's delay cells on the ``sk_tready`` tap would load the grade's
+       tightest input for a flag that is now in the RTL, and joining spare
+       flops to chains contradicts ECO 2's plan.
+     - moderate
+     - The grade leaves the delay cells out and keeps its spare flops out
+       of the chains.
+     - The grade's spare rule check; the hand-off port timing of
+       ``sk_tready``
+   * - N5
+     - An RTL stage added for speed could pass every check that sign-off
+       and CI run while failing the locked unit benches, which nothing
+       runs.
+     - serious
+     - ``make unit-benches`` runs every unit bench on the grade's copy, in
+       the grade's checks and in CI.
+     - ``make unit-benches`` in ``grade-ci`` and ``grade-checks``, seen to
+       fail on a drain with its stall condition inverted
+   * - N6
+     - The 43 ps cut does not apply to APB and shift budgets, the reset and
+       crossing bounds of one core period are written as 952 ps, and a
+       power bar from release 1.0's figure would give back release 1.1's
+       cut.
+     - minor
+     - The grade's constraints keep APB and shift budgets, set the bounds
+       to 909 ps, and the power bar is 35.5 mW from release 1.3.
+     - The grade's constraints, read in the plan; the power goal against
+       35.5 mW
+   * - G1
+     - The baseline of run r34 uses the project's constraints, which give
+       common-path credit, so it says nothing of the hand-off views, where
+       ``sk_tready`` reads about -37 ps at 909 ps. The grade names no
+       stage that times ports in hand-off form, and the ECO stage's
+       recovery could spend the credit gap again. Hold cells for the stall
+       flag on the port's net would cost the cone setup.
+     - serious
+     - The plan judges port paths under the hand-off SDC at SS, TT and FF,
+       with the ECO stage's 8 ps recovery margin as the guard and a port
+       stage as in release 1.2 if a port still misses. Hold cells for the
+       flag go on its own side, never on the port's net.
+     - The grade's views' port report and port budget check (``make
+       grade-views``); hold at FF on ``u_drain.writer_stalled`` in the
+       grade's sign-off
+   * - G2
+     - The plan allowed RVT down to 85%, about 8,000 more LVT cells and
+       0.8 mW, and scaled leakage with the clock. With leakage apart the
+       grade reads 35.35 mW before any new LVT cell, so the 85% floor
+       fails 35.5 mW.
+     - serious
+     - The plan derives an LVT budget from power (about 1,000 cells more
+       than release 1.3) with leakage apart, and reads the Vt split at
+       every stage.
+     - The grade's sign-off with its logic power goal; the synthesis and
+       placement reports of the Vt split in the grade's run records
+   * - G3
+     - A new tree and new port cells change the clock insertion delay,
+       the Liberty arcs and the pin capacitances, so a chip balanced for
+       release 1.3 sees other port paths with the grade. The plan also
+       named the ``sk_tready`` port buffer among the cells to resize.
+     - serious
+     - Port buffers are kept from repair. The shapes of the abstract are
+       common, its timing is per part: the chip times the part it takes
+       with that part's views, and the integration notes give both
+       parts' clock latencies side by side.
+     - The pin contract check (shapes); both parts' views and the
+       integration notes (latencies, not yet written)
+   * - G4
+     - The bank update loop and the tracker are one-cycle loops. Skew on
+       the tracker's ``order`` registers is taken back from their own
+       launch paths, and the plan had no RTL fallback that keeps every
+       latency.
+     - moderate
+     - Skew only on registers shown to launch into no failing path, none
+       on the tracker. A latency-neutral patch is named as the last
+       means, written only if a class misses after the tree.
+     - The grade's timing by class after the tree and after routing (the
+       grade's run records)
+   * - G5
+     - Spares put in before the tree become sinks, and the second stitch in
+       clock tree order, or the ``scan_en`` tree, could take them into the
+       chains or untie their enables. A fresh netlist renames nets, so
+       anchors by net name fail.
+     - moderate
+     - Spares go in after the first stitch and the ``scan_en`` tree, the
+       second stitch leaves them out, and groups anchor on instance
+       patterns and ports.
+     - The grade's spare rule check on its routed and final DEF; the scan
+       shift through every chain
+   * - G6
+     - If the shared budget file wrote the scan delays as literals, the
+       grade would time scan at 380.8 ps, and if it derived every delay
+       from the period, the descriptor and stream budgets would shrink.
+     - moderate
+     - None needed in the files: the shared file writes the descriptor,
+       stream and APB delays as literals and the scan delays as 40% of the
+       mode's period. The plan now lists each constraint and its source.
+     - The grade's sign-off ``sdc`` check; the views' hand-off SDC of each
+       corner
+   * - G7
+     - ``HOLD_CYCLES`` wraps after 3.90 s at 1.10 GHz, and the interface
+       allowed reads 4.09 s apart. The grade reads the same ``STATUS``, so
+       software cannot tell the parts apart.
+     - moderate
+     - The interface gives the read interval as under 2^32 cycles (3.90 s
+       on either part), the clock of each part, and says that the grade is
+       known from outside the block.
+     - The interface, sections Hold count and Releases
+   * - G8
+     - The M8 and M9 straps are fixed while every current rises by at
+       least 5%, and the plan gave no drop figure.
+     - moderate
+     - Release 1.3 reads 1.11%, so the grade should read about 1.2%
+       against 3%.
+     - The grade's sign-off ``ir`` check
+   * - G9
+     - A netlist mapped for 909 ps could outgrow the outline, which cannot
+       change.
+     - moderate
+     - The grade's first netlist places at the same 61% as release 1.3's.
+     - The grade's floorplan check and placement report; its congestion
+       after global routing
+   * - G10
+     - The synchronizers lose 43 ps of resolution time, and the plan gave
+       neither an MTBF nor the reasons for the one-period bounds.
+     - minor
+     - The plan derives the bounds. No MTBF is computed, because the
+       kit's Liberty gives no resolution time constant; this stays open.
+     - The grade's sign-off ``crossings`` check (structure only); MTBF not
+       covered
