@@ -14,8 +14,10 @@ proc flop_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare flops, which carry the spare property, keep their tied inputs and
+# stay out of the chains.
 proc is_scan_flop {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && [odb::dbBoolProperty_find $inst spare] eq "NULL"}]
 }
 
 # loads of a clock net: scan flops, and the buffers, inverters and clock
