@@ -30,9 +30,10 @@ GRADE_SDC_FILES = $(wildcard constraints/1100mhz/*.sdc) constraints/$(TOP).bound
 # stage scripts with the grade's settings
 GRADE_STAGES = $(notdir $(basename $(filter-out flow/1100mhz/grade.tcl flow/1100mhz/spares.tcl,$(wildcard flow/1100mhz/*.tcl))))
 GRADE_STAGE_VARS = $(foreach stage,$(GRADE_STAGES),$(shell echo $(stage) | tr a-z A-Z)_SCRIPT=flow/1100mhz/$(stage).tcl)
-GRADE_FILES = flow/1100mhz/grade.tcl $(wildcard flow/1100mhz/spares.tcl)
+# shared by the grade's stage scripts, with what the spares read
+GRADE_FILES = flow/1100mhz/grade.tcl flow/1100mhz/spares.tcl flow/eco2_settings.tcl flow/eco1_procs.tcl
 
-.PHONY: grade grade-src grade-synth grade-place grade-route grade-views grade-picture
+.PHONY: grade grade-src grade-synth grade-place grade-route grade-views grade-picture grade-spare-check
 
 grade-src: $(GRADE_DESIGN)
 
@@ -82,6 +83,7 @@ grade-picture: $(GRADE_DESIGN)
 grade-run: $(GRADE_DESIGN)
 	@$(call grade_make,$(RULES))
 
+<<<<<<< HEAD
 # Sign-off and own checks of the grade
 GRADE_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_1100mhz
 GRADE_POWER_BAR = 35.5
@@ -146,3 +148,21 @@ grade-ci: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-early || status=1; \
 	$(MAKE) --no-print-directory -j 4 unit-benches UNIT_SRC=$(GRADE_SRC) UNIT_DIR=$(GRADE)/unit || status=1; \
 	exit $$status
+=======
+# Spare rule on the grade's newest layout DEF, the final one when present:
+# every scan flop is in a chain unless it is a spare tied low on D, SI and
+# SE, and no spare is in a chain. The chains are the tree stage's once the
+# tree is built.
+GRADE_SPARES = $(GRADE_LAYOUT)/eco2_spares.txt
+
+grade-spare-check:
+	@layout=''; for stage in 4_place 5_1_cts 5_cts 6_1_global 6_route 7_finish 8_eco; do \
+	  if [ -f $(GRADE_LAYOUT)/$$stage.def ]; then layout=$$stage; fi; \
+	done; \
+	if [ -z "$$layout" ]; then echo 'grade-spare-check: no placed DEF in $(GRADE_LAYOUT)'; exit 1; fi; \
+	chains=$(GRADE_LAYOUT)/scan_chains_tree.txt; \
+	if [ $$layout = 4_place ]; then chains=$(GRADE_LAYOUT)/scan_chains.txt; fi; \
+	echo "grade-spare-check: $(GRADE_LAYOUT)/$$layout.def, chains $$chains"; \
+	$(PYTHON) scripts/eco2_chains.py --def $(GRADE_LAYOUT)/$$layout.def --platform $(PLATFORM) \
+	  --chains $$chains --spares $(GRADE_SPARES)
+>>>>>>> c18410d (make grade-spare-check holds the grade's newest layout DEF (8_eco when present, else the latest checkpoint from 4_place on) to the spare rule with its chains file and the grade's spare list; it fails on a DEF copy with one spare's SE on a signal net, on a chains copy with a spare in a chain and on a layout folder with no placed DEF)
