@@ -83,7 +83,6 @@ grade-picture: $(GRADE_DESIGN)
 grade-run: $(GRADE_DESIGN)
 	@$(call grade_make,$(RULES))
 
-<<<<<<< HEAD
 # Sign-off and own checks of the grade
 GRADE_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)_1100mhz
 GRADE_POWER_BAR = 35.5
@@ -148,7 +147,7 @@ grade-ci: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-early || status=1; \
 	$(MAKE) --no-print-directory -j 4 unit-benches UNIT_SRC=$(GRADE_SRC) UNIT_DIR=$(GRADE)/unit || status=1; \
 	exit $$status
-=======
+
 # Spare rule on the grade's newest layout DEF, the final one when present:
 # every scan flop is in a chain unless it is a spare tied low on D, SI and
 # SE, and no spare is in a chain. The chains are the tree stage's once the
@@ -165,4 +164,3 @@ grade-spare-check:
 	echo "grade-spare-check: $(GRADE_LAYOUT)/$$layout.def, chains $$chains"; \
 	$(PYTHON) scripts/eco2_chains.py --def $(GRADE_LAYOUT)/$$layout.def --platform $(PLATFORM) \
 	  --chains $$chains --spares $(GRADE_SPARES)
->>>>>>> c18410d (make grade-spare-check holds the grade's newest layout DEF (8_eco when present, else the latest checkpoint from 4_place on) to the spare rule with its chains file and the grade's spare list; it fails on a DEF copy with one spare's SE on a signal net, on a chains copy with a spare in a chain and on a layout folder with no placed DEF)
