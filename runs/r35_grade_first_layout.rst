@@ -4,8 +4,8 @@ Run r35: first synthesis and layout of the 1.10 GHz grade
 The grade's copy (release 1.3's function) was synthesized at 909 ps and
 taken through the project's flow unchanged but for the grade's constraints
 (``make grade-place``, then ``make grade-route`` and ``make grade``, 8
-threads), before its spares were in. The spares and the tree-order stitch
-that leaves them out came after this run (run r36).
+threads) at commit ``6ec21b3``, before its spares were in. The spares and
+the tree-order stitch that leaves them out came after this run (run r36).
 
 First synthesis: the budgets were not read
 -------------------------------------------

@@ -359,7 +359,7 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - ``r34_grade_start_timing.rst``
    * - r35
-     - ``6ce43f1``
+     - ``6ec21b3``
      - the 1.10 GHz grade's first synthesis at 909 ps and its layout through the ECO stage, before its spares (layout's extraction)
      - +4.5
      - 0.0
