@@ -28,10 +28,12 @@ GRADE_SDC_FILES = $(wildcard constraints/1100mhz/*.sdc) constraints/$(TOP).bound
   /opt/signoff/sdc.tcl
 
 # stage scripts with the grade's settings
-GRADE_STAGES = $(notdir $(basename $(filter-out flow/1100mhz/grade.tcl flow/1100mhz/spares.tcl,$(wildcard flow/1100mhz/*.tcl))))
+GRADE_STAGES = $(notdir $(basename $(filter $(foreach stage,floorplan scan pdn place cts route finish eco,flow/1100mhz/$(stage).tcl),\
+  $(wildcard flow/1100mhz/*.tcl))))
 GRADE_STAGE_VARS = $(foreach stage,$(GRADE_STAGES),$(shell echo $(stage) | tr a-z A-Z)_SCRIPT=flow/1100mhz/$(stage).tcl)
 # shared by the grade's stage scripts, with what the spares read
-GRADE_FILES = flow/1100mhz/grade.tcl flow/1100mhz/spares.tcl flow/eco2_settings.tcl flow/eco1_procs.tcl
+GRADE_FILES = flow/1100mhz/grade.tcl flow/1100mhz/pins.tcl contract/jhelum_fsb.release_1.3.lef \
+  flow/1100mhz/spares.tcl flow/eco2_settings.tcl flow/eco1_procs.tcl
 
 .PHONY: grade grade-src grade-synth grade-place grade-route grade-views grade-picture grade-spare-check
 
