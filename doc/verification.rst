@@ -1869,3 +1869,52 @@ release 1.1's views, so no LEF of release 1.1 was checked. Its final DEF
 has the same ``PINS`` section and the same M8 and M9 stripes as release
 1.2's, byte for byte, which we read as the same pins, though that was not
 judged by this check.
+
+The 1.10 GHz grade
+------------------
+
+The grade has release 1.3's function, so its RTL, model and tests are
+release 1.3's copy, unchanged, and every test of release 1.3 judges it. Its
+sign-off configuration (``signoff/jhelum_fsb_1100mhz.toml``) runs the bench,
+coverage, mutants and gate-level runs on the grade's own copy and netlists
+at the grade's clock. On the grade's database ``make grade-checks`` runs the
+same own checks as release 1.1 has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads
+   * - Vt by instance, DEF and GDS (no SLVT, at least 30% RVT)
+     - the final DEF and the views' GDS
+   * - floorplan and scan rules
+     - the final DEF against the grade's scan stage
+   * - keep-out
+     - the final DEF
+   * - pin contract, supplies included
+     - the views' LEF against release 1.3's
+   * - equivalence with the grade's RTL
+     - the final netlist
+   * - four-state reset runs
+     - the RTL, the synthesized netlist and the final netlist
+   * - scan shift through every chain
+     - the final netlist and the tree-order chains
+   * - spare rule (every scan flop out of a chain is a spare tied low)
+     - the final DEF, chains and spare list
+   * - stage checks
+     - the routing stage's summary
+   * - port budgets and output slew under the hand-off SDC
+     - the views at SS, TT and FF in both modes
+   * - every unit bench
+     - the grade's copy
+
+Logic power is a goal of the grade's own sign-off (at most 35.5 mW), and
+``make grade-signoff`` also reads it from the run's report. CI runs the
+grade through detailed routing with its stage checks, the spare rule on the
+routed DEF, the early sign-off of the placed design and every unit bench on
+the grade's copy (``make grade-ci``).
+
+The grade's placement checks its own pins against the contract before the
+floorplan is saved, and the stage fails on a pin off its shape. The first
+full build of the grade, before that step, failed the pin contract check
+with 664 differences, which is the check seen to fail on the grade itself.
