@@ -167,11 +167,14 @@ signoff-1050mhz: eco $(VIEWS)/$(TOP).gds
 	exit $$status
 
 # All five configurations: the 1.05 GHz part as above and the 1.10 GHz
-# grade. The grade's synthesis and layout run beside the 1.05 GHz chain,
-# but each whole sign-off run needs about 36 GB, so the grade's starts only
-# after the last of the 1.05 GHz part's has ended.
+# grade. The 1.05 GHz part's three netlists are synthesized first, since
+# each synthesis of a copy may set the platform up again. The grade's
+# synthesis and layout then run beside the 1.05 GHz chain, but each whole
+# sign-off run needs about 36 GB, so the grade's starts only after the last
+# of the 1.05 GHz part's has ended.
 signoff:
 	@mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory ci-synth || exit 1; \
 	$(MAKE) --no-print-directory grade-gds > $(CI_LOGS)/grade-layout.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-1050mhz || status=1; \
 	wait $$grade || { status=1; tail -30 $(CI_LOGS)/grade-layout.log; }; \

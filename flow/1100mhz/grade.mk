@@ -43,7 +43,10 @@ $(GRADE_STAMPS)/src.sha: FORCE
 	@$(call content_stamp,$@,$(GRADE_PATCHES) $(ECO1_FROZEN) scripts/eco_design.py scripts/grade_design.py scripts/eco_apply.sh,\
 	  grade sources $(GRADE_PERIOD_NS) $(GRADE_SDC))
 
-$(GRADE_DESIGN): $(GRADE_STAMPS)/src.sha
+# The platform is set up by the main build before any rule of the grade's
+# runs, and the grade's rules never set it up again (-o below), so that a
+# grade running beside the 1.05 GHz chain never rewrites it under a reader.
+$(GRADE_DESIGN): $(GRADE_STAMPS)/src.sha | $(PLATFORM)/MANIFEST.txt
 	@echo 'grade: patched copy in $(GRADE_SRC)'
 	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	@cp -r rtl tb tests model design.json $(GRADE_SRC)/
@@ -60,7 +63,7 @@ grade_make = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(GRA
   RELEASE='$(GRADE_RELEASE)' THREADS=$(GRADE_THREADS) LAYOUT_THREADS=$(GRADE_THREADS) \
   SYNTH_SDC_FILES='$(GRADE_SDC_FILES)' LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SDC_FILES='$(GRADE_SDC_FILES)' \
   $(GRADE_SYNTH_VARS) $(GRADE_STAGE_VARS) LAYOUT_GRADE_FILES='$(GRADE_FILES)' \
-  $(foreach model,$(CHANGE_MODELS),$(model)=$(GRADE_SRC)/$($(model)_PATH)) $(1)
+  $(foreach model,$(CHANGE_MODELS),$(model)=$(GRADE_SRC)/$($(model)_PATH)) -o $(PLATFORM)/MANIFEST.txt $(1)
 
 grade-synth: $(GRADE_DESIGN)
 	@$(call grade_make,synth)
