@@ -6,10 +6,12 @@ SHA256 ?= sha256sum
 TIME ?= /usr/bin/time
 
 # $(call content_stamp,STAMP,FILES,TEXT): hash the files' contents and the
-# text into STAMP, and leave STAMP untouched when the hash is unchanged.
+# text into STAMP, and leave STAMP untouched when the hash is unchanged. The
+# new hash goes to a file of the shell's own, since two makes running side
+# by side (CI's) may both judge a shared stamp such as the platform's.
 content_stamp = mkdir -p $(dir $(1)) && \
-  { $(SHA256) $(2) && printf '%s\n' '$(subst ','\'',$(3))'; } | $(SHA256) > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+  { $(SHA256) $(2) && printf '%s\n' '$(subst ','\'',$(3))'; } | $(SHA256) > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # design.json, read once; empty where the file is missing
 DESIGN_PY = import json, sys; d = json.load(open(sys.argv[1])); k = sys.argv[2]; \
