@@ -81,8 +81,13 @@ grade-views: $(GRADE_DESIGN)
 	@$(call grade_make,views)
 	@$(PYTHON) scripts/check_port_budgets.py $(GRADE_VIEWS)/work --out $(GRADE_VIEWS)/reports/port_budgets.txt
 
-grade-picture: $(GRADE_DESIGN)
-	@$(call grade_make,route-picture)
+# picture of the routed grade with its spares, for the README
+grade-picture: $(GRADE_LAYOUT)/route.png
+
+$(GRADE_LAYOUT)/route.png: $(GRADE_LAYOUT)/8_eco.def scripts/eco1_picture.py
+	$(ECO1_PICTURE_PYTHON) scripts/eco1_picture.py --final $(GRADE_LAYOUT)/8_eco.def \
+	  $(foreach lef,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]),--lef $(PLATFORM)/lef/$(lef)) \
+	  --spares $(GRADE_LAYOUT)/eco2_spares.txt --width 900 --out $@
 
 # any other rule of the project on the grade: make grade-run RULES='vt-report equiv'
 grade-run: $(GRADE_DESIGN)
