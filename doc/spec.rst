@@ -1478,3 +1478,36 @@ differ from release 1.3's has a script of its own in ``flow/1100mhz``,
 which gives those settings with their reasons and then runs the project's
 stage script. The 1.05 GHz part's scripts and settings stay as they are,
 so its databases and their digests do not change.
+
+As built
+~~~~~~~~
+
+The grade follows the plan with these differences, found on its own
+database (runs r35 to r37).
+
+- Synthesis at 909 ps and the project's repairs closed every class, as
+  planned, with no RTL change, no macro move and no useful skew. After
+  routing, the tracker's ``order`` registers are the worst endpoints on the
+  layout's extraction, then the drain's output data.
+- The pin placer follows the netlist, so the grade's netlist moved 664 of
+  the 698 signal pins along their edges, which the pin contract check
+  failed. The grade's floorplan now puts every signal pin on its contract
+  shape and checks them all before it saves (``flow/1100mhz/pins.tcl``).
+- The stitch in clock tree order took the 26 spare flops into the chains,
+  since they are sinks of the tree in the grade. The stitch now leaves out
+  every flop with the spare property, which changes nothing for the
+  1.05 GHz part, whose databases have no spare at that stage.
+- The clock buffers drew 9.06 mW on the workload, 0.9 mW over release
+  1.3's tree at the grade's clock, and logic power read 36.2 mW against
+  35.5 mW. The grade's tree uses only ``BUFx4`` and ``BUFx8``
+  (``flow/1100mhz/cts.tcl``), which took the clock buffers to 7.53 mW. The
+  tree is deeper, so the grade's ``core_clk`` latency is 40 to 83 ps longer
+  than release 1.3's (the integration notes give both). Larger leaf
+  clusters would have saved power too, but broke the 60 ps clock pin slew
+  at TT on the placement estimate. A looser ECO stage recovery cost power
+  rather than saving it.
+- The drain group of the spares is anchored on ``u_drain.out_valid``, the
+  register that drives ``sk_tvalid``, 27.5 um from the ``sk_tready`` pin.
+  The grade has 274 spares (ECO 2's 276 less the two delay cells).
+- The grade's LVT count is 10,970 (91.2% RVT), 1,370 more than release
+  1.3's, close to the thousand that the power budget allowed.

@@ -82,9 +82,9 @@ grade-views: $(GRADE_DESIGN)
 	@$(PYTHON) scripts/check_port_budgets.py $(GRADE_VIEWS)/work --out $(GRADE_VIEWS)/reports/port_budgets.txt
 
 # picture of the routed grade with its spares, for the README
-grade-picture: $(GRADE_LAYOUT)/route.png
+grade-picture: $(GRADE_LAYOUT)/route_spares.png
 
-$(GRADE_LAYOUT)/route.png: $(GRADE_LAYOUT)/8_eco.def scripts/eco1_picture.py
+$(GRADE_LAYOUT)/route_spares.png: $(GRADE_LAYOUT)/8_eco.def scripts/eco1_picture.py
 	$(ECO1_PICTURE_PYTHON) scripts/eco1_picture.py --final $(GRADE_LAYOUT)/8_eco.def \
 	  $(foreach lef,$(call layout_value,[concat $$flow(tech_lef) $$flow(cell_lefs)]),--lef $(PLATFORM)/lef/$(lef)) \
 	  --spares $(GRADE_LAYOUT)/eco2_spares.txt --width 900 --out $@
@@ -123,7 +123,7 @@ grade-checks: $(GRADE_DESIGN)
 	exit $$status
 
 grade-power:
-	@$(PYTHON) scripts/check_logic_power.py $(GRADE_SIGNOFF)/report.json --max $(GRADE_POWER_BAR) \
+	@mkdir -p $(GRADE_CHECKS) && $(PYTHON) scripts/check_logic_power.py $(GRADE_SIGNOFF)/report.json --max $(GRADE_POWER_BAR) \
 	  --out $(GRADE_CHECKS)/logic_power.txt
 
 grade-signoff: grade-gds

@@ -5,8 +5,41 @@ port. It takes two flow descriptors a cycle, counts each into a count-min
 sketch of three rows of 512 buckets held in 24 SRAM banks, tracks the eight
 heaviest flows, and at every block-close marker streams the closed copy of the
 sketch (389 beats of 256 bits) to the storage writer while the next block is
-counted in the other copy. It is built in ASAP7 without SLVT cells at
-1.05 GHz, as one flat level of 124,182 placed cells and 24 macros.
+counted in the other copy. It is built in ASAP7 without SLVT cells, as one flat level of about
+125,000 placed cells and 24 macros, in two grades: 1.05 GHz (release 1.3)
+and 1.10 GHz (the grade of release 1.4).
+
+![Routed 1.10 GHz grade: the 24 SRAM macros in three rows of eight, the
+standard cells in grey around them, its 274 spare cells in red in five
+groups and a grid of twelve, and the empty keep-out at the south-east
+corner](runs/r37_grade_routed.png)
+
+*Routed 1.10 GHz grade (run r37): the standard cells (grey), the 24 SRAMs
+(light blue), the 274 spare cells that its placement puts in before the
+clock tree (red), and the 30 x 30 um keep-out at the south-east corner.
+Fill, taps, wires and the supply grid are left out. Drawn by `make
+grade-picture` with `scripts/eco1_picture.py`.*
+
+**Release 1.4** is two grades of one block, and it is not made yet. The
+1.05 GHz part is release 1.3, unchanged. The **1.10 GHz grade** is
+release 1.3's function built again from synthesis at a core period of 909
+ps by the project's flow with its own constraints and a few settings of
+its own (`flow/1100mhz`), in `build/grade`, with the same die, pins,
+keep-out and supply straps, so that the chip takes either part from one
+abstract (the pin contract in `contract/`). Its configuration
+`signoff/jhelum_fsb_1100mhz.toml` includes the grade's locked limits. Run
+r37, its `--record` run, {{R37}}; every own check of the grade passed on
+the same database (`make grade-checks`), and every port meets its budget
+under the grade's hand-off SDC at SS, TT and FF. The plan and its review
+are in the specification's section *1.10 GHz grade* and the design review
+(rows L1 to L4, N1 to N6, G1 to G10). Release 1.4 is to be made by two
+release runs at one commit, each from its own fresh clone: `make release`
+for the 1.05 GHz part, which must give run r28's digests again, and `make
+grade-release` for the grade. Neither has been run, so the grade's views
+and manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) exist only in working builds.
+In this build the 1.05 GHz chain was rebuilt after the changes that the
+grade needed in shared scripts, and its four final DEFs are byte for byte
+run r28's.
 
 ![Routed block of release 1.3: the 24 SRAM macros in three rows of eight,
 the standard cells in grey around them, the 276 spare cells of ECO 2 in
@@ -280,6 +313,10 @@ its stage checks and runs the function checks of the change's configuration
 ECO 2 and ECO 3 through their held routing with their stage checks and
 the keep-out (ECO 2's spare rule too), and runs ECO 3's function checks (lock,
 design, bench, mutants and coverage on the copy with both sets of patches).
+Beside all of this, CI takes the 1.10 GHz grade from synthesis through
+detailed routing with its stage checks, the spare rule on its routed DEF
+and its early sign-off of the placed design, and runs every unit bench
+under `tests/unit` on the grade's copy (`make grade-ci`).
 Every goal of the locked limits is judged in the first function run: the
 throughput and drain goals from the bench's figures, and the die-area goal
 from the placement check of the routed DEF (`build/layout/6_route.def`).
@@ -299,11 +336,11 @@ four-state and scan shift).
 
 Other targets: `make synth`, `make place`, `make route`, `make views`
 (release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
-the Vt listing and a manifest under `build/views/`), `make signoff` (the
-whole sign-off run on release 1.1's final layout and the project's own
-checks, then the same for ECO 1, ECO 2 and ECO 3 on their databases), `make
-release` (the same under the release bars, then release 1.3's views from
-ECO 3's database and its picture), `make worst-paths`
+the Vt listing and a manifest under `build/views/`), `make
+signoff-1050mhz` (the whole sign-off run on release 1.1's final layout and
+the project's own checks, then the same for ECO 1, ECO 2 and ECO 3 on their
+databases), `make release` (the same under the release bars, then release
+1.3's views from ECO 3's database and its picture), `make worst-paths`
 (the ten worst paths of the last sign-off run), `make cell-origins` (placed
 cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
 by default) and `make model` (the Murphi models, outside CI). For ECO 1: `make eco1-src`
@@ -316,10 +353,24 @@ stages to its GDS), `make eco1-checks` (its own checks and views),
 eco3-checks` (own checks and views), `make eco3-src` and `make eco3-synth`
 (the copy with both sets of patches and its netlist), `make eco3-mutants`,
 `make eco3-used` (the spares that ECO 3 uses) and `make
-eco3-route-picture`; `make signoff` runs all four configurations with their
-own checks. The layout
-repeats exactly at a fixed thread count; the release runs used
-`THREADS=8 LAYOUT_THREADS=8`.
+eco3-route-picture`. For the 1.10 GHz grade: `make grade-src` (its copy
+and design description at 909 ps), `make grade-synth`, `make grade` (its
+layout to the GDS), `make grade-views` (its views and manifest under
+`build/grade/views/`), `make grade-checks` (its own checks), `make
+grade-signoff` (its sign-off and own checks), `make grade-release` (the same
+under the release bars, then its views and picture), `make
+grade-start-timing` (release 1.3's database timed with the grade's
+constraints), `make grade-picture`, `make grade-spare-check` and `make
+grade-run RULES='...'` (any other rule of the project on the grade). `make
+check-lef-contract LEF_CONTRACT_LEF=FILE` holds a LEF to release 1.3's pin
+contract, and `make unit-benches` runs every unit bench (on ECO 3's copy
+unless `UNIT_SRC` names another). `make signoff` judges all five
+configurations: the 1.05 GHz part's four (`make signoff-1050mhz`) one after
+another, with the grade's synthesis and layout beside them, and then the
+grade, so that no two whole sign-off runs overlap; `make release` is the
+1.05 GHz part's alone. The layout repeats exactly at a fixed thread count;
+the release runs used `THREADS=8 LAYOUT_THREADS=8`, and the grade pins its
+own (`GRADE_THREADS`, 8).
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
