@@ -440,7 +440,8 @@ failed. A row whose test or run has not been made yet says so.
      - minor
      - The grade's flow runs beside the rest in CI. What it costs is
        measured and written in the README.
-     - CI from a fresh clone (the README's CI figure)
+     - CI from a fresh clone: 30.1 minutes at ``5c0fd33`` with the grade
+       beside the rest (the README)
    * - L4
      - The focused mutants of ECO 3 miss the all-modules bar in 4 of 10
        draws, with five drain survivors answered by a measured margin,
@@ -457,7 +458,9 @@ failed. A row whose test or run has not been made yet says so.
      - ``make signoff`` runs the whole sign-off runs one after another and
        only the grade's layout beside the 1.05 GHz chain. The 1.05 GHz
        part keeps 8 threads, and the grade pins its own count (8).
-     - The release runs' peak memory in their records
+     - The release runs' peak memory in their records. Run r38 (14.5 GB
+       peak) overlapped a record run once, and the record run was stopped
+       for want of memory, so the rule stands as measured.
    * - N2
      - One release run of five configurations takes about 340 minutes,
        over a session's working time.
@@ -540,7 +543,7 @@ failed. A row whose test or run has not been made yet says so.
        with that part's views, and the integration notes give both
        parts' clock latencies side by side.
      - The pin contract check (shapes); both parts' views and the
-       integration notes (latencies, not yet written)
+       integration notes, section 1.10 GHz grade (latencies of both parts)
    * - G4
      - The bank update loop and the tracker are one-cycle loops. Skew on
        the tracker's ``order`` registers is taken back from their own

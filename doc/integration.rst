@@ -270,6 +270,73 @@ tie net, and a tie cell left with no load loses its wire. A spare flop that
 a change uses must join a scan chain on a hop of its own leaf, as ECO 3's
 did.
 
+1.10 GHz grade (release 1.4)
+----------------------------
+
+Release 1.4 adds a second part of the same block, the 1.10 GHz grade,
+beside release 1.3. Both have release 1.3's function, registers and stream
+format, and the chip can take either of them in the same place. The grade
+is a new implementation of that function (run r37), so everything below M8
+differs from release 1.3's, and the views of each part serve that part
+alone. Software cannot tell the two apart (*Jhelum-FSB interface*, section
+Releases).
+
+What is common to both parts:
+
+- the abstract's shapes: die, pins (names, edges, positions, layers), the
+  M8 and M9 supply straps and the keep-out. The grade's LEF is held to
+  release 1.3's, which is committed as the pin contract (``contract/``),
+  shape by shape, by ``make check-lef-contract``;
+- the port budgets in time (380 ps for descriptors, 475 ps for the sketch
+  stream, 4.5 ns for APB, scan as before), the drivers and loads;
+- the scan chains' ports and their order on the north edge. The chains'
+  lengths differ, since the grade's flops are its own.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 1.10 GHz grade
+   * - core period closed at SS
+     - 952 ps
+     - 909 ps
+   * - ``core_clk`` latency to assume, SS, TT, FF
+     - 336, 249, 201 ps
+     - 419, 306, 241 ps
+   * - ``apb_clk`` latency to assume, SS, TT, FF
+     - 112, 80, 63 ps
+     - 109, 81, 65 ps
+   * - logic power on the workload (estimate)
+     - 33.89 mW at 1.05 GHz
+     - 34.92 mW at 1.10 GHz
+   * - total power on the workload, static drop (estimate)
+     - 292.9 mW, 1.11%
+     - 300.2 mW, 1.14%
+   * - LVT logic instances
+     - 9,600 (7.75%)
+     - 10,970 (8.77%)
+   * - views
+     - ``make eco3-views``, manifest *Jhelum-FSB 1.3*
+     - ``make grade-views``, manifest *Jhelum-FSB 1.4 at 1.10 GHz*
+
+The latencies are the midpoints of the early and late arrival at each
+part's reference register, as in section Clocks, from each part's views.
+The grade's clock tree is deeper, because it uses only ``BUFx4`` and
+``BUFx8`` to meet its power bar (run r36), so its ``core_clk`` insertion
+delay is 40 to 83 ps longer. A chip that is built for one part and then
+takes the other must balance its clock again to that part's latency, and
+time the block with that part's Liberty, SDC and SPEF. The Liberty arcs of
+the two parts have the same pins and kinds of arcs, with each part's own
+figures.
+
+At 1.05 GHz either part can be used. Release 1.3's views are timed at 952
+ps and the grade's at 909 ps, so the grade's views are conservative there,
+and hold does not depend on the period. At 1.10 GHz only the grade may be
+used, with its own views.
+
 Outline and pins
 ----------------
 

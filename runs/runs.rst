@@ -368,3 +368,23 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - -
      - ``r35_grade_first_layout.rst``
+   * - r36
+     - ``0dea221``
+     - the grade with spares, the tree-order stitch that leaves them out, pins on the contract, and the trials for power (the first whole sign-off: goals failed on hold and power)
+     - +15.0
+     - 0.0
+     - +6.5
+     - -
+     - 0
+     - 20,407
+     - ``r36_grade_spares_pins_power.rst``
+   * - r38
+     - ``66b7069``
+     - ``make grade-release`` from a fresh clone: layout byte for byte, sign-off failed only its record check (no rows yet), logic power report not written
+     - +14.9
+     - 0.0
+     - +11.7
+     - -
+     - 0
+     - 20,347
+     - ``r38_grade_release_attempt.rst``
