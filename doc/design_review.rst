@@ -440,8 +440,9 @@ failed. A row whose test or run has not been made yet says so.
      - minor
      - The grade's flow runs beside the rest in CI. What it costs is
        measured and written in the README.
-     - CI from a fresh clone: 30.1 minutes at ``5c0fd33`` with the grade
-       beside the rest (the README)
+     - CI from a fresh clone with the grade beside the rest: 25.7 minutes
+       at ``2fe470e`` and 30.1 minutes at ``5c0fd33``, each with other runs
+       on the machine (the README)
    * - L4
      - The focused mutants of ECO 3 miss the all-modules bar in 4 of 10
        draws, with five drain survivors answered by a measured margin,
