@@ -8,6 +8,47 @@ project's own, the hand-off views with their manifest and the picture of
 the routed block. An earlier release is built the same way from its own
 commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
 
+Release 1.4
+-----------
+
+Release 1.4 is two grades of one block. The 1.05 GHz part is release 1.3,
+unchanged: its databases are rebuilt byte for byte by the same rules and
+judged again. The 1.10 GHz grade is release 1.3's function built as a new
+implementation for the top bin of the 800 GbE card, closed at a core
+period of 909 ps at SS with the same uncertainty and OCV, and dropped into
+the same place on the chip (*Jhelum-FSB specification*, section 1.10 GHz
+grade).
+
+What changes, and why:
+
+- Nothing that software sees. Registers, reset values, ``STATUS`` and the
+  stream format are release 1.3's, so the grade is known from outside the
+  block. Bounds in clock cycles take less time on the grade: the drain's
+  2,000 cycles are 1.82 us, and ``HOLD_CYCLES`` must be read less than
+  3.90 s apart (*Jhelum-FSB interface*, section Releases).
+- The port budgets keep their time, so the block's share of the descriptor
+  and stream paths is 43 ps shorter. The reset and crossing bounds follow
+  the period (909 ps).
+- The abstract's shapes are release 1.3's, pins and supply straps
+  included, and the grade's LEF is checked against them. The timing views,
+  the clock latency and the power are the grade's own (*Integration
+  notes*, section 1.10 GHz grade).
+- The grade carries its own spares to ECO 2's plan, placed before the clock
+  tree, without the two delay cells that ECO 2 hung on ``sk_tready``.
+
+The grade's database is built by ``make grade`` from a clean checkout and
+judged by its own configuration, ``signoff/jhelum_fsb_1100mhz.toml``,
+which includes the grade's locked limits. Run r37 is its ``--record`` run:
+``SIGNOFF PASS`` with 28 checks passed, the goals among them. Setup at SS is +14.9 ps and hold at FF +11.7 ps, logic power
+is 34.92 mW against 35.5 mW, and every port meets its budget under the
+grade's hand-off SDC at SS, TT and FF. The grade's views and their
+manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) are written by ``make grade-views``.
+
+Release 1.4 is made by two release runs at one commit, each from its own
+fresh clone: ``make release`` for the 1.05 GHz part, which must give run
+r28's digests again, and ``make grade-release`` for the grade. Those two
+runs have not been made yet, so release 1.4 has no commit yet.
+
 Release 1.3
 -----------
 

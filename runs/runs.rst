@@ -388,3 +388,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,347
      - ``r38_grade_release_attempt.rst``
+   * - r37
+     - ``2fe470e``
+     - the grade's whole sign-off with ``--record``: ``SIGNOFF PASS``, 28 checks, its rows of ``runs/signoff.csv``
+     - +14.9
+     - 0.0
+     - +11.7
+     - -
+     - 0
+     - 20,347
+     - ``r37_grade_signoff_record.rst``

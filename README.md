@@ -28,7 +28,7 @@ its own (`flow/1100mhz`), in `build/grade`, with the same die, pins,
 keep-out and supply straps, so that the chip takes either part from one
 abstract (the pin contract in `contract/`). Its configuration
 `signoff/jhelum_fsb_1100mhz.toml` includes the grade's locked limits. Run
-r37, its `--record` run, {{R37}}; every own check of the grade passed on
+r37, its `--record` run, ended `SIGNOFF PASS` with 28 checks passed and wrote the grade's rows of `runs/signoff.csv` (setup +14.9 ps at SS, hold +11.7 ps at FF, logic power 34.92 mW against 35.5 mW); every own check of the grade passed on
 the same database (`make grade-checks`), and every port meets its budget
 under the grade's hand-off SDC at SS, TT and FF. The plan and its review
 are in the specification's section *1.10 GHz grade* and the design review
@@ -134,27 +134,33 @@ says otherwise. Figures that rest on the SRAM's
 typical-only Liberty view (every path into or out of a macro, power and IR
 drop) are estimates.
 
-| Target | Required | Release 1.3 (r28) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +13.8 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
-| Setup margin of release 1.1 | >= +10 ps at SS | +13.8 ps | +16.2 ps | +16.1 ps | - |
-| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +8.6 ps (FF), +20.3 ps (TT), +35.8 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
-| Placed logic cells (taps and fill apart) | <= 110,000 | 124,182 (missed, 276 of them spares) | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
-| Standard-cell area | <= 20,165 um2 | 20,267.3 um2 (missed) | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
-| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 33.89 mW (estimate) | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
-| Leakage, SRAMs included | < 3.139 mW | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 (bench run `workload`) | 2,000 |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | 1,870 | 1,870 (bench run `collide`) | 1,870 |
-| Drain after a close marker | <= 2,000 cycles | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
-| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
-| Starting utilization | 62%, fixed at RTL freeze | unchanged (the start database) | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
-| SLVT instances | 0 | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
-| RVT share of logic instances | >= 30% | 92.25% of 124,182 | 92.23% of 123,906 | 92.25% of 123,357 | 85.03% of 117,535 |
-| Output transition at SS | <= 80 ps (from release 1.1) | 47.4 ps | 47.5 ps | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
-| Router DRC markers | 0 | 0 | 0 | 0 | 0 |
-| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows sampled) | 0 |
-| Static IR drop per rail | <= 3% | 1.11% at 292.9 mW (estimate) | 1.11% at 292.8 mW (estimate) | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
-| Synthesized cells | planned 85,000 | 107,949 (the copy with both sets of patches) | 107,730 (the patched copy) | 107,513 | 103,638 |
+The 1.10 GHz grade's figures are run r37's (its `--record` sign-off),
+with the Vt share, output slew and port figures from its own checks and
+views on the same database; run r38 built that database again from a
+fresh clone, byte for byte. The grade's bars are those of the table
+except where its column names its own.
+
+| Target | Required | 1.10 GHz grade (r37) | Release 1.3 (r28) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | 0.909 ns for the grade: +14.9 ps (`shift` +256.6 ps) | +13.8 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
+| Setup margin of release 1.1 | >= +10 ps at SS | +14.9 ps (reported; the grade's bar is >= 0) | +13.8 ps | +16.2 ps | +16.1 ps | - |
+| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +11.7 ps (FF), +19.8 ps (TT), +31.0 ps (SS) | +8.6 ps (FF), +20.3 ps (TT), +35.8 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
+| Placed logic cells (taps and fill apart) | <= 110,000 | 125,071 (not a target of the grade; 274 spares) | 124,182 (missed, 276 of them spares) | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
+| Standard-cell area | <= 20,165 um2 | 20,347.1 um2 (not a target of the grade) | 20,267.3 um2 (missed) | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
+| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 34.92 mW against <= 35.5 mW at 1.10 GHz (estimate) | 33.89 mW (estimate) | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
+| Leakage, SRAMs included | < 3.139 mW | 3.127 mW (estimate) | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 (bench run `workload`) | 2,000 |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | 1,870 | 1,870 | 1,870 (bench run `collide`) | 1,870 |
+| Drain after a close marker | <= 2,000 cycles | 798 with blocks 2 us apart (1,097 longest) | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
+| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2, release 1.3's die and pins | 44,981 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
+| Starting utilization | 62%, fixed at RTL freeze | 58.9% on the grade's netlist in that outline | unchanged (the start database) | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
+| SLVT instances | 0 | 0 (DEF and GDS, `make grade-checks`) | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
+| RVT share of logic instances | >= 30% | 91.23% of 125,071 | 92.25% of 124,182 | 92.23% of 123,906 | 92.25% of 123,357 | 85.03% of 117,535 |
+| Output transition at SS | <= 80 ps (from release 1.1) | 46.9 ps | 47.4 ps | 47.5 ps | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
+| Router DRC markers | 0 | 0 | 0 | 0 | 0 | 0 |
+| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows sampled) | 0 |
+| Static IR drop per rail | <= 3% | 1.14% at 300.2 mW (estimate) | 1.11% at 292.9 mW (estimate) | 1.11% at 292.8 mW (estimate) | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
+| Synthesized cells | planned 85,000 | 106,880 (release 1.3's function at 909 ps) | 107,949 (the copy with both sets of patches) | 107,730 (the patched copy) | 107,513 | 103,638 |
 
 Hand-off port timing: release 1.1's hand-off SDC gave `sk_tvalid` -7.2 ps
 of setup at SS. In release 1.2 every port meets its budget under the
@@ -211,7 +217,18 @@ Run r33 judged the tests added after release 1.3 on the same database
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command in both modes at all three
+Closed for the 1.10 GHz grade: its database, built by script from a clean
+checkout (run r38 gave the working build's final DEF byte for byte); its
+sign-off with its own goals (hold at FF +11.7 ps against +5 ps, logic
+power 34.92 mW against 35.5 mW) in run r37; every own check of release
+1.1's list on its database, with the pin contract and the spare rule
+(`make grade-checks`); every port under its hand-off SDC at SS, TT and FF
+(`sk_tready` +54.2 ps and `sk_tvalid` +74.2 ps at SS, against +5.6 and
++22.9 ps in release 1.3); every unit bench on its copy, in CI too; its
+failing classes of run r34, each closed by synthesis at 909 ps and the
+project's repairs, with no RTL change.
+
+Closed for the 1.05 GHz part: every check of the sign-off command in both modes at all three
 corners, under the release bars, for release 1.1, release 1.2, ECO 2 and
 ECO 3 (release 1.3); the four-state reset check on the routed netlists of
 all four (run r30); ECO 3's reset nets read back on the routed extraction,
@@ -230,9 +247,36 @@ and Liberty.
 
 Open, with their figures and reasons in `signoff/pending` and the records:
 
-- CI (`make ci`) takes 33 minutes from a fresh clone, 3 minutes over the
-  30-minute aim, with its sign-off runs beside the layout; the layout of
-  the four databases is the longest path (see Building and testing).
+- Release 1.4 is not made. Its two release runs at one commit (`make
+  release` and `make grade-release`, each from a fresh clone) have not
+  been run. The grade's only release run so far (run r38, commit
+  `66b7069`) failed the record check, because the grade's rows were not yet
+  in `runs/signoff.csv`, and its logic power check could not write its
+  report; both are mended. In that run the grade's whole sign-off started
+  beside the record run in the working build, and the record run was
+  stopped for want of memory, which is what the rule of one whole sign-off
+  run at a time is for.
+- The grade's clock tree uses only `BUFx4` and `BUFx8` to meet its power
+  bar, so its `core_clk` latency to assume is 40 to 83 ps longer than
+  release 1.3's (419 against 336 ps at SS). A chip that takes the other
+  part must balance its clock again and time the block with that part's
+  views (integration notes, section *1.10 GHz grade*).
+- The grade's synchronizers lose 43 ps of resolution time, and no MTBF is
+  computed for either part, since the kit gives no resolution time
+  constant.
+- The grade's spares follow ECO 2's groups, but ECO 2's limit of two spare
+  flops a clock leaf is not applied, because the tree builder places the
+  sinks: two leaves took three.
+- Run r34's script reads `sk_tvalid`'s output slack 41 ps lower than
+  sign-off at 952 ps, with no cause found, so its port figures are its
+  own; its classes are fitted to release 1.3's netlist.
+- In two-state simulation (the tool that sign-off uses for the bench) the
+  estimate join's unit bench fails with random X assignment, since it
+  skips its first compare only on X; the project's simulator runs it from
+  X and it passes (see `tools/README.rst`).
+- CI's time is measured only with other runs on the machine (25.7 and
+  30.1 minutes from a fresh clone); a run on an idle machine has not been
+  timed since the grade joined it. See Building and testing.
 - ECO 2's goals (532 cells, 300 nets) are twice an estimate revised after a
   trial route and before its first sign-off run; the plan's own estimate
   (232 cells, 55 nets) was missed on nets by 2.7 times (151), since the
@@ -325,14 +369,20 @@ the background beside the layout, each on 6 cores (ECO 1's and ECO 3's
 function checks at once, release 1.1's function checks and early sign-off
 once its routing is done), and print their logs when they end.
 `.ci/run` (with an empty HOME, from a fresh clone) passed at commit
-`2d2b156` in 33 minutes (1,994 s), against 44 minutes at `8ee2020` when
-every step ran in turn. That is still over the 30-minute aim, because ECO 2
-and ECO 3 need release 1.2's whole database (its port and finish stages
-too), so the layout runs through four databases one after another. CI
-leaves to `make signoff` the sign-off runs of every configuration beyond
-these function checks, ECO 2's and ECO 3's frozen checks and goals, and the
-changes' own checks after routing (views, port budgets, equivalence,
-four-state and scan shift).
+`2fe470e` in 25.7 minutes (1,543 s), with the grade's flow beside the rest
+and a whole sign-off run of the grade going on the same machine, and at
+`5c0fd33` in 30.1 minutes (1,806 s) while two such runs shared it; it had
+passed at `2d2b156` in 33 minutes (1,994 s) before the grade. The runs
+differ in what else the machine was doing, so these figures compare only
+roughly, and why the last run was faster than the one before the grade
+was not looked into. The grade
+adds no time to the longest path, which is still the layout of the four
+1.05 GHz databases one after another, since ECO 2 and ECO 3 need release
+1.2's whole database. CI leaves to `make signoff` the whole sign-off runs
+of all five configurations, ECO 2's and ECO 3's frozen checks and goals,
+the grade's goals (hold at FF, logic power), and the own checks after
+routing of the changes and the grade (views, port budgets, pin contract,
+equivalence, four-state and scan shift).
 
 Other targets: `make synth`, `make place`, `make route`, `make views`
 (release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
