@@ -35,8 +35,11 @@ are in the specification's section *1.10 GHz grade* and the design review
 (rows L1 to L4, N1 to N6, G1 to G10). Release 1.4 is to be made by two
 release runs at one commit, each from its own fresh clone: `make release`
 for the 1.05 GHz part, which must give run r28's digests again, and `make
-grade-release` for the grade. Neither has been run, so the grade's views
-and manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) exist only in working builds.
+grade-release` for the grade. That pair has not been made. The grade's
+one release run so far (run r38, from a fresh clone) came before run r37
+and failed its record check for want of the grade's rows, and the 1.05 GHz
+part's release run has not been made at all, so the grade's views and
+manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) exist only in working builds.
 In this build the 1.05 GHz chain was rebuilt after the changes that the
 grade needed in shared scripts, and its four final DEFs are byte for byte
 run r28's.
