@@ -20,6 +20,7 @@ include eco/eco1_signoff.mk
 include eco/eco_route.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 include tools/unit.mk
 include flow/1100mhz/grade.mk
 include flow/lef_contract.mk

@@ -349,7 +349,7 @@ marker or from the next one.
 After a core reset the core takes the APB registers' values during the
 initialization pass, and the first block uses them. The core also keeps its
 own copy of the registers' reset values, which it uses until the APB side
-sends the registers for the first time after the core reset. This happens,
+has sent the registers as they stand after the core reset. This happens,
 for example, when ``presetn`` is released only after the initialization
 pass. Both copies hold the same values, so every block uses a threshold of
 4,096 bytes until software writes another one, whichever reset is released
@@ -360,6 +360,10 @@ initialization pass, so block 0 already uses it. For example, software that
 wants release 1.2's admission writes 0 to ``THRESHOLD_LOW`` before it
 releases ``rst_n``. A write made after the initialization pass takes effect
 only from a later marker, as above, so block 0 then keeps 4,096 bytes.
+If ``presetn`` falls during the initialization pass, block 0 uses either
+the values that the registers held before the APB reset or the reset
+values. A write made after ``presetn`` rises can also reach block 0 if it
+lands early enough in the pass, as any write in the pass can.
 
 Registers
 ---------

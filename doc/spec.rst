@@ -1191,6 +1191,110 @@ on the change's database before its sign-off.
   r32), the three chosen nets keep 9,001.7, 226.2 and 363.7 ps at their
   worst loads, and ``net67511`` 36.5 ps.
 
+ECO 4: fresh configuration rounds (release 1.4)
+-----------------------------------------------
+
+Each side of the configuration crossing resets only its own flops, so a
+reset on one side can make the other take a round whose hold is stale. A
+core reset clears the acknowledge, and the APB side may take that as an
+acknowledge and load the hold before a write made during the core reset has
+landed. An APB reset clears the request without a reload, which the core
+takes as one more round. During the initialization pass the hash
+configuration follows every strobe, so an APB reset that falls 60 to 80 ns
+after ``rst_n`` rises could leave block 0 with a configuration that the
+registers no longer held (the interface, section Configuration, gives the
+rule). ECO 4 makes the core strobe only fresh rounds. The RTL, model and
+test changes are the patches ``eco/eco4_*.patch``, applied after release
+1.3's to the copy under ``build/eco4/src``, and the layout change is made in
+metal alone on release 1.3's final database.
+
+Logic
+~~~~~
+
+The APB side keeps a round tag beside the hold, ``u_cdc.hold_round``. It
+loads with the hold and takes the request's value from before the toggle
+that sends the hold, which is the acknowledge that the APB side saw. The
+core side answers every round as before, and strobes it only when the tag
+equals its own acknowledge and a flag ``u_cdc.primed`` is set. The core
+reset clears ``primed``, and the first round after the reset sets it
+without a strobe, because its hold may have been loaded on the
+acknowledge that the reset cleared. A request that an APB reset clears
+fails the tag test unless the APB side loaded the hold on the core's last
+acknowledge in the cycle before the reset, and such a hold carries values
+that the registers held before the reset. The status direction is left as it is, because a round that
+a core reset causes there delivers the status hold's last value, which the
+interface allows while the core is in reset.
+
+After a core reset the first fresh round reaches the core about 90 ns after
+``rst_n`` rises: 48 settle cycles, the APB side's two-flop synchronizer and
+load, one ``pclk`` cycle to the toggle and the core's synchronizer. The pass
+ends 128 cycles after the release (116 ns at the grade's 909 ps), so a
+write made while ``rst_n`` is low still reaches block 0. If an APB reset
+stops that round, the next one comes after the pass and block 0 keeps the
+core's reset copy, which equals the registers' reset values.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs a flop on each clock and five gates, all from the
+``crossing`` group where it has them and else from the nearest of the
+``apb`` and ``config`` groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Connection in the database
+   * - Round tag
+     - Flop on ``pclk``, ``AOI22``
+     - ``D = AOI22(select, request QN, inverted select, own QN)`` on the
+       two load select nets that ``config_hold[0]``'s ``OAI22`` reads, so
+       the tag loads the request on the hold's own enable. The ``OAI22``
+       spares beside the crossing serve ECO 3.
+   * - Primed flag
+     - Flop on ``clk``, ``NOR2``, ``OR2``
+     - ``D = OR2(strobe's old D, NOR2(own QN, core reset))``, that is
+       ``D = !rst & (new request | primed)``
+   * - Fresh round
+     - ``XOR2``, ``NOR2``, ``AND2``
+     - ``cfg_strobe``'s ``D`` becomes ``AND2(old D, NOR2(primed QN,
+       XOR2(tag QN, acknowledge QN)))``
+   * - Scan
+     - none
+     - Each new flop joins a hop between two flops of its own leaf, as in
+       ECO 3
+
+Timing
+~~~~~~
+
+The tag's path to the strobe crosses from ``pclk`` to ``clk`` under the
+crossing's bound of one core period, through three gates. The tag is loaded
+one ``pclk`` cycle before the request toggles and read only once the
+toggle has passed the core's synchronizer, so it is stable when read. The
+primed flag and the strobe each gain one or two gates on paths of one core
+cycle that start at the settle count and the synchronizer, with hundreds of
+picoseconds to spare. The change's finish stage reports the slack of every
+endpoint that a used spare drives on the layout's extraction.
+
+Estimate
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0
+   * - Nets rerouted
+     - 25 (8 outputs of the used spares, 6 nets that gain or lose a pin of
+       a used spare, 2 scan hops, 2 ``scan_en`` nets, 1 reset net and about
+       6 tie nets)
+     - at most 50
+
 1.10 GHz grade (release 1.4)
 ----------------------------
 

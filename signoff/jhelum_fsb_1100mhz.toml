@@ -126,3 +126,9 @@ scheme = "qualified"
 from = ["u_cdc.status_hold"]
 to = ["u_cdc.status_apb"]
 reason = "status held stable on the core side while the acknowledge toggle crosses; loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_round"]
+to = ["u_cdc.cfg_strobe"]
+reason = "round tag loaded with the configuration hold and held stable while the request toggle crosses; read only on the synchronized toggle"

@@ -21,8 +21,8 @@ GRADE_CONFIG = signoff/$(TOP)_1100mhz.toml
 # The grade's own thread count: its databases repeat exactly at this count.
 GRADE_THREADS ?= 8
 
-# release 1.3's patches, then any of the grade's own
-GRADE_PATCHES = $(ECO3_PATCHES) $(wildcard eco/grade_1100mhz_*.patch)
+# the patches of releases 1.2 and 1.3 and of ECO 4, then any of the grade's own
+GRADE_PATCHES = $(ECO4_PATCHES) $(wildcard eco/grade_1100mhz_*.patch)
 GRADE_SDC = constraints/1100mhz/$(TOP).func.sdc
 GRADE_SDC_FILES = $(wildcard constraints/1100mhz/*.sdc) constraints/$(TOP).boundary.sdc constraints/$(TOP).budgets.sdc \
   /opt/signoff/sdc.tcl
