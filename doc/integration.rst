@@ -597,13 +597,14 @@ The chip drives them as follows:
 #. Release it at any time. The synchronizer releases the internal reset at
    the second rising edge of its clock after the pin rises.
 
-After ``presetn`` rises, ``apb_pready`` stays low until the APB domain's
-internal reset is released, so the first access may see wait states. After
-``rst_n`` rises, the core zeroes all buckets and loads the configuration
-from the APB registers before ``desc_ready`` rises, which takes at least
-128 cycles. Either reset may be used alone and in either order, and APB
-accesses go on during a core reset. *Jhelum-FSB interface*, section Resets,
-gives what each reset clears.
+After ``presetn`` rises, ``apb_pready`` is low at the first three ``pclk``
+edges and can first be high at the fourth. An access whose setup phase is
+sampled at the first or second edge completes at the fourth, with two or one
+wait states, and later accesses have none. After ``rst_n`` rises, the core
+zeroes all buckets and loads the configuration from the APB registers before
+``desc_ready`` rises, which takes at least 128 cycles. Either reset may be
+used alone and in either order, and APB accesses go on during a core reset.
+*Jhelum-FSB interface*, section Resets, gives what each reset clears.
 
 In the constraints, each reset pin has 952 ps from the pin to its two
 synchronizer flops, and no hold check. In run r15 the layout tool's timer

@@ -322,10 +322,11 @@ and the block's descriptor count are cleared, so the set starts empty when it
 is used again. The copy's buckets are already zero by then.
 
 A closed block is streamed and cleared within 2,000 cycles of its marker's
-acceptance when the writer accepts every beat. A marker that is accepted
-while the previous block's stream is still running waits inside the block,
-and beats behind it are still accepted until the internal buffer fills, after
-which ``desc_ready`` falls until the stream ends.
+acceptance when the writer accepts every beat and markers are at least 2,000
+cycles apart. A marker that is accepted while the previous block's stream is
+still running waits inside the block, and beats behind it are still accepted
+until the internal buffer fills, after which ``desc_ready`` falls until the
+stream ends.
 
 Configuration
 -------------
@@ -340,11 +341,17 @@ registers. A marker that passes while an earlier one is still on its way
 leaves the configuration as it is, so the following block uses the same
 values as the block before it.
 
+An earlier marker is on its way from its acceptance until its flip. The flip
+comes only after the previous stream has ended, and at most 45 cycles after
+the later of that end and the marker's own acceptance. For a marker accepted
+within that span, whether the configuration changes is free.
+
 A register write reaches the core within 200 ns of its access phase. A write
 made more than 200 ns before a marker is accepted is used from that marker on
 (unless the rule above holds it back for one more block). For a write closer
 to the marker, the order is free: the new values apply either from that
-marker or from the next one.
+marker or from the next one. A write whose access phase ends after the marker
+is accepted applies from a later marker.
 
 After a core reset the core takes the APB registers' values during the
 initialization pass, and the first block uses them. The core also keeps its
@@ -371,8 +378,8 @@ Registers
 Registers are 32 bits wide, at the byte addresses below. An access to any
 other address, or a write to a read-only register, completes with
 ``apb_pslverr`` high and has no effect, and reads return 0 there. Accesses
-complete with no wait state, except those that start before the APB reset has
-been released inside the block (see Resets).
+complete with no wait state, except the first ones after an APB reset (see
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +398,8 @@ been released inside the block (see Resets).
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 initialization done, bit 1 stream in progress, bit 2
+     - Bit 0 initialization done, bit 1 stream in progress (from the
+       marker's flip until the last beat of its stream is taken), bit 2
        ``HOLD_CYCLES`` present, bit 3 writer stalled, bit 4 writer stall
        flag present (see Releases)
    * - ``0x008``
@@ -574,9 +582,10 @@ edge.
      - each its own
      - Both of the above.
 
-``apb_pready`` stays low until the APB domain's internal reset has been
-released, two ``pclk`` edges after ``presetn`` rises, so an access that
-starts in the first cycle after the reset ends is extended by wait states.
+``apb_pready`` is low at the first three ``pclk`` edges after ``presetn``
+rises and can first be high at the fourth. An access whose setup phase is
+sampled at the first or second edge therefore completes at the fourth, with
+two or one wait states, and later accesses have none.
 The storage writer must drop a stream that ends without ``sk_tlast``.
 
 Where requests meet

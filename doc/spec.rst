@@ -310,6 +310,13 @@ beat. The drain engine starts once every bank has retired its token, which a
 bank does when the token reaches its write stage, so every update of the
 closing block is then in the SRAM.
 
+The marker leaves the dispatch at most 45 cycles after the later of the
+previous stream's end and its own acceptance. The end reaches the dispatch in
+4 cycles. Up to 21 beats can still be ahead of the marker, 5 in the front and
+16 in the window before the merger's pop. No bank gives a beat more than two
+issue cycles, so they clear at two cycles a beat, and with the issue and
+credit latencies that makes 2 x 21 + 3 = 45 cycles.
+
 The drain streams the header, then the three rows. Beat ``k`` of a row reads
 one bucket from each of four banks (banks 0 to 3 or 4 to 7 by the parity of
 ``k``). Row requests go out every other cycle, so the drain takes one issue
@@ -339,8 +346,9 @@ last beat is accepted, the set's valid bits are cleared.
    * - Total
      - about 800, against the limit of 2,000
 
-Storage blocks can close every 2 us (2,100 cycles), so a drain ends long
-before the next marker reaches the buffer head in normal operation.
+The limit holds while markers are at least 2,000 cycles apart. Storage
+blocks can close every 2 us (2,100 cycles), so a drain ends long before the
+next marker reaches the buffer head in normal operation.
 
 Initialization
 ~~~~~~~~~~~~~~

@@ -154,7 +154,7 @@ except where its column names its own.
 | Leakage, SRAMs included | < 3.139 mW | 3.127 mW (estimate) | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
 | Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 (bench run `workload`) | 2,000 |
 | Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | 1,870 | 1,870 | 1,870 (bench run `collide`) | 1,870 |
-| Drain after a close marker | <= 2,000 cycles | 798 with blocks 2 us apart (1,097 longest) | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
+| Drain after a close marker | <= 2,000 cycles, markers >= 2,000 cycles apart | 798 with blocks 2 us apart (1,097 longest) | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
 | Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2, release 1.3's die and pins | 44,981 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
 | Starting utilization | 62%, fixed at RTL freeze | 58.9% on the grade's netlist in that outline | unchanged (the start database) | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
 | SLVT instances | 0 | 0 (DEF and GDS, `make grade-checks`) | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
