@@ -87,18 +87,18 @@ ci:
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-synth || exit 1; \
 	$(MAKE) --no-print-directory grade-ci SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory eco1-ci-function eco3-ci-function SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
+	$(MAKE) --no-print-directory eco1-ci-function eco3-ci-function eco4-ci-function SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
 	  > $(CI_LOGS)/changes.log 2>&1 & changes=$$!; \
 	release=; \
 	if $(MAKE) --no-print-directory ci-layout; then \
 	  $(MAKE) --no-print-directory ci-function ci-early SIGNOFF_CORES='-j $(CI_SIGNOFF_CORES)' \
 	    > $(CI_LOGS)/release.log 2>&1 & release=$$!; \
-	  $(MAKE) --no-print-directory equiv fourstate scan-shift eco1-ci-layout eco2-ci eco3-ci-layout || status=1; \
+	  $(MAKE) --no-print-directory equiv fourstate scan-shift eco1-ci-layout eco2-ci eco3-ci-layout eco4-ci-layout || status=1; \
 	else \
 	  status=1; \
 	fi; \
 	wait $$changes || status=1; \
-	echo '--- function checks of ECO 1 and ECO 3'; cat $(CI_LOGS)/changes.log; \
+	echo '--- function checks of ECO 1, ECO 3 and ECO 4'; cat $(CI_LOGS)/changes.log; \
 	if [ -n "$$release" ]; then \
 	  wait $$release || status=1; \
 	  echo '--- function checks and early sign-off of release 1.1'; cat $(CI_LOGS)/release.log; \
@@ -107,7 +107,7 @@ ci:
 	echo '--- the 1.10 GHz grade through routing, its early sign-off and the unit benches'; cat $(CI_LOGS)/grade.log; \
 	test $$status = 0 && echo 'CI PASS' || { echo 'CI FAIL'; exit 1; }
 
-ci-synth: $(SYNTH_DIR)/$(TOP).synth.v $(ECO1_SYNTH)/$(TOP).synth.v $(ECO3_SYNTH)/$(TOP).synth.v
+ci-synth: $(SYNTH_DIR)/$(TOP).synth.v $(ECO1_SYNTH)/$(TOP).synth.v $(ECO3_SYNTH)/$(TOP).synth.v $(ECO4_SYNTH)/$(TOP).synth.v
 
 # The goals need the bench's figures and the outline together, so the
 # function run also measures the routed DEF's placement.
@@ -152,9 +152,9 @@ $(PATHS_DIR)/%.tsv: FORCE
 
 # The whole sign-off of the 1.05 GHz part from a clean checkout: release
 # 1.1's layout to GDS with its change stage, the sign-off command and our own
-# checks on it, then ECO 1, ECO 2 and ECO 3, each on the database before it,
-# with its own configuration and the same own checks. Every step runs even
-# when an earlier one fails, and the target fails if any did.
+# checks on it, then ECO 1, ECO 2, ECO 3 and ECO 4, each on the database
+# before it, with its own configuration and the same own checks. Every step
+# runs even when an earlier one fails, and the target fails if any did.
 signoff-1050mhz: eco $(VIEWS)/$(TOP).gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
@@ -165,6 +165,7 @@ signoff-1050mhz: eco $(VIEWS)/$(TOP).gds
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory eco3-signoff || status=1; \
+	$(MAKE) --no-print-directory eco4-signoff || status=1; \
 	exit $$status
 
 # All five configurations: the 1.05 GHz part as above and the 1.10 GHz
@@ -184,11 +185,11 @@ signoff:
 
 # Release of the 1.05 GHz part, from a clean checkout: its sign-off above
 # under the release bars, where an open item fails, then the hand-off views
-# of ECO 3 (release 1.3) with their manifest and the picture of the routed
+# of ECO 4 (release 1.4) with their manifest and the picture of the routed
 # block with its spares. The grade has a release run of its own
 # (grade-release), since both together no longer fit a session.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1050mhz SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory eco3-views eco3-route-picture || status=1; \
+	$(MAKE) --no-print-directory eco4-views eco4-route-picture || status=1; \
 	exit $$status

@@ -395,6 +395,92 @@ run has not been made yet says so.
        goals at twice it.
      - ECO 2's frozen check and goals
 
+ECO 4 (release 1.4)
+-------------------
+
+Rows P1 and P2 are the faults that led to ECO 4. The plan, the
+specification's section on ECO 4, then went to a reviewer who had no part
+in it and saw only the Statement of Work, the plan and the interface's
+rules (rows P3 to P5), and a second reading of the plan by the same kind
+of reviewer looked for faults beyond those. Row P6 came from working the
+status direction through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Software writes ``THRESHOLD_LOW`` = 0, then writes 51,042 while a
+       4-cycle core reset is on, and ``presetn`` falls for 4 ``pclk``
+       cycles about 67 to 77 ns after ``rst_n`` rises. The core reset had
+       cleared the acknowledge, so the APB side loaded the hold before the
+       write landed, and the APB reset's change of the request made the
+       core strobe that hold again in the pass. Block 0 used threshold 0,
+       a value that the registers did not hold during the pass.
+     - serious
+     - ECO 4: a round tag beside the hold and a primed flag on the core
+       side. The core strobes a round only if the tag equals its own
+       acknowledge and it has answered one round since its reset.
+     - The configuration sweep of ``reset_both`` (122 placements): fails
+       on release 1.3's RTL, passes on ECO 4's
+   * - P2
+     - Ignoring only the first round after the core reset leaves the
+       APB reset's change of the request, which still delivers the stale
+       hold.
+     - serious
+     - The tag test rejects a round whose hold was not loaded on the
+       core's last acknowledge.
+     - The same sweep, whose ``presetn`` offsets reach past the first
+       round after the core reset
+   * - P3
+     - ``presetn`` falls within about 8 ns of the pass's start (2.7 ns on
+       the grade) and software writes a seed in the first cycle after the
+       APB reset. The round that the APB side loads after the core's first
+       acknowledge carries that write and reaches the core before the pass
+       ends, so block 0 uses neither the values from before the APB reset
+       nor the reset values.
+     - moderate
+     - The core takes only values that the registers held after its own
+       reset, which this write is. The interface adds that a write made
+       after ``presetn`` rises can also reach block 0 in the pass.
+     - Not covered by a test. The sweep writes nothing after the APB reset
+   * - P4
+     - An APB reset that falls in the cycle after the APB side loads the
+       hold on the core's acknowledge clears the request, and the round
+       passes the tag test, which the plan said never happens.
+     - minor
+     - The outcome is allowed (the hold was loaded on the core's last
+       acknowledge, with values from before the APB reset), and the plan
+       now says so.
+     - Reasoning only; the sweep steps the write through eight ``pclk``
+       phases but does not aim at that cycle
+   * - P5
+     - ``presetn`` falls within a setup window of the ``pclk`` edge at
+       which the hold loads. The hold's enable reads the asynchronously
+       asserted reset, so some bits load and others do not, and the
+       reset's change of the request can make the core strobe the torn
+       hold or read a tag that is still settling.
+     - minor
+     - Open. The fault was there before ECO 4. A mend needs a copy of the
+       APB reset asserted on a ``pclk`` edge for the hold's enable and a
+       load state that waits for it, which changes the state machine, so
+       it is left for a layout run rather than a metal change.
+     - Not covered. RTL simulation cannot show it
+   * - P6
+     - The same tear on the core side: ``rst_n`` falls within a setup
+       window of the ``clk`` edge at which the status hold loads, and the
+       reset's clearing of the acknowledge makes the APB side take the
+       torn status.
+     - minor
+     - Open, as P5. The status registers then show one wrong value until
+       the next transfer after the core reset.
+     - Not covered. RTL simulation cannot show it
+
 1.10 GHz grade (release 1.4)
 ----------------------------
 
