@@ -60,24 +60,39 @@ the cases in a scratch folder and fails if a committed file differs, and
    * - ``beats.hex``
      - key 0 index (16), key 1 index (16), length 0 (14), length 1 (14),
        flags (8: lane 0, lane 1, marker, held, held checked, collide
-       window), idle cycles before the beat (28), block ID (32)
+       window, and from ECO 4 the moving collide window), idle cycles
+       before the beat (28), block ID (32)
    * - ``expected.hex``
      - data (256), ``tlast`` (4), stream beat index (32); beats that are
-       not listed must be all zeros with ``tlast`` low
+       not listed must be all zeros with ``tlast`` low. From ECO 4, bit 1
+       of the ``tlast`` field marks a block's second allowed outcome, and
+       such a block has a record of each outcome wherever either is not
+       zero
    * - ``apb.hex``
      - expected read data (32), write data (32), address (16), write (8),
        flags (8: check data, expect error, expect a wait state, expect
        none, assert ``presetn`` in the access phase), reset offset in ps
-       (32), trigger (8), unused (24), trigger value (32), delay (32)
+       (32), trigger (8), unused (24), trigger value (32), delay (32).
+       ECO 4 adds trigger 5, which waits for the APB release that the
+       trigger value counts and starts on the first ``pclk`` edge at or
+       after the delay, in edges from that release, whose count differs
+       from the delay by a multiple of 8
    * - ``resets.hex``
      - beat index (32), stream beat trigger (32), flags (16: core, APB,
        wait for the stream beat, align to the APB grid, check the stream
        position) and delay cycles (16), offset (32, in thousandths of a
        core cycle, or in ps on the APB grid), core and APB
        lengths in cycles of their clocks (32 each), expected stream
-       position (32), stream position to resume at (32)
+       position (32), stream position to resume at (32). ECO 4 adds flag
+       bit 6, where the resets fall the offset in ps after the ``pclk``
+       edge that starts the access phase of the access that the stream
+       beat trigger numbers, and bit 7, where they fall the offset in ps
+       after ``rst_n`` rises
    * - ``ready.hex``
      - stream beat index (32), cycles of ``sk_tready`` low before it (32)
+
+From ECO 4 the bench holds up to 2,048 accesses and 512 resets a run,
+where it held 1,024 and 128.
 
 The generator refuses a case whose outcome the interface leaves open. The
 rules it enforces are measured in core cycles of lower bound, counting one
@@ -184,7 +199,9 @@ cycles together, over 40% of them in ``reset_both``.
      - spread and drain figures, D2
    * - ``collide``
      - 1,200 beats whose lanes hit two buckets of one bank in every row,
-       then x, y, x, y and x, y, z, x and similar patterns on one bank with
+       with the bank triple drawn anew for each beat. From ECO 4, 1,200
+       more beats follow on one fixed bank triple (*ECO 4 tests*). Then
+       x, y, x, y and x, y, z, x and similar patterns on one bank with
        idle gaps of 0 to 6 cycles, on one lane and on both. Then each of
        the 24 banks takes bursts of five beats with both lanes on two of
        its buckets and four with one lane there, while the other rows
@@ -194,7 +211,7 @@ cycles together, over 40% of them in ``reset_both``.
        reaches the heavy-hitter beats. One block loads one row's bank on
        every beat and the other rows' banks on every other beat. Last come
        pairs sharing a bucket in one row only.
-     - R1, R2, collide figure
+     - R1, R2, collide figures
    * - ``heavy``
      - Directed heavy-hitter cases: a full table, flows A and B of the
        interface specification, two admitting lanes, ties between
@@ -340,10 +357,15 @@ Figures
        last beat, both included
      - at least 2,000
    * - ``collide_desc_per_kcycle``
-     - ``collide``: descriptors of the 1,200 colliding beats after the
-       first, times 1,000, over the cycles from the first one's acceptance
-       to the last one's
+     - ``collide``: descriptors of a window's 1,200 colliding beats after
+       the first, times 1,000, over the cycles from the first one's
+       acceptance to the last one's. Release 1.1 and ECO 1 to ECO 3 keep
+       their released tests and measure the moving-bank window here. ECO 4
+       and the 1.10 GHz grade measure the fixed bank triple
      - at least 1,000
+   * - ``collide_moving_desc_per_kcycle``
+     - ECO 4 and the 1.10 GHz grade: the same over the moving-bank window
+     - none, reported
    * - ``drain_cycles``
      - The longest time from an accepted marker to the acceptance of its
        stream's last beat, in runs with ``sk_tready`` always high and no
@@ -1721,6 +1743,242 @@ Not covered by the ECO 3 tests
   these survive.
 * The rule that ``sk_tvalid`` must not wait for ``sk_tready`` is checked
   only in the one stall of ``backpressure`` that is marked for it.
+
+ECO 4 tests
+-----------
+
+Release 1.4 changes the configuration crossing so that the core strobes
+only a fresh round (specification, section ECO 4: fresh configuration
+rounds). Before it, an APB reset that fell during the initialization pass
+could leave block 0 with a configuration that the registers no longer
+held. The interface specification (section Configuration) now allows
+block 0 either the values that the registers held before such an APB reset
+or the reset values. The tests of the change are the patch
+``eco/eco4_tests.patch``, and ``make eco4-src`` applies it with the RTL
+patch to the copy under ``build/eco4/src`` after release 1.3's patches.
+The model is unchanged. The grade's copy takes the same patches.
+
+The twelve runs stay twelve, since the sign-off allows no more. The new
+test, a sweep of the configuration across both resets, is a step at the
+end of ``reset_both``, and ``collide`` gains a window.
+
+Configuration across both resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each placement of the sweep starts from a known setup. It writes the five
+seeds (``SEED_ROW0`` to ``SEED_FP_HIGH``, random values) and 0 to
+``THRESHOLD_LOW``, and reads ``ID`` once the previous stream has ended.
+It then writes 51,042 to ``THRESHOLD_LOW`` with ``rst_n`` low for 4
+``clk`` cycles around the end of the write, and ``presetn`` falls for 4
+``pclk`` cycles at a given time after ``rst_n`` rises. The core reset is
+placed in one of two ways, counted from the ``pclk`` edge that completes
+the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 30 16
+
+   * - Kind
+     - ``rst_n`` falls
+     - ``presetn`` falls after ``rst_n`` rises
+     - Placements
+   * - In the access phase
+     - 0.5, 1.4, 2.3 or 3.2 ns before the edge, in turn
+     - 0 to 120 ns in 2 ns steps
+     - 61
+   * - After the write
+     - 1.3, 2.8 or 4.3 ns after the edge, in turn
+     - 0 to 120 ns in 2 ns steps
+     - 61
+
+The write also steps through eight ``pclk`` phases, counted from the last
+APB release, and the two kinds take phases four apart at each offset. The
+defect shows only at some points of the crossing's transfer period, and a
+first version of the sweep with a fixed phase passed on release 1.3's RTL.
+As on the APB grid, a reset that would meet an edge of ``clk`` is moved
+by 40 ps, and ``presetn`` also one that would meet an edge of ``pclk``.
+
+A block of 6 beats follows each placement, with 11 descriptors and the
+last one in the marker beat. Its five flows have 100 bytes, 4,095 and 4,096
+bytes, and 51,041 and 51,042 bytes, and share no bucket under either set
+of seeds, so the three configurations that block 0 could use give three
+different blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Configuration of block 0
+     - Header threshold
+     - Seeds
+     - Flows admitted
+   * - The write (first outcome, allowed)
+     - 51,042
+     - setup
+     - 1 (51,042 bytes)
+   * - Reset values (second outcome, allowed)
+     - 4,096
+     - all ones
+     - 3 (4,096 bytes and up)
+   * - Setup (release 1.3's defect)
+     - 0
+     - setup
+     - all 5
+
+The generator takes the first outcome from the model, in which the write
+lands in the core reset, so block 0 uses it, and the APB reset applies
+only from a later marker. It takes the second from a fresh model fed the
+same block, and refuses a placement whose three blocks do not differ in
+their admissions and header thresholds. The bench reads the header to
+decide which allowed outcome the block shows, and every later beat of that
+block, the buckets and heavy-hitter entries included, must match the same
+outcome. A header that matches neither fails the run. The new fields of
+the case format are in the tables of *Cases*, marked as ECO 4's.
+
+Collide figure
+~~~~~~~~~~~~~~
+
+In release 1.1's ``collide`` window every beat draws a new bank triple,
+and the bank queues absorb those collisions. The figure (1,870 descriptors
+per 1,000 cycles) stayed far above its bound and did not measure one bank
+at its limit. ECO 4's ``collide_desc_per_kcycle`` is measured on one fixed
+bank triple, the largest bank group of the run's key pool (banks 6, 7 and
+4 in rows 0, 1 and 2). Its 1,200 beats each put both lanes on two
+different buckets of that bank in every row. The moving window stays in
+the run and keeps its own figure, ``collide_moving_desc_per_kcycle``. Beat
+flag bit 5 marks the fixed window and bit 6 the moving one, and the run
+now has 5,951 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Figure
+     - Window
+     - ECO 4
+   * - ``collide_desc_per_kcycle``
+     - 2,398 descriptors in 2,395 cycles
+     - 1,001
+   * - ``collide_moving_desc_per_kcycle``
+     - 2,398 descriptors in 1,282 cycles
+     - 1,870
+
+In the fixed window the first nine beats are taken one a cycle while the
+beat buffer and the bank's credits fill. After one gap of 3 cycles and one
+of 6, every beat takes 2 cycles, which is one descriptor a cycle, the
+bank's one read-modify-write a cycle. The steady rate therefore sits on
+the bound of 1,000. Three more cycles in the window would still read
+1,000, and a fourth would fail it.
+
+Runs
+~~~~
+
+We ran the sign-off's bench check on the ECO 4 copy::
+
+    signoff run signoff/jhelum_fsb_eco4.toml --only bench -j 4 \
+        --out build/signoff/eco4-bench
+
+All 16 items passed. The runs that ECO 4 changes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Change
+     - Figures
+   * - ``collide``
+     - The fixed bank window after the moving one
+     - 5,951 beats, 15,451 cycles, 0.47 s
+   * - ``reset_both``
+     - The sweep after the long APB reset and its block. Of the 122
+       blocks, 48 used the write and 74 the reset values.
+     - 1,004 beats, 290 resets, 1,304 accesses, 205,409 cycles, 5.43 s
+
+The bench check took 51.8 s with its compile, and the twelve runs took
+16.65 s of simulation together (``rtl_simulation_s``), against the limit
+of 40 s.
+
+The sweep is a step of ``reset_both`` rather than a run of its own for a
+second reason. A run of its own, checked alone, failed the sign-off's reset
+item::
+
+    fail reset: rst_n is low for 98.5 to 98.5% of a run; some run must apply it, for under half its time
+
+The item's probe does not see this sweep's falls of ``rst_n`` under its
+Verilator build, although the design sees them, so the time that ``rst_n``
+spends high between them is counted as reset. Inside ``reset_both`` the
+item passes, reporting ``rst_n is low for 0.104 to 61.8% of a run``, the
+61.8% being ``reset_both``.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+With ECO 4's tests on release 1.3's crossing (the ECO 4 copy with
+``fsb_config_cdc.sv`` as in release 1.3), the bench check fails in
+``reset_both`` alone, at the header of block 113, which is placement 50
+counted from 0::
+
+    BENCH FAIL reset_both at 124204.108 ns, cycle 130467: header shows threshold 0 and row 0 seed 0f8ca0de, neither outcome's (51042 or 4096)
+
+A scratch copy of the bench that noted every miss and went on, which is
+not in the project, counted 7 of the 122 placements failing. Every one of
+them showed the setup configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Kind
+     - ``presetn`` falls after ``rst_n`` rises (ns)
+   * - In the access phase
+     - 50, 52, 54, 66, 68
+   * - After the write
+     - 58, 60
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bench check
+     - Release 1.3's crossing
+     - ECO 4's crossing
+   * - Items passed
+     - 15 of 16
+     - 16 of 16
+   * - ``reset_both``
+     - Fails at placement 50, 7 placements failing
+     - 122 blocks, 48 with the write and 74 with the reset values
+   * - ``collide_desc_per_kcycle``
+     - 1,001
+     - 1,001
+
+Not covered by the ECO 4 tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A seed written across the resets. The seeds differ only between the
+  setup and the reset values, so the setup and the write hash alike and
+  the block tells them apart by the threshold alone.
+* Resets longer than the minimum of 4 cycles, and ``presetn`` falling
+  before ``rst_n`` rises.
+* The sweep at the grade's clock. The grade's design description sets
+  ``clk`` to 0.909 ns (``scripts/grade_design.py``, from
+  ``GRADE_PERIOD_NS`` in ``flow/1100mhz/grade.mk``). The sign-off runs
+  the bench at each configuration's own clock period and the grade's copy
+  takes ECO 4's patches, so the grade's sign-off runs the sweep at
+  0.909 ns. No such run is recorded yet.
+* Only 7 placements catch the defect on release 1.3's RTL, and that count
+  depends on the eight-phase cycling of the write.
+* A crossing whose transfers run on another period could fail between two
+  of the 2 ns steps.
+* Two hazards found by reasoning, which RTL simulation cannot show. An APB
+  reset asserted within a setup window of the ``pclk`` edge at which the
+  hold loads can load part of the hold, as the hold's enable reads the
+  reset, while the reset's change of the request makes the core take a
+  round. On the core side, a core reset asserted near the ``clk`` edge at
+  which the status hold loads can tear it in the same way, while clearing
+  the acknowledge makes the APB side take it. Both were there before
+  ECO 4 and are left open (*Design review*).
 
 Pin contract
 ------------
