@@ -218,7 +218,7 @@ and ``SE`` tied low and stay out of the scan chains until a change uses
 them. The spare clock gates (``ICGx1``) have their clock and enables tied
 low. The full list with masters is ``build/eco2/layout/eco2_spares.txt``,
 and the used ones, with the function each serves, are
-``build/eco3/layout/eco3_used.txt``.
+``build/eco3/layout/eco3_used.txt`` and ``build/eco4/layout/eco4_used.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -228,31 +228,37 @@ and the used ones, with the function each serves, are
      - Flops
      - Gates and other cells
      - Used by ECO 3
+     - Used by ECO 4
    * - ``apb``
      - 98.2 to 109.7, 153.9 to 162.8 (APB registers)
      - 3 on ``pclk``, 1 on ``clk``
      - gate set, 8 ``TIELO``
      - 2 ``NOR2``, 2 ``OR2``, the ``OAI22``
+     - 1 flop on ``clk``, 1 on ``pclk``, the ``AOI22``
    * - ``crossing``
      - 103.5 to 112.3, 156.9 to 160.7 (status crossing)
      - 2 on ``clk``, 2 on ``pclk``
      - gate set, 8 ``TIELO``
      - 1 flop on ``clk``, 1 on ``pclk``, the ``OAI22``, 1 ``OR2``
+     - 2 ``NOR2``, the other ``OR2``, 1 ``AND2``, the ``XOR2``
    * - ``drain``
      - 253.8 to 264.3, 109.3 to 113.7 (``sk_tready`` buffer)
      - 2 on ``clk``
      - gate set, the 2 ``HB1xp67`` of the tap's delay chain, 7 ``TIELO``
      - 1 flop, the ``OA21``, 1 ``NOR2``, the ``BUFx4``, the chain and the
        ``HB2xp67``
+     - none
    * - ``config``
      - 79.8 to 88.3, 107.2 to 111.0 (core configuration registers)
      - 2 on ``clk``
      - gate set, 7 ``TIELO``
      - 2 ``OR2``
+     - none
    * - ``ingress``
      - 8.2 to 12.8, 102.1 to 109.9 (descriptor ingress)
      - 2 on ``clk``
      - gate set, 7 ``TIELO``
+     - none
      - none
    * - 12 grid groups ``grid_C_R``
      - about 30, 105, 153 and 231 in x by 29, 84 and 138 in y
@@ -260,6 +266,7 @@ and the used ones, with the function each serves, are
      - ``NAND2``, ``NOR2``, ``AO21``, ``INVx1``, ``BUFx2``, ``TIEHI``, 2
        ``TIELO`` each
      - the ``BUFx2`` of ``grid_2_2``
+     - none
 
 The gate set of a group is two each of ``NAND2x1``, ``NOR2x1``,
 ``AND2x2`` and ``OR2x2``, one each of ``AO21x1``, ``OA21x2``, ``AOI22x1``,
@@ -267,8 +274,34 @@ The gate set of a group is two each of ``NAND2x1``, ``NOR2x1``,
 ``BUFx2``, a ``BUFx4``, one ``HB1xp67`` and one ``HB2xp67``, a ``TIEHI``
 and an ``ICGx1``. All are RVT. A spare input that a change takes leaves its
 tie net, and a tie cell left with no load loses its wire. A spare flop that
-a change uses must join a scan chain on a hop of its own leaf, as ECO 3's
-did.
+a change uses must join a scan chain on a hop of its own leaf, as those of
+ECO 3 and ECO 4 did. After ECO 4 the ``crossing`` and ``apb`` groups have
+one flop on ``pclk`` left between them (``spare_crossing_flop_pclk_26``),
+one on ``clk`` (``spare_crossing_flop_clk_24``), and no ``OAI22`` or
+``AOI22``.
+
+ECO 4 (release 1.4)
+-------------------
+
+ECO 4 rewires 8 more of ECO 2's spares on the metal and via layers of
+release 1.3's database, so the base layers are still ECO 2's. The
+configuration crossing now strobes only a round whose hold the APB side
+loaded on the core's own last acknowledge after its reset. What software
+sees (*Jhelum-FSB interface*, section Configuration): if ``presetn`` falls
+during the initialization pass, block 0 uses the values that the registers
+held before the APB reset or their reset values, and never a configuration
+from before a write made while ``rst_n`` was low. Nothing else changes at
+the ports or in the registers, and ``STATUS`` still reads ``0x15`` when
+idle, so software cannot tell release 1.4's 1.05 GHz part from release 1.3
+by read data.
+
+The views are written again from ECO 4's database (``make eco4-views``
+under ``build/eco4/views``). The abstract, pins and arcs are release
+1.3's. The netlist holds the two used flops under their spare names:
+``spare_apb_flop_pclk_25`` is ``u_cdc.hold_round`` and
+``spare_apb_flop_clk_26`` is ``u_cdc.primed``. Chains 5 and 15 grow by one
+flop each (2,198 and 460 flops), so a tester's shift count for those chains
+grows by one.
 
 1.10 GHz grade (release 1.4)
 ----------------------------

@@ -454,8 +454,11 @@ Unused bits of the RW registers read as zero. ``STATUS``,
 copied from the core once per transfer across the clock boundary, so they
 lag the core by up to 200 ns. While the core is in reset they keep their
 last value, and the core's new values (``BLOCKS_CLOSED`` and
-``HOLD_CYCLES`` back at 0, plus what has happened since) appear with the
-first transfer after the core reset has been released. After an APB
+``HOLD_CYCLES`` back at 0, plus what has happened since) appear within
+200 ns of the core reset's release. A transfer that was under way when
+``rst_n`` fell can still bring the values from before the reset just after
+the release. At power-up the status registers are valid only once ``clk``
+has run through a core reset. After an APB
 reset alone the three read 0 until the first transfer, about seven ``pclk``
 edges after ``presetn`` rises, and then the core's values again. An access
 in that window completes normally and returns 0.
@@ -503,8 +506,8 @@ held cycle, even one in the middle of a stream that still ends in time.
 
 The bit crosses with the other status bits, so it lags the core by up to
 200 ns and behaves as they do through each reset. While the core is in reset
-it keeps its last value, and it reads 0 with the first transfer after the
-core reset has been released (unless a beat has been held again by then).
+it keeps its last value, and it reads 0 within 200 ns of the core reset's
+release (unless a beat has been held again by then).
 After an APB reset alone it reads 0 until the first transfer and then shows
 the core's flag, which the APB reset does not clear.
 

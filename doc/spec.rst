@@ -1221,17 +1221,20 @@ Logic
 
 The APB side keeps a round tag beside the hold, ``u_cdc.hold_round``. It
 loads with the hold and takes the request's value from before the toggle
-that sends the hold, which is the acknowledge that the APB side saw. The
-core side answers every round as before, and strobes it only when the tag
-equals its own acknowledge and a flag ``u_cdc.primed`` is set. The core
+that sends the hold, which is the acknowledge that the APB side saw, and
+the APB reset clears it with the request. The core side answers every
+round as before (the acknowledge and the status hold load on the new
+round, not on the strobe), and strobes it only when the tag equals its own
+acknowledge and a flag ``u_cdc.primed`` is set. The core
 reset clears ``primed``, and the first round after the reset sets it
 without a strobe, because its hold may have been loaded on the
 acknowledge that the reset cleared. A request that an APB reset clears
-fails the tag test unless the APB side loaded the hold on the core's last
-acknowledge in the cycle before the reset, and such a hold carries values
-that the registers held before the reset. The status direction is left as it is, because a round that
-a core reset causes there delivers the status hold's last value, which the
-interface allows while the core is in reset.
+fails the tag test, since the tag clears with it. This holds at power-up
+too, where ``pclk`` may start only after the core has answered a round
+that the APB side's unreset flops made. The status direction is left as
+it is. A round that a core reset causes there delivers the status hold's
+last value, even after a short reset has ended, and the core's new values
+follow within 200 ns of the release, which the interface states.
 
 After a core reset the first fresh round reaches the core about 90 ns after
 ``rst_n`` rises: 48 settle cycles, the APB side's two-flop synchronizer and
@@ -1244,7 +1247,7 @@ core's reset copy, which equals the registers' reset values.
 Mapping onto the spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The change needs a flop on each clock and five gates, all from the
+The change needs a flop on each clock and seven gates, all from the
 ``crossing`` group where it has them and else from the nearest of the
 ``apb`` and ``config`` groups.
 
@@ -1255,11 +1258,12 @@ The change needs a flop on each clock and five gates, all from the
      - Spares
      - Connection in the database
    * - Round tag
-     - Flop on ``pclk``, ``AOI22``
-     - ``D = AOI22(select, request QN, inverted select, own QN)`` on the
-       two load select nets that ``config_hold[0]``'s ``OAI22`` reads, so
-       the tag loads the request on the hold's own enable. The ``OAI22``
-       spares beside the crossing serve ECO 3.
+     - Flop on ``pclk``, ``AOI22``, ``AND2``
+     - ``D = AND2(AOI22(select, request QN, inverted select, own QN), APB
+       reset low)`` on the two load select nets that ``config_hold[0]``'s
+       ``OAI22`` reads, so the tag loads the request on the hold's own
+       enable and clears in the APB reset. The ``OAI22`` spares beside the
+       crossing serve ECO 3.
    * - Primed flag
      - Flop on ``clk``, ``NOR2``, ``OR2``
      - ``D = OR2(strobe's old D, NOR2(own QN, core reset))``, that is
@@ -1300,19 +1304,20 @@ Estimate
    * - Nets rerouted
      - 25 (8 outputs of the used spares, 6 nets that gain or lose a pin of
        a used spare, 2 scan hops, 2 ``scan_en`` nets, 1 reset net and about
-       6 tie nets)
+       6 tie nets), 28 with the tag's clear
      - at most 50
 
 1.10 GHz grade (release 1.4)
 ----------------------------
 
 Release 1.4 adds a faster part beside release 1.3 for the top bin of the
-800 GbE card. The grade has release 1.3's function (the copy of ``rtl/``
-with release 1.2's and ECO 3's patches, as ``make eco3-src`` makes it) and
-closes at 1.10 GHz, a core period of 909 ps, at SS, 0.63 V, 100 C with 5%
-OCV. It is a new implementation, built by the project's flow from
-synthesis to GDS in ``build/grade``, and it drops into the same place on
-the chip as release 1.3, which stays exactly as it is. Both parts can be
+800 GbE card. The grade has release 1.3's function with ECO 4's mend (the
+copy of ``rtl/`` with the patches of release 1.2, ECO 3 and ECO 4, as ``make
+eco4-src`` makes it) and closes at 1.10 GHz, a core period of 909 ps, at
+SS, 0.63 V, 100 C with 5% OCV. It is a new implementation, built by the
+project's flow from synthesis to GDS in ``build/grade``, and it drops into
+the same place on the chip as the 1.05 GHz part, whose databases stay as
+release 1.3 made them with ECO 4's metal change on top. Both parts can be
 taken from one abstract.
 
 Budgets at 1.10 GHz

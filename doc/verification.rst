@@ -1978,7 +1978,7 @@ Not covered by the ECO 4 tests
   round. On the core side, a core reset asserted near the ``clk`` edge at
   which the status hold loads can tear it in the same way, while clearing
   the acknowledge makes the APB side take it. Both were there before
-  ECO 4 and are left open (*Design review*).
+  ECO 4 and are left open (*Design review*, rows P5 and P6).
 
 Pin contract
 ------------
@@ -2131,8 +2131,8 @@ judged by this check.
 The 1.10 GHz grade
 ------------------
 
-The grade has release 1.3's function, so its RTL, model and tests are
-release 1.3's copy, unchanged, and every test of release 1.3 judges it. Its
+The grade has release 1.3's function with ECO 4's mend, so its RTL, model
+and tests are ECO 4's copy, and every test of ECO 4 judges it. Its
 sign-off configuration (``signoff/jhelum_fsb_1100mhz.toml``) runs the bench,
 coverage, mutants and gate-level runs on the grade's own copy and netlists
 at the grade's clock. On the grade's database ``make grade-checks`` runs the

@@ -29,27 +29,33 @@ diff -ruN a/rtl/fsb_config_cdc.sv b/rtl/fsb_config_cdc.sv
    logic [STATUS_BITS-1:0] status_hold;
  
    // APB side
-@@ -91,9 +96,12 @@
- 
-   // The hold register has no reset and loads only outside reset. A reset on either side
-   // can change the request or the acknowledge, and the data must then still be stable.
-+  // hold_round keeps the request from before the toggle that sends this hold, which is
-+  // the acknowledge that the APB side saw when it loaded it.
-   always_ff @(posedge apb_clk) begin
-     if (!apb_rst && load_hold) begin
-       config_hold <= config_regs;
-+      hold_round <= request;
+@@ -97,6 +102,18 @@
      end
    end
  
-@@ -127,12 +135,26 @@
++  // hold_round keeps the request from before the toggle that sends the hold, which is the
++  // acknowledge that the APB side saw when it loaded it. It clears with the request, so a
++  // request that an APB reset clears, even the first one after power-up, never passes for a
++  // fresh round.
++  always_ff @(posedge apb_clk) begin
++    if (apb_rst) begin
++      hold_round <= 1'b0;
++    end else if (load_hold) begin
++      hold_round <= request;
++    end
++  end
++
+   assign status_init_done = status_apb[0];
+   assign status_stream_busy = status_apb[1];
+   assign status_blocks_closed = status_apb[33:2];
+@@ -127,12 +144,26 @@
    assign settled = settle_count == '0;
    assign new_request = settled && request_sync != acknowledge;
  
 +  // The first round after a core reset is answered but not strobed, as its hold may have
 +  // been loaded before the reset was released, when the reset cleared the acknowledge.
 +  // After that a round is strobed only if its hold was loaded on our current acknowledge.
-+  // A request cleared by an APB reset without a reload fails that test.
++  // A request cleared by an APB reset fails that test, because the tag clears with it.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      primed <= 1'b0;

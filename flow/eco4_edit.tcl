@@ -193,15 +193,16 @@ proc load_setup_slack {net} {
   return $worst
 }
 
-# The net of a reset tree, high in reset, whose driver is nearest among
+# The net of a reset tree, high in reset (or low, with polarity 0), whose
+# driver is nearest among
 # those whose loads all keep eco4_edit(reset_setup_slack): a new pin and the
 # net's reroute slow every path through it.
-proc reset_net_near {nets near} {
+proc reset_net_near {nets near {polarity 1}} {
   estimate_parasitics -placement
   set best ""
   set best_distance 1e18
   dict for {name high} $nets {
-    if {!$high} continue
+    if {$high != $polarity} continue
     set net [$::block findNet $name]
     set driver [driver_iterm $net]
     set here [expr {$driver eq "NULL" ? $near : [location [$driver getInst]]}]
@@ -248,6 +249,7 @@ proc source_of {net} {
 
 
 set core_reset [reset_nets [register $eco4_edit(core_reset_sync)]]
+set apb_reset [reset_nets [register $eco4_edit(apb_reset_sync)]]
 set groups $eco4_edit(groups)
 set strobe [register $eco4_edit(strobe)]
 set acknowledge [register $eco4_edit(acknowledge)]
@@ -287,8 +289,16 @@ rewire [pin $tag_mux A1] $select
 rewire [pin $tag_mux A2] [[pin $request QN] getNet]
 rewire [pin $tag_mux B1] $select_inverted
 rewire [pin $tag_mux B2] [output_of $tag]
-rewire [pin $tag D] [output_of $tag_mux]
 note "round tag: [$tag getName] through [$tag_mux getName], select [$select getName], inverted [$select_inverted getName]"
+
+# The tag clears in the APB reset: an AND2 with a net of the APB reset's
+# tree that is low in reset.
+set tag_reset [reset_net_near $apb_reset [location $tag] 0]
+set tag_clear [spare $groups AND2* [location $tag]]
+rewire [pin $tag_clear A] [output_of $tag_mux]
+rewire [pin $tag_clear B] $tag_reset
+rewire [pin $tag D] [output_of $tag_clear]
+note "round tag clears on [$tag_reset getName] through [$tag_clear getName]"
 
 # Primed flag, core side
 # D = OR2(strobe's old D, NOR2(own QN, reset)), which is not(reset) and

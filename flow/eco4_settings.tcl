@@ -10,6 +10,7 @@ set eco4_edit(request) {u_cdc.request}
 set eco4_edit(acknowledge) {u_cdc.acknowledge}
 set eco4_edit(strobe) {u_cdc.cfg_strobe}
 set eco4_edit(core_reset_sync) {u_core_reset_sync.synced_n}
+set eco4_edit(apb_reset_sync) {u_apb_reset_sync.synced_n}
 # Spare groups searched for each cell, nearest first
 set eco4_edit(groups) {crossing apb config}
 # Setup slack at SS, ps on placement estimates, that every load of the reset
