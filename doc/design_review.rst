@@ -401,9 +401,10 @@ ECO 4 (release 1.4)
 Rows P1 and P2 are the faults that led to ECO 4. The plan, the
 specification's section on ECO 4, then went to a reviewer who had no part
 in it and saw only the Statement of Work, the plan and the interface's
-rules (rows P3 to P5), and a second reading of the plan by the same kind
-of reviewer looked for faults beyond those. Row P6 came from working the
-status direction through the same way.
+rules (rows P3 to P5). Row P6 came from working the status direction
+through the same way, and a second reading of the plan by the same kind
+of reviewer, with a small model of the loop outside the project, found
+rows P7 to P11.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +481,51 @@ status direction through the same way.
      - Open, as P5. The status registers then show one wrong value until
        the next transfer after the core reset.
      - Not covered. RTL simulation cannot show it
+   * - P7
+     - At power-up ``pclk`` starts late. The APB side's unreset flops hold
+       a request of 1 and a tag of 1, the core answers that round after
+       its settle without a strobe (primed, acknowledge 1), and the first
+       ``pclk`` edge in the APB reset clears the request. The tag still
+       equals the acknowledge, so the core strobes a hold that was never
+       loaded, and block 0 hashes with it.
+     - moderate
+     - The tag clears in the APB reset, with the request.
+     - Reasoning and a model of the loop outside the project; the bench
+       starts both clocks together, so no test
+   * - P8
+     - The specification's section on the grade still built it from
+       release 1.3's patches, so the plan's own failing case would stay
+       open on the grade.
+     - moderate
+     - The grade's copy takes ECO 4's patches, and its section says so.
+     - The grade's sign-off bench runs the sweep at 909 ps
+   * - P9
+     - A core reset shorter than about 30 ns while a round is in flight.
+       The APB side takes the status from before the reset, then sees the
+       cleared acknowledge after the release and takes the old status
+       once more. The interface said the new values come with the first
+       transfer after the release.
+     - minor
+     - The interface now says the new values appear within 200 ns of the
+       release, and that a transfer under way when ``rst_n`` fell can
+       still bring the old ones just after it.
+     - Reasoning and the model above; no test reads ``STATUS`` right
+       after a short core reset with a round in flight
+   * - P10
+     - At power-up ``clk`` starts late. The acknowledge and the status
+       hold are unreset, so the APB side can take a status of garbage and
+       set ``STATUS`` bits 2 and 4 while the core has never run.
+     - minor
+     - The interface says that at power-up the status registers are valid
+       only once ``clk`` has run through a core reset.
+     - Not covered by a test
+   * - P11
+     - If the acknowledge and the status hold loaded on the strobe rather
+       than on the new round, a skipped or rejected round would never be
+       answered and the loop would stop.
+     - minor
+     - They load on the new round, as before ECO 4, and the plan says so.
+     - Every bench run (the loop runs on after each skipped first round)
 
 1.10 GHz grade (release 1.4)
 ----------------------------
