@@ -80,3 +80,20 @@ jhelum_fsb_eco3,setup_slack_ns,0.013752
 jhelum_fsb_eco3,synth_cells,107925
 jhelum_fsb_eco3,timed_endpoints,139330
 jhelum_fsb_eco3,wire_length_um,1.21544e+06
+jhelum_fsb_eco4,bench_collide_desc_per_kcycle,1001
+jhelum_fsb_eco4,bench_collide_moving_desc_per_kcycle,1870
+jhelum_fsb_eco4,bench_drain_cycles,798
+jhelum_fsb_eco4,bench_spread_desc_per_kcycle,2000
+jhelum_fsb_eco4,cell_area_um2,20267.3
+jhelum_fsb_eco4,core_area_um2,42657.9
+jhelum_fsb_eco4,die_area_um2,44981.2
+jhelum_fsb_eco4,excepted_endpoints,1581
+jhelum_fsb_eco4,exceptions,11
+jhelum_fsb_eco4,hold_slack_ns,0.009024
+jhelum_fsb_eco4,max_delays_ns,0.952
+jhelum_fsb_eco4,period_ns,0.952
+jhelum_fsb_eco4,power_mw,292.868
+jhelum_fsb_eco4,setup_slack_ns,0.013337
+jhelum_fsb_eco4,synth_cells,107870
+jhelum_fsb_eco4,timed_endpoints,139338
+jhelum_fsb_eco4,wire_length_um,1.21562e+06
