@@ -1307,6 +1307,30 @@ Estimate
        6 tie nets), 28 with the tag's clear
      - at most 50
 
+As built
+~~~~~~~~
+
+The change's stages (``flow/eco4_edit.tcl``, the held routing and
+``flow/eco4_finish.tcl``) follow the plan with these differences, measured
+on the change's database before its sign-off (runs r39 and r40).
+
+- The tag's mux is an ``AOI22`` of the ``apb`` group. A copy of the hold's
+  ``OAI22`` had to come from the ``config`` group, 57.9 um away, and the
+  two long nets read 261.6 and 259.5 ps of slew at SS against the finish
+  stage's bar of 200 ps. The ``AOI22`` sits 8.2 um from the tag's flop,
+  and every used spare now reads at most 97.7 ps.
+- The tag's clear takes ``net72205`` of the APB reset's tree (low in
+  reset), 12.9 um away, whose loads keep 9,228 ps of setup slack. The
+  primed flag's reset takes ``net76887`` (372 ps), since the three nets
+  nearer the crossing have 6.2 ps at their loads.
+- 9 spares are used, 29 nets are touched and 29 rerouted, with no held
+  net in the router's way. The two flops joined chain 15 (after
+  ``u_cdc.status_apb[35]``) and chain 5 (after ``u_cdc.status_hold[13]``).
+- On the layout's extraction every endpoint that a used spare drives has
+  at least 33.9 ps of hold at FF and 204.7 ps of setup at SS.
+- ECO 3's final database is its routed DEF read back, which has lost ECO
+  2's spare property, so the edit reads ECO 2's spare list.
+
 1.10 GHz grade (release 1.4)
 ----------------------------
 

@@ -19,14 +19,6 @@ module = "fsb_apb_regs"
 reason = "unchanged by ECO 4; its mutants are drawn by the whole configuration"
 
 [[mutants.keep]]
-module = "fsb_beat_buffer"
-reason = "unchanged by ECO 4; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "fsb_clock_gate"
-reason = "unchanged by ECO 4; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
 module = "fsb_delay"
 reason = "unchanged by ECO 4; its mutants are drawn by the whole configuration"
 
