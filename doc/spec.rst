@@ -1624,7 +1624,7 @@ As built
 ~~~~~~~~
 
 The grade follows the plan with these differences, found on its own
-database (runs r35 to r37).
+database (runs r35 to r37, r41 and r42).
 
 - Synthesis at 909 ps and the project's repairs closed every class, as
   planned, with no RTL change, no macro move and no useful skew. After
@@ -1652,3 +1652,12 @@ database (runs r35 to r37).
   The grade has 274 spares (ECO 2's 276 less the two delay cells).
 - The grade's LVT count is 10,970 (91.2% RVT), 1,370 more than release
   1.3's, close to the thousand that the power budget allowed.
+- Built again with ECO 4's RTL (run r41), the grade missed setup at SS by
+  6.3 ps on one endpoint, ``sk_tready`` to ``u_drain.out_data[210]``,
+  where the layout's extraction read +8.7 ps. Sign-off counts the port
+  delays from the mean clock arrival on its own extraction, 9.8 ps later
+  than the layout's there, and the capture clock read 4.1 ps earlier. The
+  grade's ECO stage (``flow/1100mhz/eco.tcl``) now keeps 20 ps on every
+  setup path from an input port on the layout's extraction by swapping
+  its RVT cells to their LVT twins after the Vt recovery, as long as the
+  endpoint keeps 8 ps of hold at FF (run r42).
