@@ -1953,6 +1953,62 @@ them showed the setup configuration.
      - 1,001
      - 1,001
 
+Status across an APB reset inside a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_both`` ends with one more step. After its last block has been
+counted (``BLOCKS_CLOSED`` is 1 and ``STATUS`` reads ``0x15``), ``rst_n``
+is held low for 800 cycles (762 ns), and ``presetn`` falls about 140 ns
+into that reset for 4 ``pclk`` cycles. While ``rst_n`` is still low,
+``STATUS``, ``BLOCKS_CLOSED`` and ``HOLD_CYCLES`` are read 13 times and
+must read 0, since the APB reset cleared them and the core keeps them
+while it is in reset. From the release of ``rst_n`` on, ``BLOCKS_CLOSED``
+is read 12 times over 360 ns and must read 0, because no transfer that
+started inside the core reset may bring back the count from before it. A
+block with the reset values follows. The run grows from 205,409 to
+207,993 cycles.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The focused configuration (``signoff/jhelum_fsb_eco4_mutants.toml``) draws
+mutants in the crossing alone and keeps every other module. With the
+sweep alone it left four survivors, none on ECO 4's own lines, and the
+step above kills two of them (run r43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 107
+     - The APB reset no longer clears the request (line 72)
+     - Killed: the leftover request makes a transfer complete while the
+       core is in reset, and ``BLOCKS_CLOSED`` reads 1 inside the reset
+   * - 109
+     - The acknowledge follows the synchronized request in every cycle
+       (line 168)
+     - Killed: the core answers the pending request in its settle without
+       a round, and the old count reads 1 60 ns after the release
+   * - 30
+     - The request's synchronizer runs on the falling edge (line 125)
+     - Left. The core sees each toggle up to one cycle earlier, which moves
+       the strobe, the acknowledge and the status capture by under 1 ns.
+       The APB side samples the acknowledge 10 ns later, and every bound
+       of the interface has far more room than one ``pclk`` cycle
+   * - 104
+     - No settle after a core reset (line 145)
+     - Left. The core answers sooner after the release, but its first
+       answer is still not strobed, because the reset clears ``primed``,
+       and a round loaded after the release replaces any earlier strobe
+       before the pass ends (three rounds of about 40 ns fit in it). What
+       the settle guards against is a hold that changes while the core
+       samples it, which a simulation without delays cannot show
+
+These two arguments are by hand, not by a proof tool.
+
 Not covered by the ECO 4 tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1966,7 +2022,8 @@ Not covered by the ECO 4 tests
   ``GRADE_PERIOD_NS`` in ``flow/1100mhz/grade.mk``). The sign-off runs
   the bench at each configuration's own clock period and the grade's copy
   takes ECO 4's patches, so the grade's sign-off runs the sweep at
-  0.909 ns. No such run is recorded yet.
+  0.909 ns (runs r41 and r42). The sweep was not run at 0.909 ns on release
+  1.3's crossing, so how many placements fail there is not known.
 * Only 7 placements catch the defect on release 1.3's RTL, and that count
   depends on the eight-phase cycling of the write.
 * A crossing whose transfers run on another period could fail between two

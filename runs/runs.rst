@@ -398,3 +398,43 @@ standard-cell area without macros. A dash means the stage did not report it.
      - 0
      - 20,347
      - ``r37_grade_signoff_record.rst``
+   * - r39
+     - ``e027e83``
+     - ECO 4's first build on release 1.3 (rebuilt byte for byte on an empty build), the tag's mux moved to an ``AOI22`` for slew; sign-off failed only its record check (no rows yet)
+     - +13.4
+     - 0.0
+     - +9.0
+     - -
+     - 0
+     - 20,267
+     - ``r39_eco4_first.rst``
+   * - r40
+     - ``cb5fb64``
+     - ECO 4 with the tag's clear: whole sign-off with ``--record``, ``SIGNOFF PASS``, 29 checks, its rows of ``runs/signoff.csv``; own checks
+     - +13.3
+     - 0.0
+     - +9.0
+     - -
+     - 0
+     - 20,267
+     - ``r40_eco4_signoff.rst``
+   * - r41
+     - ``8a33613``
+     - the grade built again with ECO 4's RTL: own checks passed, sign-off failed setup at SS on one ``sk_tready`` path (-6.3 ps)
+     - -6.3
+     - -0.006
+     - +11.3
+     - -
+     - 0
+     - 20,197
+     - ``r41_grade_mend.rst``
+   * - r43
+     - ``12f9b34``
+     - ECO 4's function checks and gate-level runs with the status step of ``reset_both``, and its focused mutants (two survivors left of four)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r43_eco4_tests.rst``
