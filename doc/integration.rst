@@ -301,17 +301,20 @@ under ``build/eco4/views``). The abstract, pins and arcs are release
 ``spare_apb_flop_pclk_25`` is ``u_cdc.hold_round`` and
 ``spare_apb_flop_clk_26`` is ``u_cdc.primed``. Chains 5 and 15 grow by one
 flop each (2,198 and 460 flops), so a tester's shift count for those chains
-grows by one.
+grows by one. Under the hand-off SDC of ECO 4's views every port meets its
+budget at SS, TT and FF in both modes (``make eco4-views``, run r40). The
+worst setup is +1.4 ps at SS inside the block (release 1.3: +1.3 ps), and
+the largest output slew at SS is 47.5 ps (``sk_tdata[99]``).
 
 1.10 GHz grade (release 1.4)
 ----------------------------
 
-Release 1.4 adds a second part of the same block, the 1.10 GHz grade,
-beside release 1.3. Both have release 1.3's function, registers and stream
-format, and the chip can take either of them in the same place. The grade
-is a new implementation of that function (run r37), so everything below M8
-differs from release 1.3's, and the views of each part serve that part
-alone. Software cannot tell the two apart (*Jhelum-FSB interface*, section
+Release 1.4 has two parts of the same block: the 1.05 GHz part (release
+1.3 with ECO 4) and the 1.10 GHz grade. Both have release 1.3's registers
+and stream format with ECO 4's crossing, and the chip can take either of
+them in the same place. The grade is a new implementation of that function
+(run r42), so everything below M8 differs from the 1.05 GHz part's, and the
+views of each part serve that part alone. Software cannot tell the two apart (*Jhelum-FSB interface*, section
 Releases).
 
 What is common to both parts:
@@ -331,42 +334,42 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - 1.05 GHz part (ECO 4)
      - 1.10 GHz grade
    * - core period closed at SS
      - 952 ps
      - 909 ps
-   * - ``core_clk`` latency to assume, SS, TT, FF
-     - 336, 249, 201 ps
-     - 419, 306, 241 ps
-   * - ``apb_clk`` latency to assume, SS, TT, FF
-     - 112, 80, 63 ps
-     - 109, 81, 65 ps
+   * - ``core_clk`` arrival at the registers, SS, TT, FF
+     - 335, 249, 201 ps
+     - 364, 266, 210 ps
+   * - ``apb_clk`` arrival at the registers, SS, TT, FF
+     - 115, 83, 65 ps
+     - 106, 79, 64 ps
    * - logic power on the workload (estimate)
      - 33.89 mW at 1.05 GHz
-     - 34.92 mW at 1.10 GHz
+     - 34.46 mW at 1.10 GHz
    * - total power on the workload, static drop (estimate)
      - 292.9 mW, 1.11%
-     - 300.2 mW, 1.14%
+     - 299.7 mW, 1.14%
    * - LVT logic instances
-     - 9,600 (7.75%)
-     - 10,970 (8.77%)
+     - 9,624 (7.75%)
+     - 13,121 (10.42%)
    * - views
-     - ``make eco3-views``, manifest *Jhelum-FSB 1.3*
+     - ``make eco4-views``, manifest *Jhelum-FSB 1.4*
      - ``make grade-views``, manifest *Jhelum-FSB 1.4 at 1.10 GHz*
 
-The latencies are the midpoints of the early and late arrival at each
-part's reference register, as in section Clocks, from each part's views.
-The grade's clock tree is deeper, because it uses only ``BUFx4`` and
-``BUFx8`` to meet its power bar (run r36), so its ``core_clk`` insertion
-delay is 40 to 83 ps longer. A chip that is built for one part and then
+The arrivals are the sign-off's mean clock arrivals at each part's
+registers (runs r40 and r42), from which the port budgets count. The
+grade's clock tree is deeper, because it uses only ``BUFx4`` and
+``BUFx8`` to meet its power bar (run r36), so its ``core_clk`` arrives 9
+to 29 ps later. A chip that is built for one part and then
 takes the other must balance its clock again to that part's latency, and
 time the block with that part's Liberty, SDC and SPEF. The Liberty arcs of
 the two parts have the same pins and kinds of arcs, with each part's own
 figures.
 
-At 1.05 GHz either part can be used. Release 1.3's views are timed at 952
-ps and the grade's at 909 ps, so the grade's views are conservative there,
+At 1.05 GHz either part can be used. The 1.05 GHz part's views are timed
+at 952 ps and the grade's at 909 ps, so the grade's views are conservative there,
 and hold does not depend on the period. At 1.10 GHz only the grade may be
 used, with its own views.
 

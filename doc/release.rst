@@ -11,43 +11,75 @@ commit (``git checkout COMMIT`` in a fresh clone, then ``make release``).
 Release 1.4
 -----------
 
-Release 1.4 is two grades of one block. The 1.05 GHz part is release 1.3,
-unchanged: its databases are rebuilt byte for byte by the same rules and
-judged again. The 1.10 GHz grade is release 1.3's function built as a new
-implementation for the top bin of the 800 GbE card, closed at a core
+Release 1.4 is two grades of one block, both with a mend of the
+configuration crossing. The 1.05 GHz part is release 1.3 with ECO 4, a
+change on the metal and via layers of release 1.3's database, so its base
+layers are still ECO 2's. The 1.10 GHz grade is the same function built as
+a new implementation for the top bin of the 800 GbE card, closed at a core
 period of 909 ps at SS with the same uncertainty and OCV, and dropped into
-the same place on the chip (*Jhelum-FSB specification*, section 1.10 GHz
-grade).
+the same place on the chip (*Jhelum-FSB specification*, sections ECO 4 and
+1.10 GHz grade).
 
 What changes, and why:
 
-- Nothing that software sees. Registers, reset values, ``STATUS`` and the
-  stream format are release 1.3's, so the grade is known from outside the
-  block. Bounds in clock cycles take less time on the grade: the drain's
-  2,000 cycles are 1.82 us, and ``HOLD_CYCLES`` must be read less than
-  3.90 s apart (*Jhelum-FSB interface*, section Releases).
-- The port budgets keep their time, so the block's share of the descriptor
-  and stream paths is 43 ps shorter. The reset and crossing bounds follow
-  the period (909 ps).
-- The abstract's shapes are release 1.3's, pins and supply straps
-  included, and the grade's LEF is checked against them. The timing views,
-  the clock latency and the power are the grade's own (*Integration
-  notes*, section 1.10 GHz grade).
-- The grade carries its own spares to ECO 2's plan, placed before the clock
-  tree, without the two delay cells that ECO 2 hung on ``sk_tready``.
+- Block 0 never uses a configuration that the registers did not hold
+  during the initialization pass. In release 1.3 a write made while
+  ``rst_n`` was low could be lost for block 0 when ``presetn`` fell 60 to
+  80 ns after ``rst_n`` rose, and block 0 then used the values from before
+  the write. If ``presetn`` falls during the pass, block 0 now uses the
+  values that the registers held before the APB reset or the reset values
+  (*Jhelum-FSB interface*, section Configuration). The crossing strobes
+  only a round whose hold the APB side loaded on the core's own last
+  acknowledge after its reset.
+- The interface states what the block already did in five places: the
+  drain's bound holds for markers at least 2,000 cycles apart, the wait
+  states after an APB reset, a write that ends after a marker's acceptance,
+  the time within which a waiting marker flips, and the span of ``STATUS``
+  bit 1. It also says that the status registers' new values after a core
+  reset appear within 200 ns of the release.
+- Registers, reset values, ``STATUS`` and the stream format are release
+  1.3's, so software cannot tell release 1.4 from release 1.3, or one grade
+  from the other, by read data.
+- On the 1.05 GHz part two spare flops join scan chains 5 and 15, which
+  grow by one flop each. The abstract is release 1.3's, and the other views
+  are written again from ECO 4's database (*Integration notes*, section ECO
+  4).
+- The grade's port budgets keep their time, so the block's share of the
+  descriptor and stream paths is 43 ps shorter, and the reset and crossing
+  bounds follow the period (909 ps). Bounds in clock cycles take less time
+  on the grade: the drain's 2,000 cycles are 1.82 us, and ``HOLD_CYCLES``
+  must be read less than 3.90 s apart (*Jhelum-FSB interface*, section
+  Releases).
+- The grade's abstract has release 1.3's shapes, pins and supply straps
+  included, and its LEF is checked against them. Its timing views, clock
+  latency and power are its own (*Integration notes*, section 1.10 GHz
+  grade). It carries its own spares to ECO 2's plan, placed before the
+  clock tree, without the two delay cells that ECO 2 hung on
+  ``sk_tready``.
+- The testbench measures the throughput with two buckets of one bank
+  colliding on one fixed bank triple, as the requirement states it (1,001
+  descriptors per 1,000 cycles on ECO 4 and the grade). Release 1.3's
+  figure of 1,870 came from collisions that move between banks.
 
-The grade's database is built by ``make grade`` from a clean checkout and
-judged by its own configuration, ``signoff/jhelum_fsb_1100mhz.toml``,
-which includes the grade's locked limits. Run r37 is its ``--record`` run:
-``SIGNOFF PASS`` with 28 checks passed, the goals among them. Setup at SS is +14.9 ps and hold at FF +11.7 ps, logic power
-is 34.92 mW against 35.5 mW, and every port meets its budget under the
-grade's hand-off SDC at SS, TT and FF. The grade's views and their
-manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) are written by ``make grade-views``.
+ECO 4 is built by ``make eco4`` on release 1.3's final database and judged
+by ``signoff/jhelum_fsb_eco4.toml``, which includes release 1.1's locked
+limits with a ``[frozen]`` table and goals. Run r40 is its ``--record``
+run: ``SIGNOFF PASS`` with 29 checks passed, no cell added, removed, moved
+or resized, 29 nets rerouted (goal at most 50), setup +13.3 ps at SS and
+hold +9.0 ps at FF, and every own check of the change passed on the same
+database. The grade is built by ``make grade`` and judged by
+``signoff/jhelum_fsb_1100mhz.toml``, which includes the grade's locked
+limits. Run r42 is its ``--record`` run: ``SIGNOFF PASS`` with 28 checks
+passed, setup +4.1 ps at SS, hold +11.3 ps at FF, logic power 34.46 mW
+against 35.5 mW, and every own check of the grade passed, with every port
+within its budget under the grade's hand-off SDC at SS, TT and FF. Both
+runs were made in the working build, not from a fresh clone.
 
 Release 1.4 is made by two release runs at one commit, each from its own
-fresh clone: ``make release`` for the 1.05 GHz part, which must give run
-r28's digests again, and ``make grade-release`` for the grade. Those two
-runs have not been made yet, so release 1.4 has no commit yet.
+fresh clone: ``make release`` for the 1.05 GHz part (release 1.1, ECO 1,
+ECO 2, ECO 3 and ECO 4, with ECO 4's views) and ``make grade-release`` for
+the grade. Those two runs have not been made yet, so release 1.4 has no
+commit yet.
 
 Release 1.3
 -----------

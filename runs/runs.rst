@@ -438,3 +438,13 @@ standard-cell area without macros. A dash means the stage did not report it.
      - -
      - -
      - ``r43_eco4_tests.rst``
+   * - r42
+     - ``12f9b34``
+     - the grade with the port paths step of its ECO stage: whole sign-off with ``--record``, ``SIGNOFF PASS``, 28 checks, its rows of ``runs/signoff.csv``; own checks
+     - +4.1
+     - 0.0
+     - +11.3
+     - -
+     - 0
+     - 20,197
+     - ``r42_grade_signoff.rst``

@@ -15,23 +15,24 @@ jhelum_fsb,setup_slack_ns,0.01614
 jhelum_fsb,synth_cells,107513
 jhelum_fsb,timed_endpoints,138920
 jhelum_fsb,wire_length_um,1.20161e+06
-jhelum_fsb_1100mhz,bench_collide_desc_per_kcycle,1870
+jhelum_fsb_1100mhz,bench_collide_desc_per_kcycle,1001
+jhelum_fsb_1100mhz,bench_collide_moving_desc_per_kcycle,1870
 jhelum_fsb_1100mhz,bench_drain_cycles,798
 jhelum_fsb_1100mhz,bench_spread_desc_per_kcycle,2000
-jhelum_fsb_1100mhz,cell_area_um2,20347.1
+jhelum_fsb_1100mhz,cell_area_um2,20197.4
 jhelum_fsb_1100mhz,core_area_um2,42657.9
 jhelum_fsb_1100mhz,die_area_um2,44981.2
-jhelum_fsb_1100mhz,excepted_endpoints,1576
+jhelum_fsb_1100mhz,excepted_endpoints,1581
 jhelum_fsb_1100mhz,exceptions,11
-jhelum_fsb_1100mhz,hold_slack_ns,0.011731
-jhelum_fsb_1100mhz,logic_power_mw,34.9181
+jhelum_fsb_1100mhz,hold_slack_ns,0.011307
+jhelum_fsb_1100mhz,logic_power_mw,34.4551
 jhelum_fsb_1100mhz,max_delays_ns,0.909
 jhelum_fsb_1100mhz,period_ns,0.909
-jhelum_fsb_1100mhz,power_mw,300.162
-jhelum_fsb_1100mhz,setup_slack_ns,0.014857
-jhelum_fsb_1100mhz,synth_cells,106880
-jhelum_fsb_1100mhz,timed_endpoints,139330
-jhelum_fsb_1100mhz,wire_length_um,1.23784e+06
+jhelum_fsb_1100mhz,power_mw,299.701
+jhelum_fsb_1100mhz,setup_slack_ns,0.004104
+jhelum_fsb_1100mhz,synth_cells,107113
+jhelum_fsb_1100mhz,timed_endpoints,139338
+jhelum_fsb_1100mhz,wire_length_um,1.24744e+06
 jhelum_fsb_eco1,bench_collide_desc_per_kcycle,1870
 jhelum_fsb_eco1,bench_drain_cycles,798
 jhelum_fsb_eco1,bench_spread_desc_per_kcycle,2000

@@ -6,56 +6,70 @@ sketch of three rows of 512 buckets held in 24 SRAM banks, tracks the eight
 heaviest flows, and at every block-close marker streams the closed copy of the
 sketch (389 beats of 256 bits) to the storage writer while the next block is
 counted in the other copy. It is built in ASAP7 without SLVT cells, as one flat level of about
-125,000 placed cells and 24 macros, in two grades: 1.05 GHz (release 1.3)
-and 1.10 GHz (the grade of release 1.4).
+125,000 placed cells and 24 macros, in two grades: 1.05 GHz (release 1.3,
+with ECO 4 for release 1.4) and 1.10 GHz (the grade of release 1.4).
 
 ![Routed 1.10 GHz grade: the 24 SRAM macros in three rows of eight, the
 standard cells in grey around them, its 274 spare cells in red in five
 groups and a grid of twelve, and the empty keep-out at the south-east
-corner](runs/r37_grade_routed.png)
+corner](runs/r42_grade_routed.png)
 
-*Routed 1.10 GHz grade (run r37): the standard cells (grey), the 24 SRAMs
-(light blue), the 274 spare cells that its placement puts in before the
-clock tree (red), and the 30 x 30 um keep-out at the south-east corner.
-Fill, taps, wires and the supply grid are left out. Drawn by `make
-grade-picture` with `scripts/eco1_picture.py`.*
+*Routed 1.10 GHz grade with ECO 4's mend (run r42): the standard cells
+(grey), the 24 SRAMs (light blue), the 274 spare cells that its placement
+puts in before the clock tree (red), and the 30 x 30 um keep-out at the
+south-east corner. Fill, taps, wires and the supply grid are left out.
+Drawn by `make grade-picture` with `scripts/eco1_picture.py`.*
 
-**Release 1.4** is two grades of one block, and it is not made yet. The
-1.05 GHz part is release 1.3, unchanged. The **1.10 GHz grade** is
-release 1.3's function built again from synthesis at a core period of 909
-ps by the project's flow with its own constraints and a few settings of
-its own (`flow/1100mhz`), in `build/grade`, with the same die, pins,
-keep-out and supply straps, so that the chip takes either part from one
-abstract (the pin contract in `contract/`). Its configuration
-`signoff/jhelum_fsb_1100mhz.toml` includes the grade's locked limits. Run
-r37, its `--record` run, ended `SIGNOFF PASS` with 28 checks passed and wrote the grade's rows of `runs/signoff.csv` (setup +14.9 ps at SS, hold +11.7 ps at FF, logic power 34.92 mW against 35.5 mW); every own check of the grade passed on
-the same database (`make grade-checks`), and every port meets its budget
-under the grade's hand-off SDC at SS, TT and FF. The plan and its review
-are in the specification's section *1.10 GHz grade* and the design review
-(rows L1 to L4, N1 to N6, G1 to G10). Release 1.4 is to be made by two
-release runs at one commit, each from its own fresh clone: `make release`
-for the 1.05 GHz part, which must give run r28's digests again, and `make
-grade-release` for the grade. That pair has not been made. The grade's
-one release run so far (run r38, from a fresh clone) came before run r37
-and failed its record check for want of the grade's rows, and the 1.05 GHz
-part's release run has not been made at all, so the grade's views and
-manifest (*Jhelum-FSB 1.4 at 1.10 GHz*) exist only in working builds.
-In this build the 1.05 GHz chain was rebuilt after the changes that the
-grade needed in shared scripts, and its four final DEFs are byte for byte
-run r28's.
+**Release 1.4** is two grades of one block, both with a mend of the
+configuration crossing, and it is not made yet. In release 1.3 a write made
+while `rst_n` was low could be lost for block 0 when `presetn` fell 60 to
+80 ns after `rst_n` rose, and block 0 then used the values from before the
+write. The crossing now strobes only a round whose hold the APB side
+loaded on the core's own last acknowledge after its reset (the
+specification's section *ECO 4*, design review rows P1 to P11).
 
-![Routed block of release 1.3: the 24 SRAM macros in three rows of eight,
-the standard cells in grey around them, the 276 spare cells of ECO 2 in
-blue in five groups and a grid of twelve, the 19 spares that ECO 3 uses in
-red at the APB registers, the status crossing, the configuration registers
-and the stream output, and the empty keep-out at the south-east
-corner](runs/r28_eco3_routed.png)
+- The **1.05 GHz part** is release 1.3 with **ECO 4**, which builds the
+  mend from 9 of ECO 2's spares on the metal and via layers of release
+  1.3's database, with no cell added, removed, moved or resized and 29
+  nets rerouted (`make eco4`, `signoff/jhelum_fsb_eco4.toml`). Run r40,
+  its `--record` run, ended `SIGNOFF PASS` with 29 checks passed (setup
+  +13.3 ps at SS, hold +9.0 ps at FF), and every own check of the change
+  passed on the same database.
+- The **1.10 GHz grade** is release 1.3's function with ECO 4's RTL, built
+  again from synthesis at a core period of 909 ps by the project's flow
+  with its own constraints and a few settings of its own
+  (`flow/1100mhz`), in `build/grade`, with the same die, pins, keep-out
+  and supply straps, so that the chip takes either part from one abstract
+  (the pin contract in `contract/`). Run r42, its `--record` run, ended
+  `SIGNOFF PASS` with 28 checks passed (setup +4.1 ps at SS on an
+  `sk_tready` path, hold +11.3 ps at FF, logic power 34.46 mW against 35.5
+  mW), and every own check of the grade passed on the same database (`make
+  grade-checks`). Run r41 had missed setup by 6.3 ps on one `sk_tready`
+  path, which the grade's ECO stage now keeps at 20 ps on the layout's
+  view by LVT cells on the input port paths.
 
-*Routed block of release 1.3, ECO 3's database (run r28): the standard
-cells (grey), the 24 SRAMs (light blue), the 276 spare cells that ECO 2
-placed (blue) and the 19 of them that ECO 3 rewires (red), and the 30 x 30
-um keep-out at the south-east corner. Fill, taps, wires and the supply grid
-are left out. Drawn by `make eco3-route-picture` with
+The configuration sweep that shows the fault (122 placements in the
+`reset_both` run) fails on release 1.3's RTL and passes on ECO 4's and the
+grade's. Release 1.4 is to be made by two release runs at one commit, each
+from its own fresh clone: `make release` for the 1.05 GHz part (release
+1.1, ECO 1, ECO 2, ECO 3 and ECO 4, with ECO 4's views, *Jhelum-FSB 1.4*)
+and `make grade-release` for the grade. That pair has not been made, so
+the views of both parts exist only in working builds. On this machine the
+1.05 GHz chain was built from an empty build folder, and its four final
+DEFs are byte for byte run r28's (run r39).
+
+![Routed block of the 1.05 GHz part with ECO 4: the 24 SRAM macros in
+three rows of eight, the standard cells in grey around them, the 276 spare
+cells of ECO 2 in blue in five groups and a grid of twelve, the 28 spares
+that ECO 3 and ECO 4 use in red at the APB registers, the status crossing,
+the configuration registers and the stream output, and the empty keep-out
+at the south-east corner](runs/r40_eco4_routed.png)
+
+*Routed block of the 1.05 GHz part, ECO 4's database (run r40): the
+standard cells (grey), the 24 SRAMs (light blue), the 276 spare cells that
+ECO 2 placed (blue) and the 28 of them that ECO 3 and ECO 4 rewire (red),
+and the 30 x 30 um keep-out at the south-east corner. Fill, taps, wires
+and the supply grid are left out. Drawn by `make eco4-route-picture` with
 `scripts/eco1_picture.py`.*
 
 **Release 1.3** (commit `7a57353`, run r28) is the latest release. It is
@@ -117,7 +131,11 @@ its own sign-off configuration (`signoff/jhelum_fsb_eco2.toml`,
 `signoff/jhelum_fsb_eco3.toml`) with the locked limits, a `[frozen]` table
 and its own goals. The plans, their review and their as-built differences
 are in the specification's sections ECO 2 and ECO 3 and in the design
-review (rows M1 to M9).
+review (rows M1 to M9). ECO 4 is made the same way on ECO 3's final
+database: its patches (`eco/eco4_*.patch`) go on after release 1.3's in
+the copy under `build/eco4/src`, its edit rewires 9 spares, and its
+configuration is `signoff/jhelum_fsb_eco4.toml`. The grade's copy takes
+the same patches.
 
 **Release 1.3** is commit `7a57353` (run r28), **release 1.2** is commit
 `a6c689b` (run r21), **release 1.1** is commit
@@ -137,33 +155,38 @@ says otherwise. Figures that rest on the SRAM's
 typical-only Liberty view (every path into or out of a macro, power and IR
 drop) are estimates.
 
-The 1.10 GHz grade's figures are run r37's (its `--record` sign-off),
-with the Vt share, output slew and port figures from its own checks and
-views on the same database; run r38 built that database again from a
-fresh clone, byte for byte. The grade's bars are those of the table
-except where its column names its own.
+The 1.10 GHz grade's figures are run r42's (its `--record` sign-off with
+ECO 4's RTL), and ECO 4's are run r40's, each with the Vt share, output
+slew and port figures from its own checks and views on the same database.
+The grade's bars are those of the table except where its column names its
+own. The row for two buckets of one bank colliding is measured on one
+fixed bank triple in every beat on ECO 4 and the grade (their test patch
+changed the run); the released configurations keep their tests, whose
+collisions move to another bank every beat, so their figure stands in the
+row named for that case.
 
-| Target | Required | 1.10 GHz grade (r37) | Release 1.3 (r28) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
-|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | 0.909 ns for the grade: +14.9 ps (`shift` +256.6 ps) | +13.8 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
-| Setup margin of release 1.1 | >= +10 ps at SS | +14.9 ps (reported; the grade's bar is >= 0) | +13.8 ps | +16.2 ps | +16.1 ps | - |
-| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +11.7 ps (FF), +19.8 ps (TT), +31.0 ps (SS) | +8.6 ps (FF), +20.3 ps (TT), +35.8 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
-| Placed logic cells (taps and fill apart) | <= 110,000 | 125,071 (not a target of the grade; 274 spares) | 124,182 (missed, 276 of them spares) | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
-| Standard-cell area | <= 20,165 um2 | 20,347.1 um2 (not a target of the grade) | 20,267.3 um2 (missed) | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
-| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 34.92 mW against <= 35.5 mW at 1.10 GHz (estimate) | 33.89 mW (estimate) | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
-| Leakage, SRAMs included | < 3.139 mW | 3.127 mW (estimate) | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
-| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 (bench run `workload`) | 2,000 |
-| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,870 | 1,870 | 1,870 | 1,870 (bench run `collide`) | 1,870 |
-| Drain after a close marker | <= 2,000 cycles, markers >= 2,000 cycles apart | 798 with blocks 2 us apart (1,097 longest) | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
-| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2, release 1.3's die and pins | 44,981 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
-| Starting utilization | 62%, fixed at RTL freeze | 58.9% on the grade's netlist in that outline | unchanged (the start database) | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
-| SLVT instances | 0 | 0 (DEF and GDS, `make grade-checks`) | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
-| RVT share of logic instances | >= 30% | 91.23% of 125,071 | 92.25% of 124,182 | 92.23% of 123,906 | 92.25% of 123,357 | 85.03% of 117,535 |
-| Output transition at SS | <= 80 ps (from release 1.1) | 46.9 ps | 47.4 ps | 47.5 ps | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
-| Router DRC markers | 0 | 0 | 0 | 0 | 0 | 0 |
-| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows sampled) | 0 |
-| Static IR drop per rail | <= 3% | 1.14% at 300.2 mW (estimate) | 1.11% at 292.9 mW (estimate) | 1.11% at 292.8 mW (estimate) | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
-| Synthesized cells | planned 85,000 | 106,880 (release 1.3's function at 909 ps) | 107,949 (the copy with both sets of patches) | 107,730 (the patched copy) | 107,513 | 103,638 |
+| Target | Required | 1.10 GHz grade (r42) | ECO 4 (r40) | Release 1.3 (r28) | Release 1.2 (r21) | Release 1.1 | Release 1.0 (r10) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | 0.909 ns for the grade: +4.1 ps (`shift` +274.7 ps) | +13.3 ps (`shift` +280.1 ps) | +13.8 ps (`shift` +280.1 ps) | +16.2 ps | +16.1 ps (sign-off, `func`; `shift` +280.3 ps) | +38.3 ps (`shift` +321.4 ps) |
+| Setup margin of release 1.1 | >= +10 ps at SS | +4.1 ps (reported; the grade's bar is >= 0) | +13.3 ps | +13.8 ps | +16.2 ps | +16.1 ps | - |
+| Hold at SS, TT and FF | >= 0, and >= +5 ps at FF for 1.1 | +11.3 ps (FF), +19.8 ps (TT), +33.3 ps (SS) | +9.0 ps (FF), +20.3 ps (TT), +35.6 ps (SS) | +8.6 ps (FF), +20.3 ps (TT), +35.8 ps (SS) | +10.5 ps (FF), +20.9 ps (TT), +35.2 ps (SS) | +10.7 ps (FF), +20.6 ps (TT), +35.0 ps (SS), both modes | +5.4, +21.8, +34.6 ps |
+| Placed logic cells (taps and fill apart) | <= 110,000 | 125,981 (not a target of the grade; 274 spares) | 124,182 (missed, as in 1.3) | 124,182 (missed, 276 of them spares) | 123,906 (missed, as in 1.1) | 123,357 (missed, see below) | 117,535 |
+| Standard-cell area | <= 20,165 um2 | 20,197.4 um2 (not a target of the grade) | 20,267.3 um2 (missed, as in 1.3) | 20,267.3 um2 (missed) | 20,238.7 um2 (missed, as in 1.1) | 20,166.2 um2 (missed by 1.2 um2) | 21,226.1 um2 |
+| Logic power on the workload (total less SRAMs) | <= 33.9 mW | 34.46 mW against <= 35.5 mW at 1.10 GHz (estimate) | 33.89 mW (estimate) | 33.89 mW (estimate) | 33.82 mW (estimate) | 33.73 mW (estimate) | 35.74 mW |
+| Leakage, SRAMs included | < 3.139 mW | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.128 mW (estimate) | 3.127 mW (estimate) | 3.139 mW |
+| Throughput, buckets spread | >= 2,000 descriptors per 1,000 cycles | 2,000 | 2,000 | 2,000 | 2,000 | 2,000 (bench run `workload`) | 2,000 |
+| Throughput, two buckets of one bank colliding | >= 1,000 descriptors per 1,000 cycles | 1,001 (one fixed bank triple) | 1,001 (one fixed bank triple) | not measured on one bank (1,870 with moving banks) | not measured on one bank (1,870 with moving banks) | not measured on one bank (1,870 with moving banks, bench run `collide`) | not measured on one bank (1,870 with moving banks) |
+| Throughput, colliding buckets on banks that change every beat | no bar (the moving-bank case) | 1,870 | 1,870 | 1,870 | 1,870 | 1,870 (bench run `collide`) | 1,870 |
+| Drain after a close marker | <= 2,000 cycles, markers >= 2,000 cycles apart | 798 with blocks 2 us apart (1,097 longest) | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 798 with blocks 2 us apart | 1,097 (longest), 798 with blocks 2 us apart | the same |
+| Outline (die area of the RTL freeze) | 44,980 to 44,982 um2 | 44,981 um2, release 1.3's die and pins | 44,981 um2 | 44,981 um2 | 44,981 um2 | 44,981 um2 (268.272 x 167.670 um) | the same |
+| Starting utilization | 62%, fixed at RTL freeze | 58.9% on the grade's netlist in that outline | unchanged (the start database) | unchanged (the start database) | unchanged (the start database) | 62.0% on the netlist of RTL freeze; the 1.1 netlist starts at 59.2% in that outline | 62.0% |
+| SLVT instances | 0 | 0 (DEF and GDS, `make grade-checks`) | 0 (DEF and GDS, `make eco4-checks`) | 0 | 0 | 0 (DEF and GDS, instance by instance, `make vt-report`) | 0 |
+| RVT share of logic instances | >= 30% | 89.58% of 125,981 | 92.25% of 124,182 | 92.25% of 124,182 | 92.23% of 123,906 | 92.25% of 123,357 | 85.03% of 117,535 |
+| Output transition at SS | <= 80 ps (from release 1.1) | 46.8 ps | 47.5 ps | 47.4 ps | 47.5 ps | 47.5 ps (`sk_tdata[99]`) | 138.6 ps, no limit then |
+| Router DRC markers | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Kit DRC deck beyond a stock block | 0 | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows) | 0 (92 of 459 windows sampled) | 0 |
+| Static IR drop per rail | <= 3% | 1.14% at 299.7 mW (estimate) | 1.11% at 292.9 mW (estimate) | 1.11% at 292.9 mW (estimate) | 1.11% at 292.8 mW (estimate) | 1.11% at 292.7 mW on the workload (estimate) | 1.11% at 294.7 mW |
+| Synthesized cells | planned 85,000 | 107,113 (ECO 4's function at 909 ps) | 107,870 (the copy with three sets of patches) | 107,949 (the copy with both sets of patches) | 107,730 (the patched copy) | 107,513 | 103,638 |
 
 Hand-off port timing: release 1.1's hand-off SDC gave `sk_tvalid` -7.2 ps
 of setup at SS. In release 1.2 every port meets its budget under the
@@ -188,21 +211,22 @@ estimate; the estimate counted fill, which the check does not):
 | Nets rerouted | <= 3,000 | 1,936 |
 
 ECO 2's and ECO 3's change figures from the frozen checks of run r28 (ECO
-2's equal run r24's), against the goals written before each change's first
-run. ECO 2's are
+2's equal run r24's), and ECO 4's from run r40, against the goals written
+before each change's first run (ECO 4's are twice its plan's estimate of 25
+nets). ECO 2's are
 twice an estimate revised before its first sign-off run (the plan's own
 estimate was 232 cells and 55 nets); sign-off counts no fill, and ECO 2's
 count leaves out the 17 `TIEHI` spares, whose only pin is open.
 
-| Figure | ECO 2 goal | ECO 2 (r28) | ECO 3 goal | ECO 3 (r28) |
+| Figure | ECO 2 goal | ECO 2 (r28) | ECO 3 goal | ECO 3 (r28) | ECO 4 goal | ECO 4 (r40) |
 |---|---|---|---|---|
-| Cells moved | 0 | 0 | 0 | 0 |
-| Cells added | <= 532 | 259 | 0 | 0 |
-| Cells removed | 0 | 0 | 0 | 0 |
-| Cells resized | 0 | 0 | 0 | 0 |
-| Nets rerouted | <= 300 | 151 | <= 92 | 56 |
-| Setup at SS, `func` | >= +10 ps | +12.2 ps | >= +10 ps | +13.8 ps |
-| Hold at FF | >= +5 ps | +9.0 ps | >= +5 ps | +8.6 ps |
+| Cells moved | 0 | 0 | 0 | 0 | 0 | 0 |
+| Cells added | <= 532 | 259 | 0 | 0 | 0 | 0 |
+| Cells removed | 0 | 0 | 0 | 0 | 0 | 0 |
+| Cells resized | 0 | 0 | 0 | 0 | 0 | 0 |
+| Nets rerouted | <= 300 | 151 | <= 92 | 56 | <= 50 | 29 |
+| Setup at SS, `func` | >= +10 ps | +12.2 ps | >= +10 ps | +13.8 ps | >= +10 ps | +13.3 ps |
+| Hold at FF | >= +5 ps | +9.0 ps | >= +5 ps | +8.6 ps | >= +5 ps | +9.0 ps |
 
 The records in `runs/` name their commits, and `runs/runs.rst` has one line
 a run. Run r11 traces where release 1.0's cells, slack and power went, run
@@ -220,16 +244,25 @@ Run r33 judged the tests added after release 1.3 on the same database
 
 ## What is closed and what is open
 
-Closed for the 1.10 GHz grade: its database, built by script from a clean
-checkout (run r38 gave the working build's final DEF byte for byte); its
-sign-off with its own goals (hold at FF +11.7 ps against +5 ps, logic
-power 34.92 mW against 35.5 mW) in run r37; every own check of release
+Closed for the configuration crossing (ECO 4): block 0 never uses a
+configuration that the registers did not hold during the initialization
+pass, on the 1.05 GHz part (run r40) and on the grade (run r42); the
+sweep that shows the fault fails on release 1.3's RTL and passes on both;
+the change in metal alone on release 1.3's database, with no cell changed,
+29 nets rerouted against a goal of 50 and every own check passing; the
+status registers read 0 across an APB reset inside a core reset and after
+its release (two survivors of the focused mutants killed, run r43).
+
+Closed for the 1.10 GHz grade: its database with ECO 4's RTL, built by
+script from a clean checkout in the working build (runs r41 and r42); its
+sign-off with its own goals (hold at FF +11.3 ps against +5 ps, logic
+power 34.46 mW against 35.5 mW) in run r42; every own check of release
 1.1's list on its database, with the pin contract and the spare rule
 (`make grade-checks`); every port under its hand-off SDC at SS, TT and FF
-(`sk_tready` +54.2 ps and `sk_tvalid` +74.2 ps at SS, against +5.6 and
-+22.9 ps in release 1.3); every unit bench on its copy, in CI too; its
-failing classes of run r34, each closed by synthesis at 909 ps and the
-project's repairs, with no RTL change.
+(`sk_tready` +44.4 ps at SS, against +5.6 ps in release 1.3); every unit
+bench on its copy, in CI too; its failing classes of run r34, each closed
+by synthesis at 909 ps and the project's repairs, with no RTL change for
+speed.
 
 Closed for the 1.05 GHz part: every check of the sign-off command in both modes at all three
 corners, under the release bars, for release 1.1, release 1.2, ECO 2 and
@@ -252,16 +285,41 @@ Open, with their figures and reasons in `signoff/pending` and the records:
 
 - Release 1.4 is not made. Its two release runs at one commit (`make
   release` and `make grade-release`, each from a fresh clone) have not
-  been run. The grade's only release run so far (run r38, commit
-  `66b7069`) failed the record check, because the grade's rows were not yet
-  in `runs/signoff.csv`, and its logic power check could not write its
-  report; both are mended. In that run the grade's whole sign-off started
-  beside the record run in the working build, and the record run was
-  stopped for want of memory, which is what the rule of one whole sign-off
-  run at a time is for.
+  been run. `make release` now judges five configurations one after
+  another; run r28 took 268 minutes for four, and ECO 4's whole sign-off
+  took about 40 minutes in run r40, so the pair may not fit a session of
+  five and a half hours. The grade's only release run so far (run r38,
+  commit `66b7069`) came before ECO 4. ECO 4's and the grade's databases
+  and rows of `runs/signoff.csv` come from the working build (runs r40 and
+  r42), not from a fresh clone.
+- The grade's worst setup path is an `sk_tready` path at +4.1 ps at SS.
+  Sign-off counts the port delays from a mean clock arrival about 10 ps
+  later than the layout's, so the grade's ECO stage keeps 20 ps on those
+  paths on the layout's view (run r41).
+- Two pre-existing hazards of the crossing are open (design review, rows
+  P5 and P6): a reset asserted asynchronously near the clock edge at which
+  a hold register loads can load part of it while the other side takes a
+  round. A mend needs a copy of each reset asserted on its own clock's
+  edge for the hold's enable, and a change of the APB side's state
+  machine, which is left for a layout run. RTL simulation cannot show
+  either.
+- Some cases of ECO 4 rest on reasoning and a model of the loop outside
+  the project, not on a test: a write after a short APB reset early in the
+  pass, a late `pclk` or `clk` at power-up, and a short core reset with a
+  round in flight (rows P3, P7, P9 and P10). Focused mutants 30 and 104
+  survive on release 1.3's lines of the crossing and are argued
+  equivalent by hand (*Verification*, section ECO 4 tests).
+- The throughput with two buckets of one bank colliding is 1,001 against
+  1,000 on one fixed bank triple. The bank does one read-modify-write a
+  cycle, so the steady state is exactly one descriptor a cycle (two cycles
+  a beat), and the window gains its 1 from the first nine beats, taken one
+  a cycle while the queues fill.
+- The whole sign-off of ECO 4 (run r40) ran its tests before the status
+  step of `reset_both` was added; run r43 judged the added step with the
+  function checks and gate-level runs on the same database.
 - The grade's clock tree uses only `BUFx4` and `BUFx8` to meet its power
-  bar, so its `core_clk` latency to assume is 40 to 83 ps longer than
-  release 1.3's (419 against 336 ps at SS). A chip that takes the other
+  bar, so its `core_clk` latency to assume is 9 to 29 ps longer than the
+  1.05 GHz part's (364 against 335 ps at SS in runs r42 and r40). A chip that takes the other
   part must balance its clock again and time the block with that part's
   views (integration notes, section *1.10 GHz grade*).
 - The grade's synchronizers lose 43 ps of resolution time, and no MTBF is
@@ -277,16 +335,19 @@ Open, with their figures and reasons in `signoff/pending` and the records:
   estimate join's unit bench fails with random X assignment, since it
   skips its first compare only on X; the project's simulator runs it from
   X and it passes (see `tools/README.rst`).
-- CI's time is measured only with other runs on the machine (25.7 and
-  30.1 minutes from a fresh clone); a run on an idle machine has not been
-  timed since the grade joined it. See Building and testing.
+- CI takes 38.9 minutes (2,332 s) from a fresh clone with ECO 4 in it,
+  over the 30-minute aim, measured twice (commits `8a33613` and `ea7cacc`)
+  with whole sign-off runs and own checks on the same machine. It has not
+  been timed on an idle machine since the grade joined it. See Building
+  and testing.
 - ECO 2's goals (532 cells, 300 nets) are twice an estimate revised after a
   trial route and before its first sign-off run; the plan's own estimate
   (232 cells, 55 nets) was missed on nets by 2.7 times (151), since the
   ties serve 8 pins each and the held routing moves the neighbours in the
   way. Both are in the specification and run r24.
-- Logic power of release 1.3 is 33.89 mW against the 33.9 mW bar (an
-  estimate); the spares cost 0.07 mW, three times the plan's figure.
+- Logic power of release 1.3 and of ECO 4 is 33.89 mW against the 33.9
+  mW bar (an estimate); the spares cost 0.07 mW, three times the plan's
+  figure.
 - ECO 3's `[frozen]` table names no `except`, where the request asked for
   the used spares: the sign-off refuses names that match no change, and the
   used spares keep master and place, so no kept check counts them (run
@@ -360,6 +421,8 @@ its stage checks and runs the function checks of the change's configuration
 ECO 2 and ECO 3 through their held routing with their stage checks and
 the keep-out (ECO 2's spare rule too), and runs ECO 3's function checks (lock,
 design, bench, mutants and coverage on the copy with both sets of patches).
+ECO 4 goes the same way on ECO 3's database, with its function checks on
+the copy with ECO 4's patches too.
 Beside all of this, CI takes the 1.10 GHz grade from synthesis through
 detailed routing with its stage checks, the spare rule on its routed DEF
 and its early sign-off of the placed design, and runs every unit bench
@@ -367,22 +430,20 @@ under `tests/unit` on the grade's copy (`make grade-ci`).
 Every goal of the locked limits is judged in the first function run: the
 throughput and drain goals from the bench's figures, and the die-area goal
 from the placement check of the routed DEF (`build/layout/6_route.def`).
-The three netlists are synthesized first. The sign-off runs then go in
-the background beside the layout, each on 6 cores (ECO 1's and ECO 3's
-function checks at once, release 1.1's function checks and early sign-off
+The four netlists are synthesized first. The sign-off runs then go in
+the background beside the layout, each on 6 cores (ECO 1's, ECO 3's and
+ECO 4's function checks at once, release 1.1's function checks and early sign-off
 once its routing is done), and print their logs when they end.
-`.ci/run` (with an empty HOME, from a fresh clone) passed at commit
-`2fe470e` in 25.7 minutes (1,543 s), with the grade's flow beside the rest
-and a whole sign-off run of the grade going on the same machine, and at
-`5c0fd33` in 30.1 minutes (1,806 s) while two such runs shared it; it had
-passed at `2d2b156` in 33 minutes (1,994 s) before the grade. The runs
-differ in what else the machine was doing, so these figures compare only
-roughly, and why the last run was faster than the one before the grade
-was not looked into. The grade
-adds no time to the longest path, which is still the layout of the four
-1.05 GHz databases one after another, since ECO 2 and ECO 3 need release
-1.2's whole database. CI leaves to `make signoff` the whole sign-off runs
-of all five configurations, ECO 2's and ECO 3's frozen checks and goals,
+`.ci/run` (with an empty HOME, from a fresh clone) passed at commits
+`8a33613` and `ea7cacc` in 38.9 minutes (2,332 s) each, with ECO 4 in it
+and a whole sign-off run and own checks of the other configurations on
+the same machine. Before ECO 4 it passed at `2fe470e` in 25.7 minutes and
+at `5c0fd33` in 30.1 minutes, with one and two whole sign-off runs beside
+it. The runs differ in what else the machine was doing, so these figures
+compare only roughly. The longest path is the layout of the five 1.05 GHz
+databases one after another, since each change needs the whole database
+before it. CI leaves to `make signoff` the whole sign-off runs of all six
+configurations, ECO 2's, ECO 3's and ECO 4's frozen checks and goals,
 the grade's goals (hold at FF, logic power), and the own checks after
 routing of the changes and the grade (views, port budgets, pin contract,
 equivalence, four-state and scan shift).
@@ -391,9 +452,10 @@ Other targets: `make synth`, `make place`, `make route`, `make views`
 (release 1.1's GDS, LEF, Liberty, SPEF, netlist, SDC by mode and corner,
 the Vt listing and a manifest under `build/views/`), `make
 signoff-1050mhz` (the whole sign-off run on release 1.1's final layout and
-the project's own checks, then the same for ECO 1, ECO 2 and ECO 3 on their
-databases), `make release` (the same under the release bars, then release
-1.3's views from ECO 3's database and its picture), `make worst-paths`
+the project's own checks, then the same for ECO 1, ECO 2, ECO 3 and ECO 4
+on their databases), `make release` (the same under the release bars, then
+release 1.4's views of the 1.05 GHz part from ECO 4's database and its
+picture), `make worst-paths`
 (the ten worst paths of the last sign-off run), `make cell-origins` (placed
 cells and area of a layout checkpoint by origin and Vt, `CHECKPOINT=8_eco`
 by default) and `make model` (the Murphi models, outside CI). For ECO 1: `make eco1-src`
@@ -406,7 +468,9 @@ stages to its GDS), `make eco1-checks` (its own checks and views),
 eco3-checks` (own checks and views), `make eco3-src` and `make eco3-synth`
 (the copy with both sets of patches and its netlist), `make eco3-mutants`,
 `make eco3-used` (the spares that ECO 3 uses) and `make
-eco3-route-picture`. For the 1.10 GHz grade: `make grade-src` (its copy
+eco3-route-picture`. ECO 4 has the same targets under `eco4-` (`make
+eco4`, `make eco4-checks`, `make eco4-signoff`, `make eco4-views`, `make
+eco4-mutants`, `make eco4-used` and `make eco4-route-picture`). For the 1.10 GHz grade: `make grade-src` (its copy
 and design description at 909 ps), `make grade-synth`, `make grade` (its
 layout to the GDS), `make grade-views` (its views and manifest under
 `build/grade/views/`), `make grade-checks` (its own checks), `make
@@ -417,8 +481,8 @@ constraints), `make grade-picture`, `make grade-spare-check` and `make
 grade-run RULES='...'` (any other rule of the project on the grade). `make
 check-lef-contract LEF_CONTRACT_LEF=FILE` holds a LEF to release 1.3's pin
 contract, and `make unit-benches` runs every unit bench (on ECO 3's copy
-unless `UNIT_SRC` names another). `make signoff` judges all five
-configurations: the 1.05 GHz part's four (`make signoff-1050mhz`) one after
+unless `UNIT_SRC` names another). `make signoff` judges all six
+configurations: the 1.05 GHz part's five (`make signoff-1050mhz`) one after
 another, with the grade's synthesis and layout beside them, and then the
 grade, so that no two whole sign-off runs overlap; `make release` is the
 1.05 GHz part's alone. The layout repeats exactly at a fixed thread count;
